@@ -1,0 +1,167 @@
+Gossan-DEMOD lane interface
+===========================
+
+This document gives what is seen at the ports and registers of
+``demod_lane``. The function behind them is in *Gossan-DEMOD lane
+specification*.
+
+Ports
+-----
+
+============================ ===== ====== ========= ==========================================
+port                         dir   width  clock     edge and use
+============================ ===== ====== ========= ==========================================
+``core_clk``                 in    1                west, 909 ps
+``cfg_clk``                  in    1                west, 1818 ps, divided from ``core_clk``
+``core_rst_n``               in    1      core_clk  west, active low, synchronous
+``cfg_rst_n``                in    1      cfg_clk   east, active low, synchronous
+``s_axis_tdata``             in    80     core_clk  west, four samples, sample k in [20k+19:20k]
+``s_axis_tvalid``            in    1      core_clk  west
+``m_axis_tdata``             out   32     core_clk  east, two symbols, symbol j in [16j+15:16j]
+``m_axis_tkeep``             out   4      core_clk  east, one pair of bits per symbol
+``m_axis_tuser``             out   2      core_clk  east, bit j marks the first data symbol
+``m_axis_tvalid``            out   1      core_clk  east
+``s_axil_awaddr``            in    8      cfg_clk   east, byte address
+``s_axil_awvalid``           in    1      cfg_clk   east
+``s_axil_awready``           out   1      cfg_clk   east
+``s_axil_wdata``             in    32     cfg_clk   east
+``s_axil_wstrb``             in    4      cfg_clk   east
+``s_axil_wvalid``            in    1      cfg_clk   east
+``s_axil_wready``            out   1      cfg_clk   east
+``s_axil_bresp``             out   2      cfg_clk   east
+``s_axil_bvalid``            out   1      cfg_clk   east
+``s_axil_bready``            in    1      cfg_clk   east
+``s_axil_araddr``            in    8      cfg_clk   east, byte address
+``s_axil_arvalid``           in    1      cfg_clk   east
+``s_axil_arready``           out   1      cfg_clk   east
+``s_axil_rdata``             out   32     cfg_clk   east
+``s_axil_rresp``             out   2      cfg_clk   east
+``s_axil_rvalid``            out   1      cfg_clk   east
+``s_axil_rready``            in    1      cfg_clk   east
+``scan_en``                  in    1      both      west, 0 in function
+``scan_in``                  in    16     both      west, chains 0 to 14 on core_clk, 15 on cfg_clk
+``scan_out``                 out   16     both      east
+============================ ===== ====== ========= ==========================================
+
+Every ``s_axil_*`` output comes straight from a flip-flop, because the
+1.0 ns budgets outside leave no time for a path from an input port to an
+output port. Every input goes first to a flip-flop, and every output
+leaves from one.
+
+Registers
+---------
+
+The registers are 32 bits wide at word-aligned byte addresses. Bits not
+listed read as zero and ignore writes.
+
+======= ================== ====== ========== ======= ===============================================
+address name               access bits       reset   meaning
+======= ================== ====== ========== ======= ===============================================
+0x00    CTRL               RW     [0]        0       ENABLE: the lane runs while set
+0x04    MODULATION         RW     [0]        0       0: QPSK (M = 4), 1: 8PSK (M = 8)
+0x08    WINDOW             RW     [6:0]      32      window length N, 16 to 64
+0x0C    MARKER_THRESHOLD   RW     [5:0]      28      marker hit threshold T, 1 to 32
+0x10    FRAME_LENGTH       RW     [15:0]     1024    frame length F in symbols, marker included,
+                                                     64 to 65535
+0x14    LOCK_MISSES        RW     [3:0]      3       missed markers L that lose the lock, 1 to 15
+0x18    STATUS             RO     [0]        0       RUNNING: the lane has started and runs
+                                  [1]        0       LOCKED: the frame is in lock
+                                  [4:2]      2       elastic buffer level E
+0x1C    FORWARD_SLIPS      RO     [15:0]     0       forward slips, modulo 65536
+0x20    BACKWARD_SLIPS     RO     [15:0]     0       backward slips, modulo 65536
+0x24    EMPTY_DROPS        RO     [15:0]     0       symbols dropped at a forward slip with an
+                                                     empty buffer, modulo 65536
+0x28    FULL_DROPS         RO     [15:0]     0       symbols lost at a backward slip with a full
+                                                     buffer, modulo 65536
+0x2C    MARKERS            RO     [15:0]     0       marker hits (in search, and at the expected
+                                                     end in lock), modulo 65536
+======= ================== ====== ========== ======= ===============================================
+
+A write outside a setting's range is clamped to the nearest end, and the
+register reads back the clamped value (a WINDOW write of 0 reads back 16,
+one of 100 reads back 64). Clamping applies to the value after the byte
+strobes have merged the written bytes into the old value.
+
+The settings MODULATION, WINDOW, MARKER_THRESHOLD, FRAME_LENGTH and
+LOCK_MISSES take effect at the next start. A write while the lane runs
+changes the register at once and the lane at the next start.
+
+The counters and STATUS bits live in ``core_clk`` registers. They are
+cleared by a core reset and at every start, and read across as levels.
+
+Access responses
+~~~~~~~~~~~~~~~~
+
+A read or write of an address in the table gives OKAY. A write to a
+read-only register is ignored and gives OKAY. An address outside the table
+gives SLVERR; a read of it returns zero and a write changes nothing.
+
+The write address and data channels are independent, and either may come
+first. The slave accepts one write at a time and holds AWREADY and WREADY
+low from the acceptance of a write until its response has been taken.
+
+Where requests meet
+-------------------
+
+================================================== ==========================================
+case                                               outcome
+================================================== ==========================================
+write and read of one register at the same edge    the read returns the value before the write
+                                                   (a read samples the registers at the edge
+                                                   that accepts its address)
+write of a setting while the lane runs             the register changes at once, the lane at
+                                                   the next start
+write of ENABLE = 0 while the lane runs            intake stops and the lane clears its state
+                                                   (see `Enable`_)
+AXI4-Lite access during a configuration reset      not accepted (all READY and VALID outputs low)
+AXI4-Lite access in the first cycle after a        accepted as usual
+configuration reset ends
+AXI4-Lite access during a core reset               accepted as usual; counters and STATUS read
+                                                   as cleared
+sample input during a core reset or while stopped  ignored
+sample input in the first cycle after a start      see `Enable`_
+memory read and write of one word                  never happens: every read address trails
+                                                   the write address
+================================================== ==========================================
+
+Enable
+------
+
+The ENABLE bit is copied into ``core_clk`` and then passed through
+registered stages, one per unit. The lane accepts samples from a fixed
+number of ``core_clk`` cycles after the ``cfg_clk`` edge that writes
+ENABLE = 1; that number and the delay to the end of intake after
+ENABLE = 0 are given in the table below.
+
+============================================= ===========
+event                                         core_clk cycles
+============================================= ===========
+ENABLE = 1 written to first accepted sample   to be filled from the RTL
+ENABLE = 0 written to last accepted sample    to be filled from the RTL
+============================================= ===========
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their
+own clock. The chip's reset controller synchronizes them. Each is
+registered once at its pin and then passed through one registered stage in
+each unit, so no reset net spans the block in one cycle. Reset stages run
+on the ungated clock, and each unit's clock gate opens while its reset
+stage is asserted.
+
+A core reset drops the sample stream, clears every valid bit, the
+estimators' state, the counters and STATUS, and holds ``m_axis_tvalid``
+low. It leaves the register file and the AXI4-Lite slave untouched. When it
+ends with ENABLE set, the lane starts.
+
+A configuration reset returns the register file to its reset values,
+which clears ENABLE and so stops the lane, and resets the AXI4-Lite slave.
+The core keeps running until the cleared ENABLE reaches it.
+
+================ ================================= ==========================
+reset            minimum length                    reason
+================ ================================= ==========================
+``core_rst_n``   to be filled from the RTL          reset stages and clock gate
+``cfg_rst_n``    to be filled from the RTL          reset stages and handshake
+================ ================================= ==========================
