@@ -45,14 +45,17 @@ port                         dir   width  clock     edge and use
 
 Every ``s_axil_*`` output comes straight from a flip-flop, because the
 1.0 ns budgets outside leave no time for a path from an input port to an
-output port. Every input goes first to a flip-flop, and every output
-leaves from one.
+output port. Every data and control input goes first to a flip-flop, and
+every output leaves from one. The clocks and ``scan_en`` are the
+exceptions: ``scan_en`` drives the scan select of every flip-flop and the
+test enable of every clock gate directly.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word-aligned byte addresses. Bits not
-listed read as zero and ignore writes.
+The registers are 32 bits wide at word-aligned byte addresses. A register
+is selected by address bits [7:2]; bits [1:0] are ignored. Bits not listed
+read as zero and ignore writes.
 
 ======= ================== ====== ========== ======= ===============================================
 address name               access bits       reset   meaning
@@ -79,12 +82,18 @@ address name               access bits       reset   meaning
 
 A write outside a setting's range is clamped to the nearest end, and the
 register reads back the clamped value (a WINDOW write of 0 reads back 16,
-one of 100 reads back 64). Clamping applies to the value after the byte
-strobes have merged the written bytes into the old value.
+one of 100 reads back 64). The clamp applies to the field (the listed bits
+only) after the byte strobes have merged the written bytes into the old
+value, so a write of 0x80 to WINDOW gives a field of 0 and reads back 16.
+Write a multi-byte setting in one access with all its strobes set: a
+byte-wise write is clamped at each step.
 
 The settings MODULATION, WINDOW, MARKER_THRESHOLD, FRAME_LENGTH and
-LOCK_MISSES take effect at the next start. A write while the lane runs
-changes the register at once and the lane at the next start.
+LOCK_MISSES take effect at the next start. They are copied once, at the
+``core_clk`` edge that takes ENABLE = 1 into the core, and travel to the
+units with the enable stages, so every unit uses the same copy. A write
+completed after that edge misses the copy: it changes the register at once
+and the lane at the next start.
 
 The counters and STATUS bits live in ``core_clk`` registers. They are
 cleared by a core reset and at every start, and read across as levels.
@@ -97,8 +106,9 @@ read-only register is ignored and gives OKAY. An address outside the table
 gives SLVERR; a read of it returns zero and a write changes nothing.
 
 The write address and data channels are independent, and either may come
-first. The slave accepts one write at a time and holds AWREADY and WREADY
-low from the acceptance of a write until its response has been taken.
+first. The slave accepts one write at a time. AWREADY drops at the edge
+that takes the address and WREADY at the edge that takes the data, and
+both stay low until the write's response has been taken.
 
 Where requests meet
 -------------------

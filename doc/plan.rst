@@ -82,7 +82,11 @@ Sample ``k`` of a cycle (``k`` = 0 to 3, 0 first in time) sits in
 ``s_axis_tvalid`` is high and the lane is running. The stream has no
 backpressure. The samples are expected near half scale: a symbol at the
 strobe instant with a magnitude of about 256 is the nominal level for which
-the scaling below was chosen.
+the scaling below was chosen. The channelizer's gain control must hold the
+symbol magnitude within 3 dB of nominal for 8PSK and within 6 dB for QPSK.
+The eighth power spans eight times the input level in decibels, so at
+9 dB below nominal the 8PSK power terms of a clean symbol round to zero and
+the phase estimate is lost.
 
 Timing estimator
 ----------------
@@ -199,10 +203,12 @@ With the block's offset ``d`` (integer part ``d[10]``, fractional interval
     symbol 1: base sample m1 = P_k + 2 + d[10],  interval mu
 
 Each interpolation uses the samples ``m-1``, ``m``, ``m+1`` and ``m+2``.
-Samples with a negative index are zero. With ``E`` between 0 and 4, the
-samples that a cycle needs (``P_k - 1`` to ``P_k + 5``) always lie within
-the 12 samples of the words ``k`` to ``k + 2`` and the last sample of word
-``k - 1``.
+Samples with a negative index are zero. The window position is
+``P_k = 4k + 4 - 2E`` after the slip of the cycle, so with ``E`` between 0
+and 4 the samples that a cycle needs (``P_k - 1`` to ``P_k + 5``) lie
+within samples ``4k - 5`` to ``4k + 11``: the words ``k - 1`` to ``k + 2``
+and the last sample of word ``k - 2``. The strobe control keeps these 17
+samples.
 
 Farrow interpolator
 -------------------
@@ -418,17 +424,19 @@ The frame length ``F`` (a setting, in symbols) includes the marker.
   setting ``L`` the lock is lost. Either way the next marker is expected
   ``F`` symbols later (the flywheel). Hits elsewhere are ignored.
 
-A symbol ``j`` is in lock when a hit locked the frame at some ``j' < j``
-and no loss has happened at any ``j'' < j``. The symbol right after a
-marker end in lock (a hit or a flywheel position that keeps the lock) is
-the first data symbol of a frame.
+A symbol ``j`` is in lock when the latest hit that locked the frame lies
+at some ``j' < j`` and no loss has happened at any ``j''`` with
+``j' <= j'' < j``. The symbol right after a hit that locks the frame, and
+the symbol right after an expected end that keeps the lock (a hit or a
+flywheel position), is the first data symbol of a frame. Hits that the
+state machine ignores change nothing.
 
 Ambiguity rotation
 ~~~~~~~~~~~~~~~~~~
 
 The Viterbi-and-Viterbi phase is ambiguous by multiples of ``1/M`` turn.
-The rotation ``C`` taken at a marker applies to every symbol after that
-marker's end, until the next hit. Before the first hit ``C = 0``, and a
+The rotation ``C`` taken at a hit that the state machine acts on applies
+to every symbol after that marker's end, until the next such hit. Before the first hit ``C = 0``, and a
 loss of lock keeps it. A symbol ``(I, Q)`` is rotated by ``-C/M`` turn:
 
 - For M = 8 with odd ``C``, first by -45 degrees:
@@ -443,8 +451,9 @@ does not depend on pipeline timing or on empty cycles.
 Symbol output
 -------------
 
-Each corrected symbol is rounded to 8 bits, ``o = rq(v, 3, 8)`` for I and
-Q. Symbol ``j`` of a transfer sits in ``m_axis_tdata[16j+15:16j]``, I in
+Each corrected symbol is rounded to 8 bits with symmetric saturation,
+``o = sat_8s((v + 4) >> 3)`` for I and Q (-127 to 127), so equal and
+opposite symbols keep equal magnitudes. Symbol ``j`` of a transfer sits in ``m_axis_tdata[16j+15:16j]``, I in
 the low byte, symbol 0 first in time. ``m_axis_tkeep[2j+1:2j]`` is set for
 a symbol in lock and clear for a symbol outside lock, and
 ``m_axis_tuser[j]`` marks the first data symbol of a frame. Marker symbols

@@ -1,0 +1,288 @@
+Design review
+=============
+
+The plan of the lane was reviewed before design work by reviewers who had
+only the requirements and the plan, and each finding was worked as a
+concrete failing case. The plan was then fixed. A second reading of the
+plan, and a review of the changed plan against the requirements, added the
+findings from R17 on. The table gives each finding, its severity, the fix
+or the reason for none, and the test or run that covers it. Where the
+covering test has not run yet, the table says so.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The symbol delay advanced per valid pair while the estimate pipeline
+       ran per cycle, so one empty cycle paired about L symbols with their
+       neighbour's estimate.
+     - serious
+     - The symbol delay is read on the valid of the estimate stream,
+       issued two cycles ahead.
+     - bench run ``test=gaps`` (input gaps and a forward slip at an empty
+       buffer), bit-exact against the model
+   * - R2
+     - QPSK points at odd multiples of 45 degrees give a fourth power with
+       an extra half turn, so derotation left the points on the axes.
+     - serious
+     - The estimate is offset by half a turn before the divide when
+       M = 4.
+     - model test of the phase estimate over the full range for both M;
+       bench runs ``test=qpsk`` and ``test=psk8``
+   * - R3
+     - A marker fix-up that rotated a fixed count of symbols rotated some
+       twice when an empty cycle fell inside the count.
+     - minor
+     - Superseded: the ambiguity rotation is now applied at the output and
+       selected by the symbol's position after the marker (R20), which
+       empty cycles cannot disturb.
+     - bench run ``test=marker`` with an empty cycle right after the marker
+   * - R4
+     - N = 17 puts the leaving terms 8.5 words back, N = 18 or 19 centres
+       between words, and N = 0 or 128 makes the power memory read the word
+       it writes.
+     - minor
+     - Every N from 16 to 64 is supported with the held previous word, and
+       writes outside the range are clamped.
+     - bench run ``test=window`` at N = 16, 17, 18, 19 and 64, with writes
+       of 0 and 100
+   * - R5
+     - After an odd number of slips the two symbols of a cycle straddle a
+       block boundary, and a wrap there had no consistent rule.
+     - serious
+     - A block's estimate and slip apply from the first cycle whose window
+       position lies in the block.
+     - bench run ``test=slips`` (a backward slip followed by a wrap at the
+       next block)
+   * - R6
+     - At power-up the configuration reset disables the lane, so the
+       enable clock gates stayed closed through the core reset.
+     - serious
+     - Reset stages run on the ungated clock and each unit's gate opens
+       while its reset stage is asserted.
+     - four-state reset simulation; bench run ``test=resets`` from a
+       random start
+   * - R7
+     - Disabling mid-stream froze ``m_axis_tvalid`` high and let stale
+       pairs out after the next enable.
+     - serious
+     - A stop clears every valid bit before the gates close, and the
+       output valid is an ungated register.
+     - bench run ``test=disable`` (disable and re-enable with M changed)
+   * - R8
+     - ``cfg_clk`` arrives tens of picoseconds after ``core_clk``, which
+       breaks hold on core-to-configuration paths.
+     - serious
+     - A 0 to 50 ps arrival window is applied as source latency in every
+       mode.
+     - sign-off timing in both modes at SS and FF (not run yet)
+   * - R9
+     - A one-cycle core pulse is seen by ``cfg_clk`` only on every other
+       edge, so a counter in ``cfg_clk`` misses events.
+     - minor
+     - Counters are kept in ``core_clk`` registers and read as levels.
+     - bench run ``test=axi`` reads the counters after known slips
+   * - R10
+     - The first block after a reset was unwrapped against a cleared
+       offset, so a first offset of 1.5 samples gave a false slip.
+     - minor
+     - The first estimate after a start is taken as it is.
+     - bench run ``test=first_offset`` with a first offset of 1.5 samples
+   * - R11
+     - Subtract, wrap, two additions and the marker add in series inside
+       the unwrap loop took about 920 ps at SS.
+     - serious
+     - Each wrap is decided against the previous raw estimate ahead of the
+       loop, and the loop holds only the integer k.
+     - placed timing at SS; bench run ``test=carrier`` with wraps both ways
+   * - R12
+     - The limits set 100,000 cells, twice the planned 50,000.
+     - none
+     - Kept as a ceiling. The count is held near 50,000 through
+       ``PHASE_ESTIMATES``.
+     - cell counts at the first synthesis in the run records
+   * - R13
+     - A 4:1 core with a 1 um margin gives a 3.91 die, and 62.5 um is not
+       a whole number of rows.
+     - minor
+     - The die is 4:1, the east and west margins are four times the north
+       and south ones, and the core height is an even row count.
+     - the floorplan check in CI and the outline goal at sign-off
+   * - R14
+     - The two 1.0 ns budgets leave no time for an AXI4-Lite input to
+       output path.
+     - minor
+     - Every ``s_axil_*`` output comes from a flip-flop.
+     - sign-off port budgets; *Gossan-DEMOD lane interface*
+   * - R15
+     - The floorplan used 28 um for the sample-delay macros, which are
+       33.6 um tall.
+     - minor
+     - Band widths are derived from the macros' LEF sizes.
+     - the floorplan check in CI
+   * - R16
+     - ``cfg_rst_n`` on the west edge was about 190 um from every
+       ``cfg_clk`` register.
+     - minor
+     - ``cfg_rst_n`` enters on the east edge beside the AXI4-Lite ports.
+     - the pin-side check in CI
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - A 12-bit reference accumulated the rounded differences. With M = 8
+       and raw estimates alternating 0, 4, 0, the first term rounds +0.5
+       up to 1 and the second -0.5 up to 0, so the reference gains one LSB
+       a cycle and reaches the 8PSK decision boundary after 256 cycles,
+       which a marker correction in steps of 45 degrees cannot remove.
+     - serious
+     - Only the integer multiple k of 1/M is accumulated, and each phase
+       is its own rounded theta'/M plus k/M.
+     - model test of the unwrap with alternating estimates; bench run
+       ``test=carrier``
+   * - R18
+     - A sample delay fixed in cycles released block n's first word 100
+       cycles after it was written, while 40 idle cycles inside the block
+       delayed its last word to cycle 103, so the word was interpolated
+       with the previous block's estimate.
+     - serious
+     - D counts accepted words: the read pointer advances only when a word
+       is written, and the last D words wait for further input.
+     - bench run ``test=gaps`` with 64 idle cycles inside one block
+   * - R19
+     - The plan did not say whether marker symbols reach the decoder. If
+       they are removed the rate is 2 x 968/1000 = 1.936 symbols a cycle
+       for a 1,000-symbol frame, below the specification's 2.0, and if
+       they are kept a decoder that takes every kept symbol as data loses
+       its codeword alignment.
+     - serious
+     - Marker symbols in lock are delivered with keep set, the frame
+       length includes the marker, and the decoder takes F - 32 data
+       symbols after each frame start.
+     - bench run ``test=marker`` checks keep and frame start on every
+       symbol; the workload run measures 2.0 symbols a cycle
+   * - R20
+     - With the correction entering the phase loop and an epoch bit
+       selecting the symbols to fix up, whether a symbol's estimate
+       already carried the correction depended on the cycles between the
+       frame sync and the loop. The same input with different gaps then
+       gave different output bits, and an 8PSK symbol corrected in both
+       places was rotated by 45 degrees twice with two roundings.
+     - serious
+     - The rotation taken at a marker is applied at the output to every
+       symbol after the marker's end, selected by position. The phase loop
+       is not touched, so the output is the same for any gap pattern.
+     - bench runs ``test=marker`` and ``test=gaps``, bit-exact against the
+       gap-free model
+
+Findings of the review of the changed plan
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - The window position is ``4k + 4 - 2E``, so at E = 3 a cycle with
+       ``d[10] = 1`` needs sample ``4k - 2`` and at E = 4 sample ``4k - 5``,
+       while the strobe was said to keep only samples ``4k - 1`` on. A
+       rate just above nominal reaches E = 3 at its first backward slip.
+     - serious
+     - The strobe control keeps 17 samples, from the last sample of word
+       ``k - 2`` to word ``k + 2``.
+     - bench run ``test=slips`` drives the buffer to the full limit
+   * - R22
+     - With the lock defined against any earlier loss, a frame that locked
+       again after one loss of lock never set keep or frame start again.
+     - serious
+     - Lock is defined against the latest locking hit.
+     - bench run ``test=marker`` loses and regains the lock
+   * - R23
+     - At 9 dB below nominal a clean 8PSK symbol gives power terms that
+       round to zero (u = 45, sq = 32, p4 = 16, p8 = 0), so the window sum
+       is zero and the estimate is lost.
+     - serious
+     - Not changed in this revision: the input level range is stated (3 dB
+       for 8PSK, 6 dB for QPSK) and the channelizer's gain control must
+       hold it. A per-symbol power-of-two normalization ahead of the
+       squaring would widen it.
+     - open; no run covers a faded input
+   * - R24
+     - A reset stage after the pin register lets a port accept a transfer
+       in the first two cycles of a reset, and READY returns two cycles
+       after the pin is released.
+     - minor
+     - The interface gives the port outcomes counted from the pin, with
+       the stage delays.
+     - bench run ``test=resets`` accesses in the first cycle after each
+       reset
+   * - R25
+     - A settings write right after ENABLE could reach some units before
+       their stage started and others after, mixing M between units.
+     - minor
+     - The settings are copied once, at the edge that takes ENABLE into
+       the core, and travel with the enable stages.
+     - bench run ``test=disable`` changes M between segments
+   * - R26
+     - Clamping the merged 32-bit word made a WINDOW write of 0x80 read
+       back 64 or 16 depending on the reading.
+     - minor
+     - The clamp works on the field after strobe merging, and the
+       interface tells software to write a setting in one access.
+     - bench run ``test=axi`` writes out-of-range values
+   * - R27
+     - The first data symbol after the locking hit was not clearly a frame
+       start, and a hit ignored in lock might have changed the rotation.
+     - minor
+     - The symbol after a locking hit is a frame start, and only hits that
+       the state machine acts on change the rotation.
+     - bench run ``test=marker``
+   * - R28
+     - The reset lengths and enable delays were left open, so the minimum
+       length tests could not be written from the specification.
+     - minor
+     - The figures are derived from the stages and given in the interface.
+     - bench run ``test=resets``
+   * - R29
+     - A read of address 0x01 gave CTRL or SLVERR depending on the decode,
+       and AWREADY after a taken address was not defined.
+     - minor
+     - Registers are decoded on address bits [7:2], and AWREADY and WREADY
+       drop when their channel is taken until the response is taken.
+     - bench run ``test=axi``
+   * - R30
+     - Rounding to 8 bits saturated at 127 and -128, so opposite symbols of
+       equal size reached the decoder as 127 and -128.
+     - minor
+     - The output saturates symmetrically to -127 to 127.
+     - bench runs, bit-exact against the model
+   * - R31
+     - The interface said that every input goes first to a flip-flop,
+       which cannot hold for ``scan_en``.
+     - minor
+     - ``scan_en`` and the clocks are named as the exceptions.
+     - none needed
