@@ -287,6 +287,14 @@ With ``PHASE_ESTIMATES = 2`` every symbol ``j`` has its own estimate from
 both symbols of the pair ``(2i, 2i+1)`` use the estimate of ``2i + 1``.
 Throughput is two symbols per cycle in both cases.
 
+An estimate is made as soon as the pair that holds symbol
+``j - h + N - 1`` has entered the window sum, without waiting for further
+symbols, and a pair goes on when the estimates of both its symbols are
+made. When the input stops, pair ``(2i, 2i + 1)`` is therefore delivered
+exactly when ``2i + N - h + 1`` is at most the number of symbols that have
+entered the phase estimator in whole pairs. Later pairs wait for further
+input.
+
 For each estimate::
 
     theta   = arg(W_j)                          12-bit, CORDIC of `Arg`_,
@@ -428,8 +436,9 @@ A symbol ``j`` is in lock when the latest hit that locked the frame lies
 at some ``j' < j`` and no loss has happened at any ``j''`` with
 ``j' <= j'' < j``. The symbol right after a hit that locks the frame, and
 the symbol right after an expected end that keeps the lock (a hit or a
-flywheel position), is the first data symbol of a frame. Hits that the
-state machine ignores change nothing.
+flywheel position), is the first data symbol of a frame. No frame start
+follows the miss that loses the lock. Hits that the state machine ignores
+change nothing.
 
 Ambiguity rotation
 ~~~~~~~~~~~~~~~~~~
