@@ -53,8 +53,8 @@ test enable of every clock gate directly.
 Registers
 ---------
 
-The registers are 32 bits wide at word-aligned byte addresses. A register
-is selected by address bits [7:2]; bits [1:0] are ignored. Bits not listed
+The registers are 32 bits wide at word-aligned byte addresses. An address
+whose bits [1:0] are not zero is outside the table. Bits not listed
 read as zero and ignore writes.
 
 ======= ================== ====== ========== ======= ===============================================
@@ -138,16 +138,20 @@ Enable
 ------
 
 The ENABLE bit is copied into ``core_clk`` and then passed through
-registered stages, one per unit. The lane accepts samples from a fixed
-number of ``core_clk`` cycles after the ``cfg_clk`` edge that writes
-ENABLE = 1; that number and the delay to the end of intake after
-ENABLE = 0 are given in the table below.
+registered stages, one per unit, from east to west, so every unit runs
+before the sample input does. A write changes the register at the
+``cfg_clk`` edge after the one that has accepted both its address and its
+data, and a read accepted at or before that edge returns the old value.
+Counted in ``core_clk`` cycles from that ``cfg_clk`` edge W, the first
+sample accepted is the one presented at core edge W + 12 after
+ENABLE = 1, and the last one is the one presented at W + 10 after
+ENABLE = 0.
 
 ============================================= ===========
 event                                         core_clk cycles
 ============================================= ===========
-ENABLE = 1 written to first accepted sample   to be filled from the RTL
-ENABLE = 0 written to last accepted sample    to be filled from the RTL
+ENABLE = 1 written to first accepted sample   12
+ENABLE = 0 written to last accepted sample    10
 ============================================= ===========
 
 Resets
@@ -169,9 +173,30 @@ A configuration reset returns the register file to its reset values,
 which clears ENABLE and so stops the lane, and resets the AXI4-Lite slave.
 The core keeps running until the cleared ENABLE reaches it.
 
+The core reset passes ten stages to reach ``u_control``, which holds the
+lane enable low while it sees the reset, and the cleared enable then
+passes nine stages back to ``u_timing``. A unit runs only after two active
+cycles in a row, so a core reset of at least 18 cycles keeps
+``u_timing`` from starting briefly between the reset and the real start.
+A shorter reset still clears every valid bit, but the lane can then start
+twice, and the samples of the short first run are discarded. The counters
+and STATUS read as cleared from the 11th edge after ``core_rst_n`` is first
+sampled low. When the reset ends with ENABLE set, the first sample is
+accepted 22 edges after ``core_rst_n`` is first sampled high.
+
+Every ``cfg_clk`` flip-flop is cleared by one edge of the stage after the
+pin register. The READY and VALID outputs go low at the second
+``cfg_clk`` edge after ``cfg_rst_n`` is first sampled low and READY returns
+at the second edge after it is sampled high, so an access in the first
+cycle after that completes as usual. READY can still be high in the first
+two cycles of a reset, so a master must not start an access while it
+asserts the reset. In the same way ``s_axis`` samples presented in the
+first cycles of a core reset may be accepted, and they are discarded by
+the reset.
+
 ================ ================================= ==========================
 reset            minimum length                    reason
 ================ ================================= ==========================
-``core_rst_n``   to be filled from the RTL          reset stages and clock gate
-``cfg_rst_n``    to be filled from the RTL          reset stages and handshake
+``core_rst_n``   18 ``core_clk`` cycles             reset and enable stages
+``cfg_rst_n``    1 ``cfg_clk`` cycle                pin register and one stage
 ================ ================================= ==========================
