@@ -1,6 +1,6 @@
 // Demodulator lane top
 module demod_lane #(
-  parameter int PHASE_ESTIMATES = 2
+  parameter int PHASE_ESTIMATES = 1
 ) (
   // clocks and resets
   input  logic        core_clk,

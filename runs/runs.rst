@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Times are at the SS corner with
+5% derate and 27 ps setup uncertainty unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (um2)
+   * - S1
+     - `First synthesis, both PHASE_ESTIMATES values <s1_first_synthesis.rst>`_
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 97,532 (P = 2), 91,884 (P = 1)
+     - 12,273 (P = 2), 11,518 (P = 1)
