@@ -28,7 +28,7 @@ Findings of the plan review
      - serious
      - The symbol delay is read on the valid of the estimate stream,
        issued two cycles ahead.
-     - bench run ``test=gaps`` (input gaps and a forward slip at an empty
+     - bench run ``test=R1`` (input gaps and forward slips at an empty
        buffer), bit-exact against the model
    * - R2
      - QPSK points at odd multiples of 45 degrees give a fourth power with
@@ -37,7 +37,7 @@ Findings of the plan review
      - The estimate is offset by half a turn before the divide when
        M = 4.
      - model test of the phase estimate over the full range for both M;
-       bench runs ``test=qpsk`` and ``test=psk8``
+       bench run ``test=R2`` (QPSK and 8PSK at 0.01 turn)
    * - R3
      - A marker fix-up that rotated a fixed count of symbols rotated some
        twice when an empty cycle fell inside the count.
@@ -45,7 +45,7 @@ Findings of the plan review
      - Superseded: the ambiguity rotation is now applied at the output and
        selected by the symbol's position after the marker (R20), which
        empty cycles cannot disturb.
-     - bench run ``test=marker`` with an empty cycle right after the marker
+     - bench run ``test=frame`` with an empty cycle right after the markers
    * - R4
      - N = 17 puts the leaving terms 8.5 words back, N = 18 or 19 centres
        between words, and N = 0 or 128 makes the power memory read the word
@@ -61,23 +61,23 @@ Findings of the plan review
      - serious
      - A block's estimate and slip apply from the first cycle whose window
        position lies in the block.
-     - bench run ``test=slips`` (a backward slip followed by a wrap at the
-       next block)
+     - bench run ``test=R5`` (a backward slip followed by a wrap at the
+       next block, three times)
    * - R6
      - At power-up the configuration reset disables the lane, so the
        enable clock gates stayed closed through the core reset.
      - serious
      - Reset stages run on the ungated clock and each unit's gate opens
        while its reset stage is asserted.
-     - four-state reset simulation; bench run ``test=resets`` from a
-       random start
+     - four-state reset simulation; bench runs ``test=R6`` and
+       ``test=resets`` from random starts
    * - R7
      - Disabling mid-stream froze ``m_axis_tvalid`` high and let stale
        pairs out after the next enable.
      - serious
      - A stop clears every valid bit before the gates close, and the
        output valid is an ungated register.
-     - bench run ``test=disable`` (disable and re-enable with M changed)
+     - bench run ``test=R7`` (disable and re-enable with M changed, twice)
    * - R8
      - ``cfg_clk`` arrives tens of picoseconds after ``core_clk``, which
        breaks hold on core-to-configuration paths.
@@ -90,20 +90,21 @@ Findings of the plan review
        edge, so a counter in ``cfg_clk`` misses events.
      - minor
      - Counters are kept in ``core_clk`` registers and read as levels.
-     - bench run ``test=axi`` reads the counters after known slips
+     - bench run ``test=slips`` reads the counters after known slips
    * - R10
      - The first block after a reset was unwrapped against a cleared
        offset, so a first offset of 1.5 samples gave a false slip.
      - minor
      - The first estimate after a start is taken as it is.
-     - bench run ``test=first_offset`` with a first offset of 1.5 samples
+     - bench run ``test=slips`` starts with an offset of 1.5 samples
    * - R11
      - Subtract, wrap, two additions and the marker add in series inside
        the unwrap loop took about 920 ps at SS.
      - serious
      - Each wrap is decided against the previous raw estimate ahead of the
        loop, and the loop holds only the integer k.
-     - placed timing at SS; bench run ``test=carrier`` with wraps both ways
+     - placed timing at SS; bench run ``test=R11`` with phase wraps both
+       ways and a wrap in a marker's last pair
    * - R12
      - The limits set 100,000 cells, twice the planned 50,000.
      - none
@@ -158,7 +159,7 @@ Findings of the second reading
      - Only the integer multiple k of 1/M is accumulated, and each phase
        is its own rounded theta'/M plus k/M.
      - model test of the unwrap with alternating estimates; bench run
-       ``test=carrier``
+       ``test=R11``
    * - R18
      - A sample delay fixed in cycles released block n's first word 100
        cycles after it was written, while 40 idle cycles inside the block
@@ -167,7 +168,7 @@ Findings of the second reading
      - serious
      - D counts accepted words: the read pointer advances only when a word
        is written, and the last D words wait for further input.
-     - bench run ``test=gaps`` with 64 idle cycles inside one block
+     - bench run ``test=R1`` with 64 idle cycles inside one block
    * - R19
      - The plan did not say whether marker symbols reach the decoder. If
        they are removed the rate is 2 x 968/1000 = 1.936 symbols a cycle
@@ -178,8 +179,8 @@ Findings of the second reading
      - Marker symbols in lock are delivered with keep set, the frame
        length includes the marker, and the decoder takes F - 32 data
        symbols after each frame start.
-     - bench run ``test=marker`` checks keep and frame start on every
-       symbol; the workload run measures 2.0 symbols a cycle
+     - bench run ``test=frame`` checks keep and frame start on every
+       symbol; ``test=workload`` measures 2.0 symbols a cycle
    * - R20
      - With the correction entering the phase loop and an epoch bit
        selecting the symbols to fix up, whether a symbol's estimate
@@ -191,8 +192,8 @@ Findings of the second reading
      - The rotation taken at a marker is applied at the output to every
        symbol after the marker's end, selected by position. The phase loop
        is not touched, so the output is the same for any gap pattern.
-     - bench runs ``test=marker`` and ``test=gaps``, bit-exact against the
-       gap-free model
+     - bench runs ``test=frame``, ``test=R1`` and ``test=R2``, bit-exact
+       against the gap-free model
 
 Findings of the review of the changed plan
 ------------------------------------------
@@ -214,13 +215,13 @@ Findings of the review of the changed plan
      - serious
      - The strobe control keeps 17 samples, from the last sample of word
        ``k - 2`` to word ``k + 2``.
-     - bench run ``test=slips`` drives the buffer to the full limit
+     - bench run ``test=slips`` drives the buffer to both limits
    * - R22
      - With the lock defined against any earlier loss, a frame that locked
        again after one loss of lock never set keep or frame start again.
      - serious
      - Lock is defined against the latest locking hit.
-     - bench run ``test=marker`` loses and regains the lock
+     - bench run ``test=frame`` loses and regains the lock
    * - R23
      - At 9 dB below nominal a clean 8PSK symbol gives power terms that
        round to zero (u = 45, sq = 32, p4 = 16, p8 = 0), so the window sum
@@ -246,21 +247,21 @@ Findings of the review of the changed plan
      - minor
      - The settings are copied once, at the edge that takes ENABLE into
        the core, and travel with the enable stages.
-     - bench run ``test=disable`` changes M between segments
+     - bench run ``test=R7`` changes M between segments
    * - R26
      - Clamping the merged 32-bit word made a WINDOW write of 0x80 read
        back 64 or 16 depending on the reading.
      - minor
      - The clamp works on the field after strobe merging, and the
        interface tells software to write a setting in one access.
-     - bench run ``test=axi`` writes out-of-range values
+     - bench run ``test=window`` writes out-of-range values
    * - R27
      - The first data symbol after the locking hit was not clearly a frame
        start, and a hit ignored in lock might have changed the rotation.
      - minor
      - The symbol after a locking hit is a frame start, and only hits that
        the state machine acts on change the rotation.
-     - bench run ``test=marker``
+     - bench run ``test=frame``
    * - R28
      - The reset lengths and enable delays were left open, so the minimum
        length tests could not be written from the specification.
@@ -273,7 +274,7 @@ Findings of the review of the changed plan
      - minor
      - Registers are decoded on address bits [7:2], and AWREADY and WREADY
        drop when their channel is taken until the response is taken.
-     - bench run ``test=axi``
+     - bench run ``test=axil``
    * - R30
      - Rounding to 8 bits saturated at 127 and -128, so opposite symbols of
        equal size reached the decoder as 127 and -128.

@@ -184,13 +184,16 @@ and STATUS read as cleared from the 11th edge after ``core_rst_n`` is first
 sampled low. When the reset ends with ENABLE set, the first sample is
 accepted 22 edges after ``core_rst_n`` is first sampled high.
 
-Every ``cfg_clk`` flip-flop is cleared by one edge of the stage after the
-pin register. The READY and VALID outputs go low at the second
-``cfg_clk`` edge after ``cfg_rst_n`` is first sampled low and READY returns
-at the second edge after it is sampled high, so an access in the first
-cycle after that completes as usual. READY can still be high in the first
-two cycles of a reset, so a master must not start an access while it
-asserts the reset. In the same way ``s_axis`` samples presented in the
+The configuration reset reaches the AXI4-Lite slave two ``cfg_clk``
+edges after its pin, through the pin register and one stage. The READY and
+VALID outputs go low at the second edge after ``cfg_rst_n`` is first
+sampled low, and READY returns at the second edge after it is first
+sampled high. A reset of three cycles therefore holds READY low through
+the first cycle after ``cfg_rst_n`` rises, so an access offered in that
+cycle waits for READY and completes as usual. With a shorter reset the
+slave can take an access in that cycle and then lose it to its own
+delayed reset. READY can still be high in the first two cycles of a
+reset, so a master must not start an access while it asserts the reset. In the same way ``s_axis`` samples presented in the
 first cycles of a core reset may be accepted, and they are discarded by
 the reset.
 
@@ -198,5 +201,5 @@ the reset.
 reset            minimum length                    reason
 ================ ================================= ==========================
 ``core_rst_n``   18 ``core_clk`` cycles             reset and enable stages
-``cfg_rst_n``    1 ``cfg_clk`` cycle                pin register and one stage
+``cfg_rst_n``    3 ``cfg_clk`` cycles               pin register and one stage
 ================ ================================= ==========================

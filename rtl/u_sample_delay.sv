@@ -27,7 +27,7 @@ module u_sample_delay (
   logic        in_valid_q;
   logic [79:0] in_data_q;
   logic [6:0]  write_addr_q;
-  logic [6:0]  read_addr_q;
+  logic [6:0]  read_addr;
   logic        filled_q;
   logic        read_en;
   logic        read_pending_q;
@@ -63,16 +63,19 @@ module u_sample_delay (
     in_data_q <= in_data;
   end
 
-  // Advance both pointers on every written word
+  // Advance the write pointer on every written word
   always_ff @(posedge gclk) begin
     if (clear) begin
       write_addr_q <= 7'd0;
-      read_addr_q  <= 7'(128 - DELAY);
     end else if (in_valid_q) begin
       write_addr_q <= write_addr_q + 7'd1;
-      read_addr_q  <= read_addr_q + 7'd1;
     end
   end
+
+  // Trail the write pointer by DELAY
+  // The read address is derived rather than counted, so it can never meet the write address, even
+  // from an unknown start before the first reset.
+  assign read_addr = write_addr_q - 7'(DELAY);
 
   // Start reading once DELAY words are stored
   always_ff @(posedge gclk) begin
@@ -93,7 +96,7 @@ module u_sample_delay (
     .wr_addr (write_addr_q),
     .wr_data (in_data_q[39:0]),
     .rd_en   (read_en),
-    .rd_addr (read_addr_q),
+    .rd_addr (read_addr),
     .rd_data (even_data)
   );
 
@@ -105,7 +108,7 @@ module u_sample_delay (
     .wr_addr (write_addr_q),
     .wr_data (in_data_q[79:40]),
     .rd_en   (read_en),
-    .rd_addr (read_addr_q),
+    .rd_addr (read_addr),
     .rd_data (odd_data)
   );
 
@@ -122,8 +125,5 @@ module u_sample_delay (
 
   assign out_valid = out_valid_q;
   assign out_data  = {odd_data, even_data};
-
-  // Check the read address trails the write address by DELAY
-  assert property (@(posedge clk) disable iff (clear) (write_addr_q - read_addr_q) == 7'(DELAY));
 
 endmodule
