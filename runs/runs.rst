@@ -27,3 +27,13 @@ One row per run that decided something. Times are at the SS corner with
      - n/a
      - 97,532 (P = 2), 91,884 (P = 1)
      - 12,273 (P = 2), 11,518 (P = 1)
+   * - P1
+     - `Trial netlist placed at 909 ps <p1_trial_placement.rst>`_
+     - detailed placement
+     - +11.5
+     - 0.0
+     - -40.6 (not repaired)
+     - n/a
+     - n/a
+     - 91,662
+     - 11,493 (54.00%)

@@ -1,0 +1,150 @@
+# Lane build and checks
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Locations
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+STAGES := $(BUILD_DIR)/flow
+REPORTS := $(BUILD_DIR)/flow/reports
+LOGS := $(BUILD_DIR)/flow/logs
+
+# Synthesis through ORFS
+# The platform overwrites DONT_USE_CELLS from a design config, so it is given here. DFFHQx4 has
+# no scan twin, and the flops it would take must map to DFFHQN for the scan swap.
+ORFS_WORK := $(abspath $(BUILD_DIR))/orfs
+SYNTH_RESULTS := $(ORFS_WORK)/results/asap7/demod_lane/base
+SYNTH_VARS := $(ORFS_WORK)/objects/asap7/demod_lane/base/vars.tcl
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+.PHONY: FORCE
+
+# Record input content
+# A stage reruns when the sha256 sums of its inputs change, never on dates alone: the stamp is
+# rewritten only when the sums differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Synthesis
+$(STAGES)/1_synth.sha: $(RTL_FILES) flow/config.mk flow/sdc/func.sdc flow/sdc/common.sdc FORCE
+	$(stamp)
+
+$(SYNTH_RESULTS)/1_2_yosys.v $(SYNTH_VARS) &: $(STAGES)/1_synth.sha
+	@mkdir -p $(LOGS)
+	@echo "== 1_synth: $(words $(RTL_FILES)) RTL files from $(RTL_DIR)"
+	@{ $(ORFS) clean_synth && $(ORFS) synth && $(ORFS) vars; } > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/1_synth.log; echo "1_synth failed, log in $(LOGS)/1_synth.log"; exit 1; }
+	@awk '/design hierarchy/ {found = 1} found && $$3 == "demod_lane" {print "synthesis: " $$1 " cells"; exit}' \
+	  $(ORFS_WORK)/reports/asap7/demod_lane/base/synth_stat.txt
+	@grep "Chip area for top module" $(ORFS_WORK)/reports/asap7/demod_lane/base/synth_stat.txt | sed 's/^ */synthesis: /'
+	@touch $(SYNTH_RESULTS)/1_2_yosys.v
+
+.PHONY: synth
+synth: $(SYNTH_RESULTS)/1_2_yosys.v
+
+# Own stages
+# Each stage reads the database of the one before and writes its own.
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+COMMON := flow/scripts/common.tcl flow/settings.tcl
+SLICE_PATTERNS ?= flow/slice_table.tcl
+export SYNTH_VARS REPORTS SLICE_PATTERNS
+export NETLIST := $(SYNTH_RESULTS)/1_2_yosys.v
+export FUNC_SDC := flow/sdc/func.sdc
+export SHIFT_SDC := flow/sdc/shift.sdc
+SDC_FILES := flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/common.sdc
+
+# Run one stage: name, input database, output database, script, extra environment
+# The log keeps everything. The terminal gets the stage's own progress lines and, on a failure,
+# the end of the log.
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(1)"
+	@$(5) DB_IN=$(2) DB_OUT=$(3) $(OPENROAD) $(4) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+	@grep -E '^[a-z ]+: ' $(LOGS)/$(1).log || true
+endef
+
+# Make a stage's rules: name, script, input database, other inputs
+define stage
+$(STAGES)/$(1).sha: $(3) $(2) $(COMMON) $(4) FORCE
+	$$(stamp)
+
+$(STAGES)/$(1).odb: $(STAGES)/$(1).sha
+	$$(call run_stage,$(1),$(3),$$@,$(2))
+endef
+
+$(eval $(call stage,2_1_floorplan,flow/scripts/floorplan.tcl,$(NETLIST),$(SYNTH_VARS)))
+$(eval $(call stage,2_2_pins,flow/scripts/pins.tcl,$(STAGES)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_macros,flow/scripts/macros.tcl,$(STAGES)/2_2_pins.odb))
+$(eval $(call stage,2_4_grid,flow/scripts/grid.tcl,$(STAGES)/2_3_macros.odb))
+$(eval $(call stage,2_5_scan_swap,flow/scripts/scan_swap.tcl,$(STAGES)/2_4_grid.odb))
+$(eval $(call stage,2_6_slices,flow/scripts/slices.tcl,$(STAGES)/2_5_scan_swap.odb,$(SLICE_PATTERNS)))
+$(eval $(call stage,3_1_global_place,flow/scripts/global_place.tcl,$(STAGES)/2_6_slices.odb,$(SDC_FILES)))
+$(eval $(call stage,3_2_scan_stitch,flow/scripts/scan_stitch.tcl,$(STAGES)/3_1_global_place.odb))
+$(eval $(call stage,3_3_detail_place,flow/scripts/detail_place.tcl,$(STAGES)/3_2_scan_stitch.odb,$(SDC_FILES)))
+
+# Timing after placement
+$(STAGES)/3_4_timing.sha: $(STAGES)/3_3_detail_place.odb flow/scripts/timing.tcl $(COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(REPORTS)/3_4_timing_func.rpt $(REPORTS)/3_4_timing_shift.rpt &: $(STAGES)/3_4_timing.sha
+	$(call run_stage,3_4_timing_func,$(STAGES)/3_3_detail_place.odb,,flow/scripts/timing.tcl,MODE=func SDC=$(FUNC_SDC))
+	$(call run_stage,3_4_timing_shift,$(STAGES)/3_3_detail_place.odb,,flow/scripts/timing.tcl,MODE=shift SDC=$(SHIFT_SDC))
+
+# Picture of the placed lane
+$(REPORTS)/3_3_layout.png: $(STAGES)/3_3_detail_place.odb flow/scripts/image.tcl
+	$(call run_stage,3_3_layout,$<,,flow/scripts/image.tcl,QT_QPA_PLATFORM=offscreen IMAGE=$@)
+
+.PHONY: floorplan place flow-ci
+floorplan: $(STAGES)/2_4_grid.odb
+flow-ci: $(STAGES)/3_1_global_place.odb
+place: $(REPORTS)/3_4_timing_func.rpt $(REPORTS)/3_4_timing_shift.rpt $(REPORTS)/3_3_layout.png
+
+# Floorplan and scan check
+PLACED := $(STAGES)/3_2_scan_stitch.odb
+.PHONY: check-floorplan
+check-floorplan: $(PLACED) $(STAGES)/2_1_floorplan.odb
+	@echo "== check-floorplan on $(PLACED)"
+	@FLOORPLAN_DB=$(STAGES)/2_1_floorplan.odb PLACED_DB=$(PLACED) LIMITS=signoff/demod_lane.limits.toml \
+	  SETTINGS=flow/settings.tcl $(OPENROAD) scripts/flow_checks/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'
+
+# Slice check
+.PHONY: check-slices
+check-slices: $(PLACED)
+	@echo "== check-slices on $(PLACED)"
+	@test -f scripts/flow_checks/check_slices.tcl || { echo "check-slices: scripts/flow_checks/check_slices.tcl is not written yet"; exit 1; }
+	@PLACED_DB=$(PLACED) SLICE_PATTERNS=$(SLICE_PATTERNS) $(OPENROAD) scripts/flow_checks/check_slices.tcl 2>&1 | grep -v '^\[INFO'
+
+# Broken inputs
+# Each project check is fed a deliberately broken input and must fail on it.
+.PHONY: check-broken
+check-broken: $(PLACED) $(STAGES)/2_1_floorplan.odb
+	@STAGES=$(STAGES) OPENROAD="$(OPENROAD)" scripts/flow_checks/break_checks.sh
+
+# Early sign-off on the placed lane
+.PHONY: early
+early: $(PLACED)
+	signoff run signoff/demod_lane.toml --early $(PLACED)
+
+# Continuous integration
+.PHONY: ci
+ci:
+	signoff run signoff/demod_lane.toml --only lock,design,bench
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-slices

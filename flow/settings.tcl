@@ -1,0 +1,28 @@
+# Flow settings
+# Values that the stages and the floorplan check share.
+
+# Floorplan
+set utilization 0.54
+set aspect 4.0
+# North and south core margin, in um; east and west get four times this.
+set margin 1.08
+
+# Register files
+set macro_halo 2.0
+set pin_channel 5.0
+
+# Pins and routing
+set pin_layer M4
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# Taps
+set tap_distance 25
+
+# Scan
+set core_chains 15
+set cfg_chains 1
+
+# Placement
+set place_density 0.70
