@@ -126,8 +126,7 @@ check-floorplan: $(PLACED) $(STAGES)/2_1_floorplan.odb
 .PHONY: check-slices
 check-slices: $(PLACED)
 	@echo "== check-slices on $(PLACED)"
-	@test -f scripts/flow_checks/check_slices.tcl || { echo "check-slices: scripts/flow_checks/check_slices.tcl is not written yet"; exit 1; }
-	@PLACED_DB=$(PLACED) SLICE_PATTERNS=$(SLICE_PATTERNS) $(OPENROAD) scripts/flow_checks/check_slices.tcl 2>&1 | grep -v '^\[INFO'
+	@DB_IN=$(PLACED) SLICE_PATTERNS=flow/slice_table.tcl $(OPENROAD) flow/scripts/check_slices.tcl 2>&1 | grep -v '^\[INFO'
 
 # Broken inputs
 # Each project check is fed a deliberately broken input and must fail on it.
@@ -141,9 +140,14 @@ early: $(PLACED)
 	signoff run signoff/demod_lane.toml --early $(PLACED)
 
 # Continuous integration
-.PHONY: ci
+.PHONY: ci four-state
+four-state:
+	tests/four_state/run.sh --build $(BUILD_DIR)/four_state
+
 ci:
-	signoff run signoff/demod_lane.toml --only lock,design,bench
+	signoff run signoff/demod_lane.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	python3 tests/test_model.py
+	tests/four_state/run.sh --build $(BUILD_DIR)/four_state
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
