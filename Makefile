@@ -114,6 +114,17 @@ floorplan: $(STAGES)/2_4_grid.odb
 flow-ci: $(STAGES)/3_1_global_place.odb
 place: $(REPORTS)/3_4_timing_func.rpt $(REPORTS)/3_4_timing_shift.rpt $(REPORTS)/3_3_layout.png
 
+# Clock tree, routing, final layout and hand-off views
+include flow/backend.mk
+
+# Full sign-off from a clean checkout
+# The project's own checks run after the command, so that each of their failures is seen too.
+.PHONY: signoff
+signoff: final views
+	signoff run signoff/demod_lane.toml -j $(NUM_CORES) || status=$$?; \
+	$(MAKE) --no-print-directory check-floorplan check-slices-final clock-report four-state scan-shift || status=1; \
+	exit $${status:-0}
+
 # Floorplan and scan check
 PLACED := $(STAGES)/3_2_scan_stitch.odb
 .PHONY: check-floorplan
@@ -127,6 +138,17 @@ check-floorplan: $(PLACED) $(STAGES)/2_1_floorplan.odb
 check-slices: $(PLACED)
 	@echo "== check-slices on $(PLACED)"
 	@DB_IN=$(PLACED) SLICE_PATTERNS=flow/slice_table.tcl $(OPENROAD) flow/scripts/check_slices.tcl 2>&1 | grep -v '^\[INFO'
+
+# Slices after the clock tree, repair and routing
+.PHONY: check-slices-final
+check-slices-final: $(STAGES)/6_final.odb
+	@echo "== check-slices on $<"
+	@DB_IN=$< SLICE_PATTERNS=flow/slice_table.tcl $(OPENROAD) flow/scripts/check_slices.tcl 2>&1 | grep -v '^\[INFO'
+
+# Scan shift through every chain of the final netlist
+.PHONY: scan-shift
+scan-shift: $(STAGES)/6_final.odb
+	scripts/scan_shift/run.sh $< --report $(REPORTS)/3_2_scan_chains.rpt --build $(BUILD_DIR)/scan_shift
 
 # Broken inputs
 # Each project check is fed a deliberately broken input and must fail on it.

@@ -2,6 +2,10 @@
 include = "signoff/demod_lane.limits.toml"
 design = "design.json"
 
+# Build folder, so that a run can judge another build of the same sources
+[vars]
+build = "build"
+
 # Modes
 [[mode]]
 name = "func"
@@ -39,6 +43,6 @@ to_ns = "window_end_ns"
 
 # Flow outputs
 [files]
-synth = "build/orfs/results/asap7/demod_lane/base/1_synth.v"
-odb = "build/orfs/results/asap7/demod_lane/base/6_final.odb"
-gds = "build/orfs/results/asap7/demod_lane/base/6_final.gds"
+synth = "$build/orfs/results/asap7/demod_lane/base/1_2_yosys.v"
+odb = "$build/flow/6_final.odb"
+gds = "$build/flow/6_final.gds"

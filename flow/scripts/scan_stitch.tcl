@@ -94,12 +94,26 @@ proc drop_constant {net} {
   foreach pin [$net getITerms] {
     if {[$pin isInputSignal]} return
   }
+
+  # Remove the tie-off and any buffers between it and the old port net
+  # A buffer left driving the old net keeps the port's name in the written netlist, so the port
+  # would read as driven twice.
+  set inputs {}
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} return
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIE|BUF|HB|INV)} $master]} return
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_constant $input
+  }
 }
 
 # Stitch each chain
@@ -112,10 +126,19 @@ foreach {clock members} $chains {
     error "scan chain $index on $clock has no flops"
   }
 
-  # End on a flop whose output drives no port
-  for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-    set net [[[lindex $members $last 0] findITerm QN] getNet]
-    if {$net eq "NULL" || ![llength [$net getBTerms]]} break
+  # End on a reset flop whose output drives no port
+  # A flop that no reset clears would leave scan_out unknown after reset in function.
+  set last -1
+  foreach pattern {*$_SDFF* *} {
+    for {set candidate [expr {[llength $members] - 1}]} {$candidate >= 0} {incr candidate -1} {
+      set inst [lindex $members $candidate 0]
+      set net [[$inst findITerm QN] getNet]
+      if {[string match $pattern [$inst getName]] && ($net eq "NULL" || ![llength [$net getBTerms]])} {
+        set last $candidate
+        break
+      }
+    }
+    if {$last >= 0} break
   }
   if {$last < 0} {
     error "scan chain $index has no flop that can end it"

@@ -1,6 +1,4 @@
 # Floorplan and scan check
-# Holds the placed lane and the flow settings to the specification's floorplan and scan targets.
-# Usage: openroad -exit check_floorplan.tcl, with FLOORPLAN_DB, PLACED_DB, LIMITS and SETTINGS set.
 
 set passed 0
 set failed 0
@@ -35,6 +33,7 @@ proc microns {dbu} {
 }
 
 # Targets
+# The outline and the layer limits are read from the locked limits file.
 set file [open $::env(LIMITS)]
 set limits [read $file]
 close $file

@@ -1,0 +1,205 @@
+# Clock tree
+source flow/scripts/common.tcl
+read_db $::env(DB_IN)
+
+# Read the slow corner alone
+# The tree is built and balanced for the slow corner, and one corner keeps every arrival that this
+# stage reads to that corner.
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_parasitics
+read_constraints $::env(FUNC_SDC)
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, nearly three times what M5 has, and it makes the
+# builder stack buffers that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Find the crossing registers
+# These are the cfg_clk registers and the core_clk registers that launch into them or capture
+# from them. Each is kept as its clock pin.
+proc clock_pin {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  error "[get_full_name $inst] has no CLK pin"
+}
+set core_registers {}
+foreach inst [all_registers -clock core_clk -cells] {
+  dict set core_registers [get_full_name $inst] 1
+}
+set cfg_crossing {}
+set cfg_inputs {}
+set cfg_outputs {}
+foreach inst [all_registers -clock cfg_clk -cells] {
+  lappend cfg_crossing [clock_pin $inst]
+  foreach pin [get_pins -of_objects $inst] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend cfg_inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend cfg_outputs $pin
+    }
+  }
+}
+set partners {}
+foreach pin [concat [get_fanin -to $cfg_inputs -startpoints_only -flat] [get_fanout -from $cfg_outputs -endpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  set inst [get_cells -of_objects $pin]
+  if {[dict exists $core_registers [get_full_name $inst]]} {
+    dict set partners [get_full_name $inst] [clock_pin $inst]
+  }
+}
+set core_crossing [dict values $partners]
+if {![llength $core_crossing] || ![llength $cfg_crossing]} {
+  error "no crossing registers found"
+}
+puts "crossing: [llength $cfg_crossing] cfg_clk registers, [llength $core_crossing] core_clk registers"
+
+# Take the register files off the clock
+# The builder would give them a macro tree of their own, clocked well ahead of the flops beside
+# them. Each is hung on the register tree once it is built.
+set register_files {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm rclk] getNet]
+  if {[[$inst findITerm wclk] getNet] ne $net} {
+    error "[$inst getName] has its two clock pins on different nets"
+  }
+  set flops {}
+  foreach other [$net getITerms] {
+    set master [[$other getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend flops [$other getInst]
+    }
+  }
+  if {![llength $flops]} {
+    error "[$inst getName] shares its clock net with no flop"
+  }
+  lappend register_files $inst $flops
+  [$inst findITerm rclk] disconnect
+  [$inst findITerm wclk] disconnect
+}
+puts "clock: [expr {[llength $register_files] / 2}] register files taken off the tree"
+
+# Build the trees
+# Leaf clusters are kept to 25 um across. At the builder's own 50 um, flops at the far end of a
+# leaf saw up to 77 ps of clock slew at the typical corner after routing.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets -apply_ndr none
+
+# Hang the register files on the register tree
+# Each gets a buffer of its own beside its clock pins, driven from the net above the nearest leaf
+# buffer of the flops that shared its clock. It is then clocked level with those flops, and its
+# pins are not left at the end of a long leaf net, which broke the clock slew limit.
+set index 0
+foreach {inst flops} $register_files {
+  set box [[$inst findITerm rclk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach flop $flops {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$iterm getInst]
+        set best $distance
+      }
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_regfile_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clknet_regfile_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm rclk] connect $net
+  [$inst findITerm wclk] connect $net
+  puts [format "clock: %s on %s from %s, beside leaf buffer %s (%.1f um)" [$inst getName] [$buffer getName] \
+    [$parent getName] [$nearest getName] [ord::dbu_to_microns $best]]
+  incr index
+}
+
+# Legalize the tree buffers
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean tree latency over a set of registers
+# Arrivals count from the first cell on the clock pin's net, so the source latency that the SDC
+# gives cfg_clk drops out and both clocks compare on their trees alone.
+proc mean_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+proc tree_latency {clock pins} {
+  set iterm [lindex [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] 0]
+  set root [mean_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [mean_arrival $pin] - $root}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Balance the trees at the crossings
+# cfg_clk has a short tree at the east end, so it arrives first there. Buffers go on its root,
+# next to the pin, until the two trees agree within the tolerance.
+set tolerance 10.0
+set root_net [[$block findBTerm cfg_clk] getNet]
+set pin_y [ord::dbu_to_microns [[[$block findBTerm cfg_clk] getBBox] yMin]]
+set added 0
+while 1 {
+  set core_latency [tree_latency core_clk $core_crossing]
+  set cfg_latency [tree_latency cfg_clk $cfg_crossing]
+  set offset [expr {$cfg_latency - $core_latency}]
+  puts [format "crossing: core_clk tree %.1f ps, cfg_clk tree %.1f ps, offset %+.1f ps after %d root buffers" \
+    $core_latency $cfg_latency $offset $added]
+  if {$offset >= -$tolerance} break
+  if {$added >= 12} {
+    error "cfg_clk is still [format %.1f [expr {-$offset}]] ps early at the crossings after $added root buffers"
+  }
+  set x [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + 2.0 + $added}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] -location [list $x $pin_y] \
+    -buffer_name cfg_clk_delay_$added
+  incr added
+  estimate_parasitics -placement
+}
+if {$offset > $tolerance} {
+  error [format "cfg_clk arrives %.1f ps after core_clk at the crossings" $offset]
+}
+if {$added} {
+  detailed_placement
+}
+
+# Check the placement
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if {[regexp {DPL-[0-9]+} $messages]} {
+  error "placement is not legal:\n$messages"
+}
+global_connect
+check_supplies 1
+
+# Report the trees
+report_clock_latency
+report_design_area
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match cfg_clk_delay* [$inst getName]]} {
+    incr buffers
+  }
+}
+puts "clock: $buffers tree buffers"
+
+write_db $::env(DB_OUT)

@@ -1,0 +1,198 @@
+# Clock skew, insertion and slew
+source flow/scripts/common.tcl
+read_db $::env(DB_IN)
+
+# Read one corner
+set corner $::env(REPORT_CORNER)
+set mode $::env(MODE)
+set libraries [dict get {ss WC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
+foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+puts "clock report: $mode mode, $corner corner, $::env(DB_IN)"
+
+set block [ord::get_db_block]
+
+# Find a register's clock pin
+proc clock_pin {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  error "[get_full_name $inst] has no CLK pin"
+}
+
+# Insertion delay at a clock pin
+# Arrivals are taken midway between early and late, and count from the first cell after the clock
+# port, so that the source latency of cfg_clk stays out of the tree's figure.
+proc mean_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+    error "[get_full_name $pin] has no clock arrival"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc root_arrival {clock} {
+  set iterm [lindex [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] 0]
+  return [mean_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+foreach clock {core_clk cfg_clk} {
+  set root($clock) [root_arrival $clock]
+}
+
+# Print one group's insertion and skew
+proc report_group {label clock pins} {
+  if {![llength $pins]} {
+    error "$label: no registers"
+  }
+  set values {}
+  foreach pin $pins {
+    lappend values [expr {[mean_arrival $pin] - $::root($clock)}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%s: %-26s %-8s %4d registers, insertion %6.1f / %6.1f / %6.1f ps (min / mean / max), skew %5.1f ps" \
+    $::corner $label $clock [llength $values] $low $mean $high [expr {$high - $low}]]
+  return $mean
+}
+
+# Port registers
+# Input registers are the first flops after each input port, output registers the last flops
+# before each output port.
+if {$mode eq "func"} {
+  puts "== port registers"
+  set groups {
+    "s_axis inputs"  in  core_clk {s_axis_*}
+    "s_axil inputs"  in  cfg_clk  {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}
+    "m_axis outputs" out core_clk {m_axis_*}
+    "s_axil outputs" out cfg_clk  {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}
+  }
+  foreach {label direction clock patterns} $groups {
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+      set found [get_fanout -from $ports -endpoints_only -flat]
+    } else {
+      set found [get_fanin -to $ports -startpoints_only -flat]
+    }
+    set pins {}
+    foreach pin $found {
+      if {[get_property $pin is_port]} continue
+      dict set pins [get_full_name [get_cells -of_objects $pin]] [clock_pin [get_cells -of_objects $pin]]
+    }
+    report_group $label $clock [dict values $pins]
+  }
+
+  # Crossing registers
+  # These are the cfg_clk registers and the core_clk registers that launch into them or capture
+  # from them.
+  puts "== crossing registers"
+  set core_registers {}
+  foreach inst [all_registers -clock core_clk -cells] {
+    dict set core_registers [get_full_name $inst] 1
+  }
+  set cfg_pins {}
+  set cfg_inputs {}
+  set cfg_outputs {}
+  foreach inst [all_registers -clock cfg_clk -cells] {
+    lappend cfg_pins [clock_pin $inst]
+    foreach pin [get_pins -of_objects $inst] {
+      if {[string match */D [get_full_name $pin]]} {
+        lappend cfg_inputs $pin
+      } elseif {[get_property $pin direction] eq "output"} {
+        lappend cfg_outputs $pin
+      }
+    }
+  }
+  set partners {}
+  foreach pin [concat [get_fanin -to $cfg_inputs -startpoints_only -flat] [get_fanout -from $cfg_outputs -endpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [get_cells -of_objects $pin]
+    if {[dict exists $core_registers [get_full_name $inst]]} {
+      dict set partners [get_full_name $inst] [clock_pin $inst]
+    }
+  }
+  set core_mean [report_group "crossing" core_clk [dict values $partners]]
+  set cfg_mean [report_group "crossing" cfg_clk $cfg_pins]
+  set offset [expr {$cfg_mean - $core_mean}]
+  puts [format "%s: crossing offset %+.1f ps, so cfg_clk reaches its crossing registers %.1f to %.1f ps after core_clk with the 0 to 50 ps window at its pin" \
+    $corner $offset $offset [expr {$offset + 50}]]
+}
+
+# Collect the clock tree pins
+# The walk starts at each clock port and passes through buffers, inverters and clock gates, down
+# to the register and register file clock pins.
+set tree_pins {}
+set seen {}
+foreach clock {core_clk cfg_clk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set tree_pins [lsort -unique $tree_pins]
+
+# Slew at every clock tree pin
+# The limit is the SDC's set_max_transition on clock paths, where it sets one.
+puts "== clock slew"
+set written [file join [file dirname $::env(DB_IN)] clock_report_$mode.sdc]
+write_sdc $written
+set source [open $written]
+set limit ""
+foreach line [split [read $source] \n] {
+  if {[string match set_max_transition* $line] && [string match *-clock_path* $line]} {
+    regexp {\s([0-9.]+)} $line -> limit
+  }
+}
+close $source
+set worst 0.0
+set worst_pin ""
+set over 0
+foreach name $tree_pins {
+  set pin [get_pins $name]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "$name has no slew"
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
+  if {$limit ne "" && $slew > $limit} {
+    if {$over < 10} {
+      puts [format "%s: slew %.1f ps at %s over the limit of %s ps" $corner $slew $name $limit]
+    }
+    incr over
+  }
+}
+puts [format "%s: clock slew worst %.1f ps at %s over %d tree pins" $corner $worst $worst_pin [llength $tree_pins]]
+if {$limit eq ""} {
+  puts "$corner: clock slew limit none, the SDC sets no max transition on clock paths"
+} elseif {$over} {
+  error "$over clock tree pins over the $limit ps clock slew limit in $mode mode at $corner"
+} else {
+  puts "$corner: clock slew limit $limit ps met at every tree pin"
+}
+puts "clock report: done"
