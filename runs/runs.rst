@@ -37,3 +37,13 @@ One row per run that decided something. Times are at the SS corner with
      - n/a
      - 91,662
      - 11,493 (54.00%)
+   * - R1
+     - `First routed lane and first full sign-off run <r1_first_routed_lane.rst>`_
+     - GDS, sign-off FAIL
+     - +93.7 (sign-off), +17.0 (flow)
+     - 0.0
+     - +40.6 SS, +7.8 FF
+     - 0
+     - 0 router; 218 deck markers in 2 rules
+     - 96,046 (22.0% SLVT)
+     - 13,869 (60%)

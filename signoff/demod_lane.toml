@@ -6,6 +6,22 @@ design = "design.json"
 [vars]
 build = "build"
 
+# Clocks
+# cfg_clk is core_clk divided by two outside the block, so their edges keep a fixed phase and
+# every transfer between them is an ordinary synchronous path.
+related_clocks = [["cfg_clk", "core_clk"]]
+
+# Unused register bits
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "no register has bits above 15, and the slave answers only OKAY (00) or SLVERR (10)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register has bits above 15, so the upper data lanes and their strobes are not stored"
+
 # Modes
 [[mode]]
 name = "func"
