@@ -9,27 +9,33 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![Placed lane, run P1](runs/p1_placed.png)
+![Routed lane, run R1](runs/r1_routed.png)
 
-The block is **not signed off**. It has been synthesized and placed (run P1);
-the clock tree, repair, routing, GDS and the full sign-off run are still to
-come. The figures below come from commit 7970b3c and the runs named.
+The block is **not signed off**. The lane has been routed to GDS and judged
+by the full sign-off run (run R1): timing passes in both modes at every
+corner, but the first routed build carries a scan-stitch fault that breaks
+its written netlist, which the stitch now avoids, and a few layout misses
+remain (listed in `signoff/pending`). The figures below come from commit
+13b2f4e and the runs named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | bench `test=workload` | met |
-| function | bit-exact to the model | 12 of 12 bench runs pass | `signoff --only lock,design,bench` | met on RTL |
-| coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage,mutants` | met on RTL |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (5 survivors listed) | same | met on RTL |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 | +11.5 ps placed, ideal clocks | P1 | open until routed |
-| hold at SS and FF | slack >= 0 | -40.6 ps SS, -51.3 ps FF, not repaired | P1 | open |
-| cells | about 50,000 planned, 100,000 ceiling | 91,884 synthesized (PHASE_ESTIMATES = 1) | S1 | within the ceiling, far over the plan |
+| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | bench `test=workload` | met on RTL |
+| function | bit-exact to the model | 12 of 12 bench runs pass on RTL and synthesized netlist; the final netlist of R1 fails (stitch fault) | R1 | open until rebuilt |
+| coverage | 90% lines and branches | 100% lines, 100% branches | R1 | met |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (5 survivors listed) | CI subset | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +93.7 ps func, +5276 ps shift | R1 sign-off | met |
+| hold at SS and FF | slack >= 0 | +40.6 ps SS, +7.8 ps FF | R1 sign-off | met |
+| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite | constrained; port register skew 9.2 to 25.5 ps at SS | R1 | met in timing |
+| clock slew | 60 ps at TT | 109 ps on 9 of 8798 clock pins | R1 | open |
+| cells | about 50,000 planned, 100,000 ceiling | 91,884 synthesized, 96,046 routed | S1, R1 | within the ceiling, far over the plan |
 | starting utilization | 54% | 54.00% | P1 | met |
-| outline | 4:1 die, long axis east-west | 313.200 x 78.300 um, 4.0000 | P1 | met (fixed at RTL freeze, not yet frozen) |
-| SLVT share | at most 28% of cells | 28.8% at synthesis | S1 | open |
-| static IR drop | 2% per rail | not run | | open |
-| layers | signals M1 to M7, M8 and M9 power | set in the flow, not routed yet | P1 | open |
-| port budgets | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite | constrained; early sign-off passes | P1 | open until routed |
+| outline | 4:1 die, long axis east-west | 313.200 x 78.300 um, 4.0000 | P1 | met (not yet frozen) |
+| SLVT share | at most 28% of cells | 22.0% after repair | R1 | met |
+| static IR drop | 2% per rail | not measured (no workload activity on the faulty netlist) | R1 | open |
+| layers | signals M1 to M7, M8 and M9 power | routed so; routing check passes | R1 | met |
+| DRC | no class of error beyond a stock block's | M6.W.2 (186) and V7.M7.EN.1 (32) at the register-file grid | R1 | open |
+| LVS | pins and ports on their nets | 7 of 7 items pass | R1 | met |
 
 ## Running it
 
@@ -37,18 +43,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/demod_lane.toml --only lock,design,bench`,
-synthesis and the flow through global placement (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), `signoff run --early` on the placed database,
-the floorplan and scan target check, and the slice check.
+It runs `signoff run signoff/demod_lane.toml --only lock,design,bench,mutants`,
+the model's own tests, the four-state reset simulation, synthesis and the
+flow through global placement (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply), `signoff run --early` on the placed database, the floorplan and
+scan target check, and the slice check.
 
-Other targets: `make synth`, `make place` (through detailed placement and
-timing at SS and FF), `make check-broken` (feeds each project check a
-broken input and expects it to fail). The reference model's own tests run
-with `python3 tests/test_model.py`, the vectors are regenerated with
-`python3 tests/gen_cases.py`, and the four-state reset simulation runs with
-`tests/four_state/run.sh`.
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC),
+runs `signoff run signoff/demod_lane.toml` in full, then the project's own
+checks (floorplan, slices on the final database, clock skew and insertion
+at every corner, four-state reset simulation, scan shift through every
+chain), and fails when one fails. Other targets: `make synth`, `make place`,
+`make final`, `make views`, `make check-broken` (feeds each project check a
+broken input and expects it to fail). The vectors are regenerated with
+`python3 tests/gen_cases.py`.
 
 ## Tools
 
@@ -72,13 +82,15 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- Clock tree, repair, routing, GDS, hand-off views and the full sign-off
-  run have not been run.
-- The cell count is 91,884 against a planned 50,000. The power terms, arg
-  pipelines and Farrow stages are larger than the plan estimated.
-- The SLVT share at synthesis is 28.8%.
+- The lane must be rebuilt with the fixed scan stitch and signed off again;
+  `make signoff` does that from a clean checkout (several hours).
+- Clock slew at the register files' clock taps, port buffers on
+  `scan_out`, two grid rules over the register files, and the drop
+  analysis, each in `signoff/pending` with its figure.
+- The cell count is 96,046 routed against a planned 50,000. The power
+  terms, arg pipelines and Farrow stages are larger than the plan
+  estimated.
 - The 8PSK power terms round to zero for inputs 9 dB below nominal, so the
   input level range is stated in the specification (design review R23).
-- Five mutants survive: two in the frame sync's correlation table and frame
-  end compare, and three in clock-gate enables, whose effect is on power
-  only.
+- Five mutants survive (see *Verification* in `doc/verification.rst`).
+- The RTL is not frozen yet.
