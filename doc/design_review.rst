@@ -84,7 +84,8 @@ Findings of the plan review
      - serious
      - A 0 to 50 ps arrival window is applied as source latency in every
        mode.
-     - sign-off timing in both modes at SS and FF (not run yet)
+     - sign-off timing in both modes at SS, TT and FF, run R1 (hold
+       +7.8 ps at FF, crossing registers measured by the clock report)
    * - R9
      - A one-cycle core pulse is seen by ``cfg_clk`` only on every other
        edge, so a counter in ``cfg_clk`` misses events.
@@ -103,8 +104,9 @@ Findings of the plan review
      - serious
      - Each wrap is decided against the previous raw estimate ahead of the
        loop, and the loop holds only the integer k.
-     - placed timing at SS; bench run ``test=R11`` with phase wraps both
-       ways and a wrap in a marker's last pair
+     - placed and signed-off timing at SS (runs P1 and R1); bench run
+       ``test=R11`` with phase wraps both ways and a wrap in a marker's
+       last pair
    * - R12
      - The limits set 100,000 cells, twice the planned 50,000.
      - none
