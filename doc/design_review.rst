@@ -85,7 +85,7 @@ Findings of the plan review
      - A 0 to 50 ps arrival window is applied as source latency in every
        mode.
      - sign-off timing in both modes at SS, TT and FF, run R1 (hold
-       +7.8 ps at FF, crossing registers measured by the clock report)
+       +2.9 ps at worst, crossing registers measured by the clock report)
    * - R9
      - A one-cycle core pulse is seen by ``cfg_clk`` only on every other
        edge, so a counter in ``cfg_clk`` misses events.

@@ -28,9 +28,8 @@ crossing registers 2.4 ps after ``core_clk`` at the mean, so 2.4 to
 
 Sign-off (extracted parasitics, one corner per session)::
 
-    func SS setup +93.7 ps   hold +40.6 ps
-    func FF setup +424.2 ps  hold  +7.8 ps
-    shift SS setup +5275.7 ps hold +40.6 ps, FF hold +7.8 ps
+    figures: ... period_ns=0.909 setup_slack_ns=0.017021 hold_slack_ns=0.002915 ... outline_aspect=4
+    worst hold in the reports: func SS +40.6 ps, func FF +7.8 ps, shift FF +7.8 ps
     PASS  slack        36 of 36 items passed
     PASS  routing      6 of 6 items passed
     PASS  lvs          7 of 7 items passed
@@ -43,6 +42,10 @@ Sign-off (extracted parasitics, one corner per session)::
     FAIL  drc          M6.W.2 (186), V7.M7.EN.1 (32)
     FAIL  crossings    120 crossings between cfg_clk and core_clk not listed
     ERROR power, ir    the workload fails on the final netlist
+    ERROR record       no runs/signoff.csv yet
+    PASS  mutants, goals (bench_symbols_per_cycle = 2, outline_aspect = 4)
+    SIGNOFF FAIL demod_lane (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+      crossings, power, ir, drc, clocks, electrical, record
 
 Diagnosis
 ---------

@@ -40,9 +40,9 @@ One row per run that decided something. Times are at the SS corner with
    * - R1
      - `First routed lane and first full sign-off run <r1_first_routed_lane.rst>`_
      - GDS, sign-off FAIL
-     - +93.7 (sign-off), +17.0 (flow)
+     - +17.0 (sign-off and flow)
      - 0.0
-     - +40.6 SS, +7.8 FF
+     - +2.9 (sign-off figure)
      - 0
      - 0 router; 218 deck markers in 2 rules
      - 96,046 (22.0% SLVT)

@@ -24,8 +24,8 @@ remain (listed in `signoff/pending`). The figures below come from commit
 | function | bit-exact to the model | 12 of 12 bench runs pass on RTL and synthesized netlist; the final netlist of R1 fails (stitch fault) | R1 | open until rebuilt |
 | coverage | 90% lines and branches | 100% lines, 100% branches | R1 | met |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 90% (5 survivors listed) | CI subset | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +93.7 ps func, +5276 ps shift | R1 sign-off | met |
-| hold at SS and FF | slack >= 0 | +40.6 ps SS, +7.8 ps FF | R1 sign-off | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +17.0 ps (sign-off figure over modes and corners) | R1 sign-off | met |
+| hold at SS and FF | slack >= 0 | +2.9 ps (sign-off figure over modes and corners) | R1 sign-off | met |
 | port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite | constrained; port register skew 9.2 to 25.5 ps at SS | R1 | met in timing |
 | clock slew | 60 ps at TT | 109 ps on 9 of 8798 clock pins | R1 | open |
 | cells | about 50,000 planned, 100,000 ceiling | 91,884 synthesized, 96,046 routed | S1, R1 | within the ceiling, far over the plan |
