@@ -47,3 +47,13 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; 218 deck markers in 2 rules
      - 96,046 (22.0% SLVT)
      - 13,869 (60%)
+   * - R2
+     - `Lane rebuilt with the fixed scan stitch <r2_rebuilt_lane.rst>`_
+     - GDS, sign-off FAIL (ir, crossings) and OPEN items
+     - +17.3 (flow)
+     - 0.0
+     - +6.0 FF (flow)
+     - 0
+     - 0 router; 218 deck markers in 2 rules
+     - 101,082 (20.6% SLVT)
+     - see record

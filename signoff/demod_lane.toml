@@ -11,6 +11,26 @@ build = "build"
 # every transfer between them is an ordinary synchronous path.
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# Transfers between the clocks
+# Each is a single-cycle synchronous path, timed across the 0 to 50 ps cfg_clk arrival window.
+[[crossing]]
+scheme = "other"
+from = ["u_control.frame_length_q", "u_control.lock_misses_q", "u_control.psk8_q", "u_control.threshold_q", "u_control.window_q"]
+to = ["u_control.u_unit_control.settings_out"]
+reason = "settings copied into core_clk from cfg_clk, which is core_clk divided by two; a synchronous path timed in both directions"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control.enable_q"]
+to = ["u_control.u_unit_control.en_out"]
+reason = "ENABLE copied into core_clk from cfg_clk, which is core_clk divided by two; a synchronous path timed in both directions"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control.backward_slips_q", "u_control.empty_drops_q", "u_control.forward_slips_q", "u_control.full_drops_q", "u_control.markers_q", "u_control.status_q"]
+to = ["u_control.s_axil_rdata"]
+reason = "core_clk counters and status read as levels by the cfg_clk read register; the clocks are synchronous and the path is timed"
+
 # Unused register bits
 [[allow]]
 what = "constant_output"
