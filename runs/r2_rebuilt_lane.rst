@@ -30,7 +30,8 @@ netlist, and the power run::
     OPEN  clocks       slew/func/TT: 128.78 ps (at most 60), u_phase/u_unit_control/rst_out$_DFF_P_/CLK; 1 of 8798 pins over
     OPEN  drc          M6.W.2 (186), V7.M7.EN.1 (32)
     OPEN  electrical   14 scan_out ports meet logic with no buffer
-    FAIL  crossings    120 crossings between cfg_clk and core_clk not listed (entries added after the run)
+    FAIL  crossings    120 crossings between cfg_clk and core_clk not listed; with the entries
+                       added after the run, a crossings-only run on this build passed 5 of 5
 
 The project's own checks on the same build: the scan shift simulation
 passes on the final netlist (all 16 chains, 776 shifts). The gate-level

@@ -49,7 +49,7 @@ One row per run that decided something. Times are at the SS corner with
      - 13,869 (60%)
    * - R2
      - `Lane rebuilt with the fixed scan stitch <r2_rebuilt_lane.rst>`_
-     - GDS, sign-off FAIL (ir, crossings) and OPEN items
+     - GDS, sign-off FAIL (ir) and OPEN items
      - +17.3 (flow)
      - 0.0
      - +6.0 FF (flow)
