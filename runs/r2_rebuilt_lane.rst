@@ -30,6 +30,13 @@ netlist, and the power run::
     OPEN  clocks       slew/func/TT: 128.78 ps (at most 60), u_phase/u_unit_control/rst_out$_DFF_P_/CLK; 1 of 8798 pins over
     OPEN  drc          M6.W.2 (186), V7.M7.EN.1 (32)
     OPEN  electrical   14 scan_out ports meet logic with no buffer
+    OPEN  rtl          2 of 80 outputs (m_axis_tkeep[0], [3]) and 190 registers, mostly in u_frame_sync,
+                       not proved equal to the RTL; the gate-level bench passes; not yet diagnosed
+    figures: ... power_mw=87.489 period_ns=0.909 setup_slack_ns=0.017264 hold_slack_ns=0.005006 ... outline_aspect=4
+    SIGNOFF FAIL demod_lane (not signed off): 18 passed; failed: gatesim, equiv, structure, crossings,
+      power, ir; open: rtl, drc, clocks, electrical, record
+      (gatesim, equiv, structure and power failed only on pending rows that the fix had cleared;
+      those rows are removed)
     FAIL  crossings    120 crossings between cfg_clk and core_clk not listed; with the entries
                        added after the run, a crossings-only run on this build passed 5 of 5
 

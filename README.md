@@ -23,11 +23,11 @@ the runs named.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | bench `test=workload` | met |
-| function | bit-exact to the model | 12 of 12 runs pass on RTL, synthesized and final netlists; final netlist equal to synthesized | R2 | met |
+| function | bit-exact to the model | 12 of 12 runs pass on RTL, synthesized and final netlists; final netlist equal to synthesized; 2 outputs and 190 registers not proved equal to the RTL | R2 | open (rtl proof) |
 | coverage | 90% lines and branches | 100% lines, 100% branches | R2 | met |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 90% (5 survivors listed) | R2 | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | met in 36 of 36 slack items; flow figure +17.3 ps | R2 | met |
-| hold at SS and FF | slack >= 0 | met; flow figure +6.0 ps at FF | R2 | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +17.3 ps (sign-off figure), 36 of 36 slack items | R2 | met |
+| hold at SS and FF | slack >= 0 | +5.0 ps (sign-off figure) | R2 | met |
 | port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite | met (clocks check, port registers) | R2 | met |
 | clock slew | 60 ps at TT | 128.8 ps on 1 of 8798 clock pins | R2 | open |
 | static IR drop | 2% per rail | 2.32% VDD, 2.34% VSS, at register files | R2 | open |
