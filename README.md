@@ -87,6 +87,10 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 - Static drop, one clock pin's slew, the two grid rules over the register
   files, the scan_out port buffers and runs/signoff.csv stand in
   `signoff/pending` with their figures.
+- The proof of the final netlist against the RTL leaves 2 outputs
+  (m_axis_tkeep[0] and [3]) and 190 registers, mostly in u_frame_sync,
+  unproved, while the netlist is proved equal to the synthesized one and
+  passes every bench run (run R2); not yet diagnosed.
 - The gate-level four-state run of the routed lane finds scan_out and, in
   one cycle, m_axis_tkeep unknown (run R2); the RTL run passes.
 - The cell count is 101,082 routed against a planned 50,000. The power
