@@ -42,7 +42,7 @@ $(REPORTS)/6_final_shift.rpt: $(FINAL).odb $(FINAL).spef flow/scripts/final.tcl 
 # streamed from elsewhere, the GDS would lose its vias with only a warning. The register files
 # have no layout, so the merge is allowed to leave them empty.
 KIT_VARS := $(dir $(SYNTH_VARS))vars.sh
-$(FINAL).gds: $(FINAL).def $(KIT_VARS)
+$(FINAL).gds: $(FINAL).odb $(KIT_VARS)
 	@echo "== 6_gds"
 	@set +u && source $(KIT_VARS) && set -u && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

@@ -93,6 +93,61 @@ puts "clock: [expr {[llength $register_files] / 2}] register files taken off the
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets -apply_ndr none
 
+# Move registers off the upper tree
+# The builder can leave a register on a net that also feeds leaf buffers across the die, where
+# its clock slew was twice the limit. Each such register moves to the leaf net nearest to it
+# among the children of that net, so it keeps its clock and its gating.
+proc is_leaf_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved 0
+foreach net [$block getNets] {
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_leaf_buffer $inst]} {
+      lappend leaves $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $leaves] || ![llength $registers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "clock: %s moved from %s to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
+      [[[$nearest findITerm Y] getNet] getName] [ord::dbu_to_microns $best]]
+    incr moved
+  }
+}
+puts "clock: $moved registers moved off the upper tree"
+
 # Hang the register files on the register tree
 # Each gets a buffer of its own beside its clock pins, driven from the net above the nearest leaf
 # buffer of the flops that shared its clock. It is then clocked level with those flops, and its
