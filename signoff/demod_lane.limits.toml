@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells; ceiling at twice the plan
+# planned 50,000 cells, about 92,000 at the first synthesis with PHASE_ESTIMATES = 1
 cells = 100000
 
 [limits]
@@ -86,3 +86,9 @@ figure = "outline_aspect"
 value = "die_width_um / die_height_um"
 min = 3.96
 max = 4.04
+
+# Outline fixed at RTL freeze: 313.200 x 78.300 um, 282 rows at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24520.0
+max = 24530.0
