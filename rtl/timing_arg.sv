@@ -52,7 +52,7 @@ module timing_arg (
   // Clock the iteration registers only while a block is resolved
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | busy_q),
+    .enable      (start | busy_q | clear),
     .test_enable (scan_en),
     .gclk        (arg_clk)
   );
@@ -70,7 +70,9 @@ module timing_arg (
   end
 
   always_ff @(posedge clk) begin
-    if (start)
+    if (clear)
+      step_q <= '0;
+    else if (start)
       step_q <= STEPS'(1);
     else if (busy_q)
       step_q <= step_q << 1;
@@ -106,8 +108,15 @@ module timing_arg (
   assign x_if_negative = add_select(x_q, ~y_shifted, 1'b1);
   assign y_if_negative = add_select(y_q, x_shifted, 1'b0);
 
+  // Clear the iteration registers on reset
+  // Their sign bit steers the next step, so an unknown value there would reach the angle and
+  // the output valid in a gate-level netlist. The gate opens for the clear.
   always_ff @(posedge arg_clk) begin
-    if (start) begin
+    if (clear) begin
+      x_q <= '0;
+      y_q <= '0;
+      z_q <= '0;
+    end else if (start) begin
       x_q <= x_start;
       y_q <= y_start;
       z_q <= in_x[28] ? 16'd32768 : 16'd0;

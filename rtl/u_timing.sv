@@ -276,8 +276,16 @@ module u_timing (
   assign x_reduced = reduce(x_terms);
   assign y_reduced = reduce(y_terms);
 
+  // Clear the sums on reset
+  // The first block masks them out, but a gate-level netlist need not keep that mask ahead of its
+  // adders, and an unknown sum there reached the offset, the slip and the output valid.
   always_ff @(posedge gclk) begin
-    if (square_valid_q) begin
+    if (clear) begin
+      x_sum_q   <= '0;
+      x_carry_q <= '0;
+      y_sum_q   <= '0;
+      y_carry_q <= '0;
+    end else if (square_valid_q) begin
       x_sum_q   <= x_reduced[ACC_WIDTH-1:0];
       x_carry_q <= x_reduced[2*ACC_WIDTH-1:ACC_WIDTH];
       y_sum_q   <= y_reduced[ACC_WIDTH-1:0];
