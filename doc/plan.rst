@@ -497,6 +497,37 @@ The delay from the ENABLE write to the first accepted cycle, the reset
 stages, the minimum reset lengths and the behaviour at each port during
 and after each reset are given in *Gossan-DEMOD lane interface*.
 
+Size
+----
+
+The planned size is about 92,000 synthesized cells, or about 100,000
+placed and routed cells once scan, clock tree and repair cells are added.
+The first estimate was about 50,000 cells. The first synthesis (run S1,
+*First synthesis, both PHASE_ESTIMATES values*) counted 97,532 cells with
+``PHASE_ESTIMATES = 2`` and 91,884 with ``PHASE_ESTIMATES = 1``, so the
+lane is built with one phase estimate per cycle. Throughput stays two
+symbols per cycle.
+
+=========================================== ========== ===============
+unit                                        estimate   S1, P = 1
+=========================================== ========== ===============
+``u_timing`` (with its serial arg)          7,000      12,451
+``u_strobe``                                2,500      3,268
+``u_farrow``                                10,000     19,602
+``u_phase`` (squares, args, sums)           15,000     29,985
+``u_derotator``                             6,000      14,040
+``u_frame_sync``                            5,000      10,995
+``u_control``, ``u_output``, both delays    4,500      1,745
+whole lane                                  about      91,884
+                                            50,000
+=========================================== ========== ===============
+
+The estimate was low because the squaring stages of the power terms, the
+arg pipelines, the Farrow's Horner stages and the derotator's multipliers,
+mapped for 909 ps, come out at about twice their estimates. Nothing is
+padded or cut to move the count. The cell ceiling of 100,000 stays as it
+is.
+
 Floorplan and clocking
 ----------------------
 
@@ -532,6 +563,25 @@ integration notes give ``cfg_clk`` an arrival window of 0 to 50 ps after
 ``core_clk`` at its pin, and every mode's constraints apply it as early
 and late source latency.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Both modes limit the transition on clock paths to 90 ps, which the trees
+must meet at the slow corner. The limit comes from two figures:
+
+- Sign-off allows 60 ps at register clock pins at the typical corner. On
+  the routed trees of run R4 a register clock pin's slew at the slow corner
+  was 1.34 times its typical slew on average and at most 1.52 times, so
+  60 ps at the typical corner stands for about 80 to 91 ps at the slow one.
+- An edge slower than a tenth of the 909 ps period (91 ps) turns supply
+  noise and on-chip variation into clock jitter at every flop behind it.
+
+The limit is set with ``set_max_transition -clock_path`` on both clocks and
+applies to every pin of the trees: the root and tree buffers, the clock
+gates' inputs and outputs, and the register and register file clock pins.
+The project's clock report reads each of them at the slow, typical and fast
+corners in both modes.
+
 RTL freeze
 ----------
 
@@ -541,3 +591,23 @@ register per symbol in ``u_output``, so that synthesis has no equal
 registers to merge there (the RTL proof of run R2). A later RTL change
 needs a reason from a report, a review finding or a failing test, and is
 listed here with it.
+
+Changes after the freeze:
+
+========================================= =================================================
+change                                    reason
+========================================= =================================================
+``u_timing``: the block sums              The gate-level four-state run on the final
+(``x_sum_q``, ``x_carry_q``, ``y_sum_q``, netlist of run R4 showed ``m_axis_tvalid``,
+``y_carry_q``) clear on ``clear``.        ``m_axis_tkeep``, ``m_axis_tuser`` and
+``timing_arg``: the iteration registers   ``scan_out`` unknown from cycle 624, with a
+(``x_q``, ``y_q``, ``z_q``) and the step  stream. In the RTL the first block masks the
+(``step_q``) clear on ``clear``, and its  sums out, but the synthesized adders do not keep
+clock gate opens for it.                  that mask ahead of the unknown bits, which
+                                          reached the offset, the slip decision and the
+                                          output valid. With the clears the same run
+                                          passes on the synthesized netlist.
+========================================= =================================================
+
+The outline is unchanged by these clears: the synthesized count rose from
+91,687 to 91,787 cells and the die stays 313.200 x 78.300 um.

@@ -89,9 +89,13 @@ puts "clock: [expr {[llength $register_files] / 2}] register files taken off the
 
 # Build the trees
 # Leaf clusters are kept to 25 um across. At the builder's own 50 um, flops at the far end of a
-# leaf saw up to 77 ps of clock slew at the typical corner after routing.
+# leaf saw up to 77 ps of clock slew at the typical corner after routing. Clusters of at most 10
+# sinks give the ungated tree, whose registers spread over the whole die, enough leaves for a
+# second tree level. With the builder's own sizes one buffer drove 17 leaf buffers over 100 um,
+# and their inputs saw 184 ps at the slow corner.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 -balance_levels \
+  -repair_clock_nets -apply_ndr none
 
 # Move registers off the upper tree
 # The builder can leave a register on a net that also feeds leaf buffers across the die, where
@@ -185,6 +189,51 @@ foreach {inst flops} $register_files {
   incr index
 }
 
+# Buffer the core_clk pin
+# The builder's first buffer can sit tens of microns into the core, and the port's own driver
+# then drives that wire. A buffer beside the pin leaves the driver a short net.
+set pin_box [[$block findBTerm core_clk] getBBox]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk -location [list [expr {$core_x + 1.0}] $pin_y] \
+  -buffer_name core_clk_root
+puts "clock: core_clk_root placed beside the core_clk pin"
+
+# Centre the upper tree buffers on their loads
+# The builder stops its tree at 15 sinks a branch and leaves the branch buffer at the branch
+# point, so one buffer can drive a dozen leaf buffers spread over 100 um to one side of it. Each
+# buffer that drives other tree buffers moves to the middle of its loads and takes the strongest
+# clock buffer, which halves its longest wire. The net above it has few loads and takes the
+# longer wire easily.
+set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set centred 0
+foreach net [$block getNets] {
+  set driver ""
+  set buffer_loads 0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr buffer_loads
+    }
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || $buffer_loads < 4} continue
+  $driver setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $driver swapMaster $strong_buffer
+  incr centred
+}
+puts "clock: $centred upper tree buffers centred on their loads"
+
 # Legalize the tree buffers
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -208,8 +257,9 @@ proc tree_latency {clock pins} {
 
 # Balance the trees at the crossings
 # cfg_clk has a short tree at the east end, so it arrives first there. Buffers go on its root,
-# next to the pin, until the two trees agree within the tolerance.
-set tolerance 10.0
+# next to the pin, until the two trees agree within the tolerance. Each buffer adds about 24 ps,
+# so a tolerance of half that always leaves an answer.
+set tolerance 12.0
 set root_net [[$block findBTerm cfg_clk] getNet]
 set pin_y [ord::dbu_to_microns [[[$block findBTerm cfg_clk] getBBox] yMin]]
 set added 0

@@ -13,6 +13,11 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_latency -source -early 0 [get_clocks cfg_clk]
 set_clock_latency -source -late 50 [get_clocks cfg_clk]
 
+# Clock transition
+# 90 ps at the slow corner keeps the register clock pins within sign-off's 60 ps at the typical
+# corner, and is a tenth of the core period (see the specification, Floorplan and clocking).
+set_max_transition 90 -clock_path [all_clocks]
+
 # Uncertainty
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
