@@ -5,7 +5,7 @@ read_db $::env(DB_IN)
 # Read one corner
 set corner $::env(REPORT_CORNER)
 set mode $::env(MODE)
-set libraries [dict get {ss WC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
+set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
@@ -27,11 +27,12 @@ proc clock_pin {inst} {
 }
 
 # Insertion delay at a clock pin
-# Arrivals are taken midway between early and late, and count from the first cell after the clock
-# port, so that the source latency of cfg_clk stays out of the tree's figure.
-proc mean_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
+# Arrivals are taken midway between early and late. The register groups count from the first cell
+# after the clock port, and the trees from the port, so that the source latency of cfg_clk stays
+# out of either figure.
+proc mean_arrival {pin {edge rise}} {
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
     error "[get_full_name $pin] has no clock arrival"
   }
@@ -72,6 +73,53 @@ proc check_limit {text met} {
   }
 }
 set missed 0
+
+# Collect the clock tree pins
+# The walk starts at each clock port and passes through buffers, inverters and clock gates, down
+# to the register and register file clock pins. Each pin keeps its clock, its kind and the cell
+# that drives its net.
+set tree {}
+set seen {}
+foreach clock {core_clk cfg_clk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver "$clock port"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock]} {
+        set kind "register file"
+      } elseif {[string match ICG* $cell]} {
+        set kind gate
+      } elseif {[$master isSequential]} {
+        set kind register
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+        set kind buffer
+      } else {
+        set kind other
+      }
+      dict set tree "[$inst getName]/[[$iterm getMTerm] getName]" [list $clock $kind $driver]
+      if {$kind in {register "register file"}} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          dict set tree "[$inst getName]/[[$output getMTerm] getName]" [list $clock $kind [$inst getName]]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
 
 # Port registers
 # Input registers are the first flops after each input port, output registers the last flops
@@ -135,6 +183,28 @@ if {$mode eq "func"} {
   puts [format "%s: crossing offset %+.1f ps, so cfg_clk reaches its crossing registers %.1f to %.1f ps after core_clk with the 0 to 50 ps window at its pin" \
     $corner $offset $offset [expr {$offset + 50}]]
 
+  # Tree insertion
+  # Each figure runs from the clock port to the register and register file clock pins. A pin behind
+  # an odd number of inverters sees its first rise from the falling source edge, so the earlier of
+  # its rise and fall arrivals is taken.
+  puts "== tree insertion"
+  foreach clock {core_clk cfg_clk} {
+    set port_arrival [mean_arrival [sta::find_pin $clock]]
+    set values {}
+    dict for {name entry} $tree {
+      lassign $entry tree_clock kind
+      if {$tree_clock ne $clock || $kind ni {register "register file"}} continue
+      set pin [get_pins $name]
+      set arrival [tcl::mathfunc::min [mean_arrival $pin rise] [mean_arrival $pin fall]]
+      lappend values [expr {$arrival - $port_arrival}]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%s: tree %-8s %5d sinks, insertion %6.1f / %6.1f / %6.1f ps from the port (min / mean / max)" \
+      $corner $clock [llength $values] $low $mean $high]
+  }
+
   # Port register skew limits
   # Each is the specification's port skew, 5% of the group's clock period, rounded down.
   puts "== limits"
@@ -152,76 +222,85 @@ if {$mode eq "func"} {
     [expr {abs($offset) <= $offset_limit}]
 }
 
-# Collect the clock tree pins
-# The walk starts at each clock port and passes through buffers, inverters and clock gates, down
-# to the register and register file clock pins.
-set tree_pins {}
-set seen {}
-foreach clock {core_clk cfg_clk} {
-  set nets [list [[$block findBTerm $clock] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$master isBlock]} continue
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-}
-set tree_pins [lsort -unique $tree_pins]
-
-# Slew at every clock tree pin
-# The limit is the SDC's set_max_transition on clock paths, where it sets one.
+# Read the clock slew limits
+# write_sdc gives each clock one line, or a -rise and a -fall line where the two differ, and drops
+# -clock_path where the data path has the same limit. The lower of a pair is kept.
 puts "== clock slew"
-set written [file join [file dirname $::env(DB_IN)] clock_report_$mode.sdc]
+set written [file join [file dirname $::env(DB_IN)] clock_report_${mode}_$corner.sdc]
 write_sdc $written
 set source [open $written]
-set limit ""
+set limits {}
 foreach line [split [read $source] \n] {
-  if {[string match set_max_transition* $line] && [string match *-clock_path* $line]} {
-    regexp {\s([0-9.]+)} $line -> limit
+  if {![regexp {^set_max_transition (?:-clock_path )?(?:-rise |-fall )?([0-9.]+) \[get_clocks \{?([^\}\] ]+)} $line -> value clock]} continue
+  if {![dict exists $limits $clock] || $value < [dict get $limits $clock]} {
+    dict set limits $clock $value
   }
 }
 close $source
-set worst 0.0
-set worst_pin ""
-set over 0
-foreach name $tree_pins {
-  set pin [get_pins $name]
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} {
+
+# Read the slew at every tree pin
+set counts {}
+set slews {}
+dict for {name entry} $tree {
+  lassign $entry clock kind driver
+  set slew [get_property [get_pins $name] slew_max]
+  if {![string is double -strict $slew] || $slew <= 0} {
     error "$name has no slew"
   }
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin $name
+  set over [expr {[dict exists $limits $clock] && $slew > [dict get $limits $clock]}]
+  dict incr counts "$clock $kind"
+  lappend slews [list $slew $name $clock $kind $driver $over]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+
+# Print the pins read by kind
+# core_clk carries the clock gates and the register files, so a walk that finds no pin of one of
+# these kinds has lost part of a tree and stops the report.
+set totals {}
+foreach clock {core_clk cfg_clk} {
+  set read {}
+  foreach {kind label} {buffer "buffer and inverter" gate "clock gate" register register "register file" "register file" other "other cell"} {
+    set count [expr {[dict exists $counts "$clock $kind"] ? [dict get $counts "$clock $kind"] : 0}]
+    dict incr totals $kind $count
+    lappend read "$count $label"
   }
-  if {$limit ne "" && $slew > $limit} {
-    if {$over < 10} {
-      puts [format "%s: slew %.1f ps at %s over the limit of %s ps" $corner $slew $name $limit]
-    }
-    incr over
+  puts "$corner: clock tree $clock pins read: [join $read {, }]"
+}
+foreach kind {buffer gate register "register file"} {
+  if {![dict get $totals $kind]} {
+    error "no $kind pins found on the clock trees"
   }
 }
-puts [format "%s: clock slew worst %.1f ps at %s over %d tree pins" $corner $worst $worst_pin [llength $tree_pins]]
-if {$limit eq ""} {
-  puts "$corner: clock slew limit none, the SDC sets no max transition on clock paths"
-} elseif {$over} {
-  error "$over clock tree pins over the $limit ps clock slew limit in $mode mode at $corner"
-} else {
-  puts "$corner: clock slew limit $limit ps met at every tree pin"
+
+# Print the worst pins
+# Pins are grouped by the cell that drives their net, and the ten nets with the highest slew are
+# listed with their worst pin, so that each cell to resize is named once.
+set nets {}
+foreach entry $slews {
+  dict lappend nets [lindex $entry 4] $entry
+}
+foreach driver [lrange [dict keys $nets] 0 9] {
+  set pins [dict get $nets $driver]
+  lassign [lindex $pins 0] slew name clock kind
+  set over [llength [lsearch -all -exact -index 5 $pins 1]]
+  puts [format "%s: clock slew %.1f ps at %s (%s %s), worst of %d pins driven by %s, %d over the limit" \
+    $corner $slew $name $clock $kind [llength $pins] $driver $over]
+}
+
+# Clock slew limits
+# Each tree is held to the SDC's set_max_transition on its clock paths. The specification requires
+# one, so a tree without it fails.
+foreach clock {core_clk cfg_clk} {
+  set pins [lsearch -all -inline -exact -index 2 $slews $clock]
+  lassign [lindex $pins 0] worst name - - driver
+  set text [format "%s clock slew worst %.1f ps at %s from %s" $clock $worst $name $driver]
+  if {![dict exists $limits $clock]} {
+    check_limit "$text, no limit on its clock paths in the SDC" 0
+    continue
+  }
+  set over [llength [lsearch -all -exact -index 5 $pins 1]]
+  check_limit [format "%s, at most %g ps, %d of %d pins over" $text [dict get $limits $clock] $over [llength $pins]] \
+    [expr {$over == 0}]
 }
 
 # Fail on a missed limit once every figure is out

@@ -24,13 +24,15 @@ mkdir -p "$logs"
 # Skew and insertion are taken in func mode. In shift mode OpenSTA passes no edge through a clock
 # gate whose test enable is held at 1, so only the slew is read there. A session that misses a
 # limit still prints every figure, and the report fails after the last session.
+sdc_dir=${CLOCK_SDC_DIR:-flow/sdc}
 missed=()
 for mode in func shift; do
-  for corner in ss ff; do
+  [[ -f $sdc_dir/$mode.sdc ]] || fail "no constraints $sdc_dir/$mode.sdc"
+  for corner in ss tt ff; do
     log=$logs/clock_report_${mode}_$corner.log
     echo "== clock report, $mode mode, $corner corner"
     status=0
-    DB_IN=$design SPEF=$spef REPORT_CORNER=$corner MODE=$mode SDC=flow/sdc/$mode.sdc \
+    DB_IN=$design SPEF=$spef REPORT_CORNER=$corner MODE=$mode SDC=$sdc_dir/$mode.sdc \
       timeout 1800 $openroad scripts/clock_report/clock_report.tcl > "$log" 2>&1 || status=$?
     if [[ $status -ne 0 ]] && ! grep -qE "^clock report: done, [0-9]+ limits missed" "$log"; then
       tail -n 20 "$log"
@@ -39,10 +41,14 @@ for mode in func shift; do
     grep -E "^(== |$corner: )" "$log" || true
 
     # Check every section printed its figures and limits
-    expected=("^clock report: done" "^$corner: clock slew worst" "^$corner: clock slew limit")
+    expected=("^clock report: done")
+    for clock in core_clk cfg_clk; do
+      expected+=("^$corner: clock tree $clock pins read: " "^$corner: limit $clock clock slew ")
+    done
     if [[ $mode == func ]]; then
       for group in "s_axis inputs +core_clk" "s_axil inputs +cfg_clk" "m_axis outputs +core_clk" \
         "s_axil outputs +cfg_clk" "crossing +core_clk" "crossing +cfg_clk" "crossing offset" \
+        "tree core_clk +[0-9]+ sinks, insertion" "tree cfg_clk +[0-9]+ sinks, insertion" \
         "limit s_axis inputs skew" "limit s_axil inputs skew" "limit m_axis outputs skew" \
         "limit s_axil outputs skew" "limit crossing offset"; do
         expected+=("^$corner: $group")
@@ -77,4 +83,4 @@ if [[ ${#missed[@]} -ne 0 ]]; then
   done
   fail "${#missed[@]} limits missed"
 fi
-echo "clock report: PASS, every section and limit at ss and ff"
+echo "clock report: PASS, every section and limit at ss, tt and ff"

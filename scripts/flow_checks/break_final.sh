@@ -14,17 +14,22 @@ trap 'rm -rf "$work"' EXIT
 export FINAL_DB=$final
 
 # Case, the check that must catch it, and the words it must fail with
+# TARGET in the words stands for the instance that the break names on its "break: target" line.
 cases=(
-  "slvt       vt      SLVT share [0-9.]+% is over the limit"
-  "crossing   clock   missed func (ss|ff), crossing offset"
-  "port_skew  clock   missed func (ss|ff), m_axis outputs skew"
-  "slices     slices  sliced registers, 1 off their sites"
+  "slvt        vt      SLVT share [0-9.]+% is over the limit"
+  "crossing    clock   missed func (ss|tt|ff), crossing offset"
+  "port_skew   clock   missed func (ss|tt|ff), m_axis outputs skew"
+  "clock_slew  clock   ss: clock slew [0-9.]+ ps at \S+ \(core_clk [a-z ]+\), worst of [0-9]+ pins driven by TARGET, [1-9][0-9]* over the limit"
+  "slices      slices  sliced registers, 1 off their sites"
 )
 
 passed=0
 failed=0
 for entry in "${cases[@]}"; do
   read -r case check words <<< "$entry"
+  if [ -n "${CASES:-}" ] && [[ " $CASES " != *" $case "* ]]; then
+    continue
+  fi
   log=$work/$case.log
   echo "== $case"
 
@@ -37,6 +42,8 @@ for entry in "${cases[@]}"; do
     continue
   fi
   grep '^break: ' "$log"
+  target=$(sed -n 's/^break: target //p' "$log" | sed 's/[][\.*^$+?(){}|]/\\&/g')
+  words=${words//TARGET/"$target"}
 
   # Run the check on it
   case $check in

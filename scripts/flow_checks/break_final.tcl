@@ -64,6 +64,40 @@ switch $case {
     }
     puts "break: 5 BUFx4_ASAP7_75t_L added ahead of [$register getName]/CLK"
   }
+  clock_slew {
+    # Find the leaf buffer with the most register clock pins
+    set leaf ""
+    set most 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set sinks 0
+      foreach iterm [[$output getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+          incr sinks
+        }
+      }
+      if {$sinks > $most} {
+        set leaf $inst
+        set most $sinks
+      }
+    }
+    if {$leaf eq ""} {
+      error "no buffer drives register clock pins"
+    }
+
+    # Swap it to BUFx2 of the same threshold voltage
+    set strong [[$leaf getMaster] getName]
+    regexp {_ASAP7_75t_[A-Z]+$} $strong flavor
+    set weak [[ord::get_db] findMaster BUFx2$flavor]
+    if {$weak eq "NULL" || ![$leaf swapMaster $weak]} {
+      error "[$leaf getName] could not be swapped to BUFx2$flavor"
+    }
+    puts "break: [$leaf getName] downsized from $strong to [$weak getName], $most register clock pins on its net"
+    puts "break: target [$leaf getName]"
+  }
   slices {
     # Move one sliced register by a site width, keeping it fixed
     set moved ""
