@@ -22,8 +22,8 @@ module demod_lane_tb;
 
   // Case files
   localparam string CASE_DIR     = "tests/cases/";
-  localparam int    MAX_LINES    = 8192;
-  localparam int    MAX_PAIRS    = 8192;
+  localparam int    MAX_LINES    = 32768;
+  localparam int    MAX_PAIRS    = 32768;
   localparam int    HEADER_WORDS = 32;
   localparam logic [31:0] CASE_MAGIC = 32'h4445_4D31;
 
@@ -885,6 +885,8 @@ module demod_lane_tb;
     run_case("window_18");
     run_case("window_19");
     run_case("window_64");
+    $display("window sums at their limits, 8PSK near full scale with N = 64");
+    run_case("full_scale");
     $display("clamped settings take effect: all low, then all high");
     run_case("clamp_low");
     run_case("clamp_high");
@@ -896,8 +898,12 @@ module demod_lane_tb;
     run_case("first_offset");
     $display("forward slips down to the empty limit, symbols dropped (R9 counters)");
     run_case("slip_empty");
+    $display("a long forward drift: 35 symbols dropped, and the lone symbol held at the end is not carried over");
+    run_case("slip_empty_long");
     $display("backward slips up to the full limit, symbols lost (R9 counters)");
     run_case("slip_full");
+    $display("a long backward drift: 128 symbols lost");
+    run_case("slip_full_long");
   endtask
 
   // Count marker ends followed at the output by an empty cycle, to show that the case reached the hazard
@@ -926,6 +932,13 @@ module demod_lane_tb;
     check_gap_after_marker("rotations_qpsk");
     run_case("rotations_psk8");
     check_gap_after_marker("rotations_psk8");
+    $display("one wrong symbol at every correlator position, in every rotation, at threshold 32");
+    run_case("marker_sweep");
+    $display("the same markers at threshold 31 all hit, searched again after each loss");
+    run_case("marker_sweep_hits");
+    $display("decisions from before a restart match nothing: threshold 1 after a run of points 0 and 2");
+    run_case("restart_tail");
+    run_case("restart_first");
   endtask
 
   task automatic test_r1();
@@ -942,6 +955,8 @@ module demod_lane_tb;
     $display("R11: a carrier frequency offset that wraps the phase both ways, with markers");
     run_case("r11_qpsk");
     run_case("r11_psk8");
+    $display("estimate steps of theta' within 16 of both unwrap thresholds, on both sides");
+    run_case("unwrap_edges");
   endtask
 
   // Cut a running segment by a disable, and restart with other settings
@@ -1214,6 +1229,7 @@ module demod_lane_tb;
     logic [31:0] old_value;
     logic [1:0] response;
     logic [1:0] write_response;
+    logic [7:0] address;
     bit same_edge;
     logic [7:0] unmapped [4] = '{8'h30, 8'h40, 8'h80, 8'hFC};
     logic [7:0] read_only [6] = '{ADDR_STATUS, ADDR_FORWARD_SLIPS, ADDR_BACKWARD_SLIPS, ADDR_EMPTY_DROPS,
@@ -1233,6 +1249,20 @@ module demod_lane_tb;
     end
     check_reset_values("after unmapped writes");
     check_cleared_core("after unmapped writes", 0);
+
+    $display("unaligned addresses inside the register map give SLVERR, read zero and change nothing");
+    for (int word = 0; word <= 11; word++) begin
+      for (int low = 1; low < 4; low++) begin
+        address = 8'(4 * word + low);
+        axil_read_timed(address, data, response, 0, 0);
+        check(response == SLVERR && data == 32'd0,
+              $sformatf("read of unaligned %02h: response %0d data %08h", address, response, data));
+        axil_write_timed(address, 32'hFFFF_FFFF, 4'hF, response, 0, 0, 0);
+        check(response == SLVERR, $sformatf("write of unaligned %02h: response %0d", address, response));
+      end
+    end
+    check_reset_values("after unaligned writes");
+    check_cleared_core("after unaligned writes", 0);
 
     $display("writes to read-only registers give OKAY and are ignored");
     foreach (read_only[i]) begin
