@@ -123,7 +123,8 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: final views
 	signoff run signoff/demod_lane.toml -j $(NUM_CORES) $(if $(RECORD),--record) || status=$$?; \
-	$(MAKE) -k --no-print-directory check-floorplan check-slices-final check-vt clock-report four-state scan-shift || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan check-slices-final check-vt clock-report four-state \
+	  four-state-synth four-state-final scan-shift || status=1; \
 	exit $${status:-0}
 
 # Floorplan and scan check
@@ -174,16 +175,60 @@ check-broken-final: $(STAGES)/6_final.odb $(STAGES)/6_final.spef
 early: $(PLACED)
 	signoff run signoff/demod_lane.toml --early $(PLACED)
 
-# Continuous integration
-.PHONY: ci four-state
+# Four-state reset check on the RTL, the synthesized and the final netlist
+.PHONY: four-state four-state-synth four-state-final
 four-state:
 	tests/four_state/run.sh --build $(BUILD_DIR)/four_state
 
+four-state-synth: $(SYNTH_RESULTS)/1_2_yosys.v
+	tests/four_state/run.sh --netlist $< --build $(BUILD_DIR)/four_state_synth
+
+four-state-final: $(STAGES)/6_final.v
+	tests/four_state/run.sh --netlist $< --build $(BUILD_DIR)/four_state_final
+
+# Continuous integration
+.PHONY: ci
+
+# The sign-off subset and the model tests run beside the flow, and each half of NUM_CORES goes to
+# one side. Synthesis and the placer's rebuffering run on one thread, so the flow gains little from
+# more. Both sides run to their end and CI fails when either fails. The flow prints as it runs,
+# and the other side's log follows as one block, so that failure messages never interleave.
 ci:
-	signoff run signoff/demod_lane.toml --only lock,design,bench,mutants -j $(NUM_CORES)
-	python3 tests/test_model.py
-	tests/four_state/run.sh --build $(BUILD_DIR)/four_state
-	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-slices
+	@mkdir -p $(BUILD_DIR)/ci
+	@flow_threads=$$(( ($(NUM_CORES) + 1) / 2 )); \
+	check_jobs=$$(( $(NUM_CORES) - flow_threads > 0 ? $(NUM_CORES) - flow_threads : 1 )); \
+	checks_log=$(BUILD_DIR)/ci/checks.log; \
+	start=$$(date +%s); \
+	echo "ci: sign-off subset and model tests at -j $$check_jobs, log in $$checks_log"; \
+	echo "ci: flow through placement at $$flow_threads threads"; \
+	{ \
+	  status=0; \
+	  signoff run signoff/demod_lane.toml --only lock,design,bench,coverage,mutants -j $$check_jobs || status=1; \
+	  python3 tests/test_model.py || status=1; \
+	  $(MAKE) --no-print-directory four-state || status=1; \
+	  echo "checks: finished after $$(( $$(date +%s) - start )) s"; \
+	  exit $$status; \
+	} > $$checks_log 2>&1 & \
+	checks=$$!; \
+	flow_status=0; \
+	if $(MAKE) --no-print-directory flow-ci NUM_CORES=$$flow_threads; then \
+	  $(MAKE) --no-print-directory -k early check-floorplan check-slices NUM_CORES=$$flow_threads || flow_status=1; \
+	else \
+	  flow_status=1; \
+	  echo "ci: placement failed, so early sign-off, check-floorplan and check-slices did not run"; \
+	fi; \
+	flow_seconds=$$(( $$(date +%s) - start )); \
+	checks_status=0; \
+	wait $$checks || checks_status=1; \
+	echo "== sign-off subset, model tests and four-state simulation"; \
+	cat $$checks_log; \
+	echo "ci: flow and its checks $$([ $$flow_status = 0 ] && echo passed || echo FAILED) after $$flow_seconds s"; \
+	echo "ci: sign-off subset and tests $$([ $$checks_status = 0 ] && echo passed || echo FAILED), log in $$checks_log"; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	exit $$(( flow_status | checks_status ))
+
+# Hand-off views read back
+.PHONY: views-check
+views-check: views
+	@OPENROAD="$(OPENROAD)" STA="sta -no_init -no_splash -exit -threads $(NUM_CORES)" \
+	  scripts/views_check/run.sh $(STAGES) --out $(BUILD_DIR)/views_check
