@@ -1,0 +1,476 @@
+Gossan-DEMOD lane integration notes
+===================================
+
+``demod_lane`` is a hard macro of 313.200 x 78.300 um that demodulates one
+lane of the receiver: samples from the channelizer come in on the west
+edge, and soft symbols for the LDPC decoder and the AXI4-Lite slave leave
+on the east edge. The receiver uses four copies of it, one for each
+carrier and polarization, stacked north to south. These notes tell you how
+to place the lanes, feed them power and clocks, reset and test them, and
+what the hand-off views contain. Ports and registers are tabulated in
+*Gossan-DEMOD lane interface*, and the function is specified in
+*Gossan-DEMOD lane specification*.
+
+Every figure here comes from run R4, the signed-off build, unless another
+run is named. Each figure that the views give is printed again by
+``make views-check`` (see `Views read back`_), so you can take the same
+figures from a later build with that one command.
+
+Placement
+---------
+
+Outline
+~~~~~~~
+
+================================ ============================================
+item                             run R4
+================================ ============================================
+die                              313.200 x 78.300 um, aspect 4.0000
+core                             304.560 x 76.140 um, from (4.320, 1.080) um
+rows                             282 rows of 0.27 um
+margins                          1.080 um north and south, 4.320 um east and
+                                 west
+signal pins                      101 on the west edge, 154 on the east edge,
+                                 all on M4, none on the north or south edge
+supply pins                      14 VDD and 14 VSS stripes on M9
+================================ ============================================
+
+Positions and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four lanes (two carriers, two polarizations) are identical, so the
+chip decides which lane takes which position through the channelizer's
+and the decoder's wiring. Place them in one column, north to south, each
+lane's south edge on the north edge of the lane below. The column is
+313.200 x 313.200 um.
+
+Use R0 or MX for every lane. Both keep the sample input and the clocks on
+the west edge, the symbol output and AXI4-Lite on the east edge, and the
+M9 supply stripes on the same x positions, so the stripes line up through
+the column. MX mirrors the order of the pins along each edge. R0 in every
+position is the simplest choice, because the channelizer then meets the
+same pin pattern every 78.300 um.
+
+=========== ==================================================================
+orientation effect
+=========== ==================================================================
+R0          reference placement
+MX          pins stay on their edges in mirrored order, stripes stay in line
+MY, R180    west and east pins change sides, against the data flow, and the
+            VDD and VSS stripes move 14.160 and 18.360 um off the R0
+            stripes, so they no longer line up with the other lanes
+=========== ==================================================================
+
+The core has an even number of rows (282), so the same rail runs along
+both long edges of the core. In run R4 that rail is VSS at the south and
+at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
+VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
+abutment.
+
+Edges
+~~~~~
+
+The LEF blocks every layer from M1 to M9 over the full width from
+y = 0.841 to 77.657 um. Between two abutted lanes this leaves a band of
+1.484 um (0.643 um of the lower lane and 0.841 um of the upper one) with
+no lane geometry in it.
+
+====== ====================================== =====================================
+edge   what is on it                          what may sit next to it
+====== ====================================== =====================================
+north  no pins, VSS rail inside the margin    another lane, abutted, or any block
+                                              that keeps its own spacing to the
+                                              obstruction at y = 77.657 um
+south  no pins, VSS rail inside the margin    as north, with the obstruction from
+                                              y = 0.841 um
+west   sample input, ``core_clk``,            the channelizer, abutted, with its
+       ``cfg_clk``, ``core_rst_n``,           outputs on the lane's pin tracks
+       ``scan_en``, ``scan_in``
+east   symbol output, AXI4-Lite,              the decoder and the AXI4-Lite
+       ``cfg_rst_n``, ``scan_out``            fabric
+====== ====================================== =====================================
+
+Power
+-----
+
+The lane takes power only through its M9 stripes, which run north to
+south across the block.
+
+====== ======= ========= ========= =============== =======================
+net    stripes width     pitch     first stripe    extent
+====== ======= ========= ========= =============== =======================
+VDD    14      1.600 um  21.600 um x = 8.320 um    y = 1.071 to 77.229 um
+VSS    14      1.600 um  21.600 um x = 6.220 um    y = 1.071 to 77.229 um
+====== ======= ========= ========= =============== =======================
+
+Run your M9 straps north to south on exactly these x positions over the
+whole column, so that each strap lands on one stripe of every lane. The
+stripes of two abutted lanes end 2.142 um apart, and your strap bridges
+that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
+only way in. Inside the
+lane, the M9 stripes feed an M8 mesh, M7 straps, M5 and M6 straps and the
+M1 and M2 rails.
+
+The static drop of run R4 was computed at TT (0.7 V) with the workload
+run's activity and ideal supplies at the 28 stripes. It is 1.27% on VDD
+(8.87 mV) and 1.25% on VSS (8.77 mV), both at the power-term register file
+``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
+specification's 2% per rail. The lane's drop adds to the drop in your
+mesh, so the lane uses 63% of the 2% on each rail. Your mesh may drop at
+most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps and
+the lane's stripes. The lane draws 87.08 mW at TT on the workload run
+(run R4), about 124 mA.
+
+The specification counts 3 mW for each register file in the drop
+analysis. The sign-off configuration adds those 3 mW to each instance, on
+top of the 6.06 mW that the register file's Liberty gives on the workload
+run, so the drop analysis of run R4 counted 9.06 mW for each of the four
+(36.24 mW in all, within the 87.08 mW). Both figures rest on the register
+files' Liberty and are estimates.
+
+Clocks
+------
+
+``core_clk`` (909 ps) enters on M4 at y = 33.072 um of the west edge and
+``cfg_clk`` (1818 ps) at y = 33.840 um. ``cfg_clk`` is ``core_clk``
+divided by two outside the lane. Your divider must deliver it at the lane's
+pin 0 to 50 ps after ``core_clk``, because every constraint mode of the
+lane times the transfers between the two clocks across exactly that
+window. In run R4 the two trees then reach their crossing registers with
+``cfg_clk`` 4.2 to 54.2 ps after ``core_clk`` at SS and -5.7 to 44.3 ps
+at FF.
+
+The ``core_clk`` pin loads its driver with 13.9 fF, and ``cfg_clk`` with
+1.2 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
+at the pin, the driver alone takes 41.2 to 47.1 ps on ``core_clk`` at SS.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+For your clock balancing, the insertion delay runs from each clock pin,
+after the driver, to every register and register-file clock pin, early and
+late, with 5% on-chip variation (run R4, flat timing with extracted
+parasitics).
+
+====== ========== ============== ============== ============ ==============
+corner clock      min (ps)       mean (ps)      max (ps)     clock pins
+====== ========== ============== ============== ============ ==============
+SS     core_clk   273.3          344.6          407.5        8,719
+SS     cfg_clk    336.6          361.5          386.9        87
+TT     core_clk   200.6          261.3          309.6        8,719
+TT     cfg_clk    258.4          277.8          297.6        87
+FF     core_clk   161.5          214.0          260.9        8,719
+FF     cfg_clk    212.9          229.4          246.1        87
+====== ========== ============== ============== ============ ==============
+
+The Liberty views also carry each tree as clock tree path arcs, with a
+narrower spread (SS: 291.9 to 393.5 ps on ``core_clk``, 351.2 to 365.2 ps
+on ``cfg_clk``).
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+The lane's constraints limit the transition on every clock path to 90 ps
+at SS, in both modes. The specification derives this limit in its section
+"Floorplan and clocking". Drive both clock pins so that the transition at
+the pin stays within it.
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift both clocks run at 100 MHz (10 ns), ``scan_en`` is held at
+1, and every port budget is 40% of the period.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Your reset
+controller must synchronize them.
+
+============== ============= ================================================
+reset          minimum       what it does alone
+============== ============= ================================================
+``core_rst_n`` 18 core_clk   drops the sample stream, clears every valid bit,
+               cycles        the estimators, the counters and STATUS, and
+                             holds ``m_axis_tvalid`` low. The register file
+                             and the AXI4-Lite slave keep running. When it
+                             ends with ENABLE set, the lane starts and takes
+                             its first sample 22 edges after ``core_rst_n``
+                             is first sampled high.
+``cfg_rst_n``  3 cfg_clk     returns the register file to its reset values
+               cycles        and resets the AXI4-Lite slave. ENABLE is then
+                             0, so the core stops once the cleared enable
+                             reaches it. The core keeps running until then.
+============== ============= ================================================
+
+You may assert the resets in any order or together, and release them in
+any order. At power-up, hold both for at least their minimum lengths. The
+lane then stays stopped until software writes ENABLE = 1.
+
+No port accepts a transfer while the logic behind it is in reset. The
+AXI4-Lite READY and VALID outputs are low from the second ``cfg_clk`` edge
+after ``cfg_rst_n`` is first sampled low until the second edge after it is
+first sampled high. READY can still be high in the first two cycles of a
+configuration reset, so your fabric must not start an access while it
+asserts the reset. Samples presented in the first cycles of a core reset
+may be accepted, and the reset then discards them. The budget of each
+reset input is 40% of its clock period.
+
+Port timing
+-----------
+
+Every budget below counts from the mean clock arrival at the lane's own
+registers. The lane assumes that your clock reaches the registers of the
+channelizer, the decoder and the fabric at the same time as its own port
+registers (mean insertion 344.6 ps on ``core_clk`` at SS in run R4).
+
+================== ========= ============ ================================================
+interface          clock     budget       what the neighbour must meet
+================== ========= ============ ================================================
+``s_axis_*``       core_clk  364 ps in    the channelizer's clock-to-output and wire
+                                          delay within 364 ps of its clock edge
+``m_axis_*``       core_clk  410 ps out   the decoder's wire delay and setup within
+                                          410 ps before its next clock edge
+``s_axil_*`` in    cfg_clk   1.0 ns in    the fabric's outputs valid within 1.0 ns of
+                                          its ``cfg_clk`` edge
+``s_axil_*`` out   cfg_clk   1.0 ns out   the fabric's wire delay and setup within
+                                          1.0 ns
+``core_rst_n``     core_clk  364 ps in    40% of the period
+``cfg_rst_n``      cfg_clk   727 ps in    40% of the period
+``scan_in``        own chain 40% in,      0 to 14 on core_clk, 15 on cfg_clk, in
+                             45% out      function mode
+================== ========= ============ ================================================
+
+The lane assumes ``BUFx2_ASAP7_75t_L`` driving every input, 4 fF on every
+output and 8 fF on the AXI4-Lite outputs, which go further.
+
+Every input goes first to a flip-flop, through hold buffers where the lane
+needs them. Every output comes straight from a flip-flop through one
+inverter or buffer, because the kit's scan flop has only an inverted
+output. This holds for ``m_axis_*``, every ``s_axil_*`` output and
+``scan_out``, so no path runs from an input port to an output port.
+
+The Liberty views give setup and hold at the inputs and clock-to-output
+delay at the outputs, counted from the clock at the pin, for you to time
+the lane at the chip level. The next table compares them with the lane's
+own flat timing at each corner (run R4): OpenSTA on ``6_final.odb`` with
+``6_final.spef``, that corner's libraries and the functional constraints,
+counted from the clock pin after the driver and without clock
+uncertainty, as the model counts. The differences are model minus flat,
+over every arc of the group.
+
+======= ================ ========== ========= ================ ================ ================
+check   ports            SS model   SS flat   SS difference    TT difference    FF difference
+======= ================ ========== ========= ================ ================ ================
+setup   ``s_axis_*``     -141.6     -103.4    -41.6 to -34.4   -34.3 to -29.5   -29.5 to -26.4
+setup   ``s_axil_*``     220.0      272.5     -53.0 to -34.8   -37.4 to -25.2   -28.1 to -19.6
+setup   resets           -60.3      -17.1     -44.5 to -34.2   -36.6 to -24.6   -31.6 to -19.3
+setup   ``scan_in``      -151.8     -114.4    -55.3 to -35.4   -37.3 to -30.1   -29.6 to -26.8
+hold    ``s_axis_*``     215.7      228.7     -15.5 to -8.4    -6.4 to -2.0     -1.5 to +1.0
+hold    ``s_axil_*``     126.1      151.6     -34.5 to -21.4   -24.6 to -16.4   -18.7 to -13.7
+hold    resets           127.3      152.8     -29.9 to -19.4   -21.6 to -9.7    -16.7 to -4.8
+hold    ``scan_in``      226.5      236.2     -15.6 to +0.7    -6.4 to -1.3     -7.3 to +1.5
+output  ``m_axis_*``     557.7      583.4     -60.0 to -18.7   -34.2 to -9.1    -21.3 to -3.9
+output  ``s_axil_*``     607.6      645.8     -58.0 to -33.0   -42.3 to -24.2   -33.4 to -18.9
+output  ``scan_out``     613.4      640.0     -33.2 to -18.4   -24.2 to -8.9    -18.9 to -3.8
+======= ================ ========== ========= ================ ================ ================
+
+Values are in ps. The model and flat columns give the worst arc of the
+group at SS. Every difference but a few hold arcs is negative, so the
+models are optimistic: they ask for less setup and hold, and promise
+earlier outputs, than the lane's flat timing gives. The gap grows from FF
+to SS, roughly like the 5% derate on the lane's clock tree and paths. Its
+cause has not been traced. Until the views are fixed,
+add the SS differences of this table to your margins, or time the lane
+flat from its netlist and parasitics.
+
+Scan
+----
+
+The lane has 16 scan chains. The memories are not in them.
+
+====== ========= ====== ====================================== =====================================
+chain  clock     flops  first flop                             last flop
+====== ========= ====== ====================================== =====================================
+0      core_clk  581    ``u_timing/word_data[2]``              ``u_symbol_delay/read_valid_q[1]``
+1      core_clk  581    ``u_timing/word_data[9]``              ``u_symbol_delay/rd_pointer_q[0]``
+2      core_clk  581    ``u_timing/word_data[17]``             ``u_frame_sync/history_q[22][7]``
+3      core_clk  581    ``u_timing/word_data[25]``             ``u_output/m_axis_tuser[0]``
+4      core_clk  581    ``u_timing/word_data[33]``             ``u_frame_sync/history_q[32][7]``
+5      core_clk  581    ``u_timing/word_data[35]``             ``u_frame_sync/history_q[31][1]``
+6      core_clk  581    ``u_timing/word_data[40]``             ``u_output/m_axis_tuser[1]``
+7      core_clk  581    ``u_timing/word_data[44]``             ``u_control/full_drops_q[10]``
+8      core_clk  581    ``u_timing/word_data[70]``             ``u_control/full_drops_q[11]``
+9      core_clk  581    ``u_timing/word_data[55]``             ``u_control/forward_slips_q[5]``
+10     core_clk  581    ``u_timing/word_data[59]``             ``u_control/forward_slips_q[11]``
+11     core_clk  581    ``u_timing/word_data[65]``             ``u_control/forward_slips_q[13]``
+12     core_clk  581    ``u_timing/abs_q_q[0][9]``             ``u_frame_sync/until_end_q[7]``
+13     core_clk  581    ``u_timing/word_data[78]``             ``u_frame_sync/until_end_q[8]``
+14     core_clk  581    ``u_timing/square_q_q[1][16]``         ``u_phase/write_address_q[0]``
+15     cfg_clk   87     ``u_control/threshold_q[1]``           ``u_control/s_axil_rvalid``
+====== ========= ====== ====================================== =====================================
+
+These are the chains of run R4 (chain report of the stitch, cell suffixes
+left out). The stitch orders flops by location, so another build can
+change the first and last flops.
+``scan_in[0]`` to ``scan_in[15]`` sit in chain order, south to north, at
+the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
+to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
+27.984 um). Each chain ends on a flop that the minimum resets clear, and
+each ``scan_out`` has its own buffer. The kit's scan flop has only an
+inverted output, and every chain of run R4 inverts from ``scan_in`` to
+``scan_out``, so your patterns must allow for it.
+
+``scan_en`` is held at 0 in function and at 1 in scan shift, so neither
+constraint mode times it. Timed as a plain ``core_clk`` input (run R4), it
+must be stable 4,008 ps before a ``core_clk`` edge at the pin and held
+419 ps after it at SS (3,125 and 320 ps at TT, 2,650 and 264 ps at FF).
+It reaches its last flop (``u_output/m_axis_tdata[10]``) 3,400 ps after
+the pin at SS, through a chain of repair buffers. Change ``scan_en`` at
+least one shift period (10 ns) before the next clock edge.
+
+Gate-level simulation
+---------------------
+
+Simulate the netlist ``6_final.v`` with these models:
+
+- the kit's cell models, written for the cells that a netlist uses by
+  ``scripts/scan_shift/cell_models.py``. It takes the kit's RVT Verilog
+  model for every threshold flavour, strips the timing checks and gives
+  flop and latch outputs a delay of 10 ps.
+- ``tb/models/ICGx2_ASAP7_75t_L.v`` for the clock gate.
+- ``tb/models/fakeregfile_128x64.sv`` and ``fakeregfile_64x64.sv`` for the
+  register files. The kit ships no usable simulation model for them, so
+  the project wrote its own.
+
+``scripts/scan_shift/run.sh`` shifts all 16 chains of the final netlist
+and passed on run R4. ``tests/four_state/run.sh --netlist`` runs the
+four-state reset check (Icarus, from an unknown start, both resets at
+their minimum lengths) on a netlist. On the final netlist of run R4,
+``scan_out`` is known from the first cycle after the resets until the
+stream starts. From cycle 624, ``m_axis_tvalid``, ``m_axis_tkeep``,
+``m_axis_tuser`` and ``scan_out`` turn unknown, and the run delivers 57
+output beats against the RTL's 402. The unknowns come from two flops of
+the timing estimator whose next states a SAT miter proved independent of
+their unknown inputs, so this is gate-level pessimism (*Gossan-DEMOD lane
+verification*, section "Own checks"). The run stays a listed miss.
+
+**Run R5 (pending): the four-state result on the new build's final netlist
+is not in yet.**
+
+Views
+-----
+
+``make final views`` writes every view into the build's ``flow`` folder.
+``flow/scripts/final.tcl`` writes the database, DEF, netlist, LEF, SPEF and
+SDC at the end of the flow, ``flow/backend.mk`` streams the GDS, and
+``flow/scripts/views.tcl`` writes the Liberty views, one session per
+corner.
+
+================================= ======================= =====================================
+view                              corner                  how it was made
+================================= ======================= =====================================
+``6_final.gds``                   none                    KLayout streams ``6_final.def`` with the
+                                                          kit's cell layouts. The register files
+                                                          have no layout and stay empty cells.
+``6_final.lef``                   none                    ``write_abstract_lef
+                                                          -bloat_occupied_layers``, pins and
+                                                          full-width obstructions
+``6_final.v``                     none                    ``write_verilog`` without fill and tap
+                                                          cells, one flat module
+``6_final.spef``                  one set of RC rules     ``extract_parasitics`` with the kit's
+                                  for every corner        single rule file
+``6_final.sdc``                   SS and FF loaded        the functional constraints as read,
+                                                          written by ``write_sdc``
+``demod_lane_{ss,tt,ff}.lib``     SS, TT, FF              ``write_timing_model`` on the routed
+                                                          lane with ``6_final.spef`` and
+                                                          ``6_final.sdc`` less its driving cells
+================================= ======================= =====================================
+
+The Liberty views hold the functional mode only. ``scan_en`` has no arc in
+them, and the scan shift timing is not modelled. They declare ``VDD`` and
+``VSS`` as plain input pins with no capacitance, not as supply pins, and
+their area is the cell area (14,032.8 um2), not the die.
+
+The register files have a typical view only. The lane's sign-off derates
+them by 10% at every corner, so every path to or from them, the power and
+the drop are estimates. No arc of the Liberty views passes through a
+register file, but the insertion delays above include the register files'
+clock pins, and the SS and FF views rest on the same typical figures
+inside.
+
+Views read back
+---------------
+
+``scripts/views_check/run.sh FLOW_FOLDER`` (``make views-check`` for the
+current build) reads each view of a build in a fresh tool session and
+prints what it finds. It fails on any finding, and on a session that
+stops early. It was run on the build folder of run R4.
+
+============== ==========================================================================
+view           what was read and what it showed (run R4)
+============== ==========================================================================
+LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
+               die. 101 signal pins on the west edge and 154 on the east edge, each on the
+               edge that *Gossan-DEMOD lane interface* gives it, none on the north or south
+               edge. VDD and VSS on M9 only, 14 stripes each at one pitch. M1 to M7 blocked
+               over every row.
+four lanes     four instances of the LEF's macro in one OpenROAD block, north to south,
+               once all in R0 and once alternating R0 and MX. In both stacks the lanes abut
+               without overlap over 313.200 x 313.200 um, no signal pin lies on an
+               abutting edge, and the VDD and VSS stripes of all four lanes share their
+               x positions. Each placed pin was checked against the database's own pin box.
+GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die exactly.
+               The only empty cells are the two register-file masters, with four
+               instances.
+netlist        read and linked by OpenSTA with the SS cell libraries and the register
+               files' Liberty, with no message. 100,532 instances, 100,859 nets, 255
+               ports. No input floats. The 17,700 open pins are all of the listed kinds:
+               17,616 internal pins of scan flops and clock gates, and the outputs of the
+               84 dummy loads (``clkload*``) that the clock tree adds.
+SPEF           read by OpenSTA on that netlist with no message. It holds 100,734 nets.
+               Every netlist net is in it except 125 nets with a single connection (unread
+               inputs, unused register-file read bits and cell outputs that drive nothing),
+               which need no wire. No SPEF net is missing from the netlist.
+SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``, each read
+               on the final netlist and parasitics, with no message. ``check_setup`` is
+               clean for the two functional files. In shift mode it counts 15,120
+               unconstrained endpoints, because OpenSTA passes no clock edge through a
+               clock gate whose test enable is held at 1. That count is printed and not
+               judged.
+Liberty        the three views, an arc at every port but the 36 unused bits that the
+               sign-off configuration lists, ``scan_en`` (held by case analysis) and the
+               supplies. The setup, hold and clock-to-output figures were compared with
+               the flat lane (table in `Port timing`_). The check fails here: 706 arcs
+               at SS, 596 at TT and 448 at FF are more than 5 ps optimistic.
+============== ==========================================================================
+
+The read-back of run R4 therefore ends in FAIL, on the Liberty views
+alone. Fed a copy of run R4's LEF with ``s_axis_tvalid`` moved to the
+north edge, the check also fails on the LEF (the pin on the north edge,
+and the pin on an abutting edge in all eight stacked lanes).
+
+What is not signed off
+----------------------
+
+Run R4 ends in SIGNOFF PASS. These points are weaker than that verdict:
+
+- The DRC deck ran on 52 of the die's 256 windows. Markers in the 19 rules
+  that stock blocks also break (48,940 in run R4) are not judged.
+- The hold margin at FF is 7.2 ps. Flat timing inside the receiver can
+  take 4 to 6 ps from a block's hold, and the flow has no hold ECO after
+  routing.
+- The register files have typical timing only, and their power comes from
+  Liberty, so paths that touch them, the power and the drop are estimates.
+- The gate-level four-state run on the final netlist fails (see
+  `Gate-level simulation`_), and it is not part of ``make signoff``.
+- Another draw of mutants (``--seed 2``) catches 76.7%, below the
+  specification's 85%.
+- Run R4 was built before the clock transition limit. Its clock tree
+  reaches 184.2 ps at the input of ``clkbuf_leaf_6_core_clk_regs`` at SS,
+  over the 90 ps that the constraints now set. Sign-off judged only the
+  register clock pins at TT (46.2 ps against 60 ps).
+- The Liberty views are optimistic against the flat lane (see
+  `Port timing`_), and they model the functional mode only.
+- The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
+  route onto them was not tried.
