@@ -27,7 +27,8 @@ $(eval $(call back_stage,4_2_repair,flow/scripts/repair.tcl,$(STAGES)/4_1_cts.od
 $(eval $(call back_stage,5_1_global_route,flow/scripts/global_route.tcl,$(STAGES)/4_2_repair.odb,$(SDC_FILES)))
 $(eval $(call back_stage,5_2_fill,flow/scripts/fill.tcl,$(STAGES)/5_1_global_route.odb))
 $(eval $(call back_stage,5_3_detail_route,flow/scripts/detail_route.tcl,$(STAGES)/5_2_fill.odb))
-$(eval $(call back_stage,6_final,flow/scripts/final.tcl,$(STAGES)/5_3_detail_route.odb,$(SDC_FILES),MODE=func SDC=$(FUNC_SDC)))
+$(eval $(call back_stage,5_4_eco,flow/scripts/eco.tcl,$(STAGES)/5_3_detail_route.odb,$(SDC_FILES)))
+$(eval $(call back_stage,6_final,flow/scripts/final.tcl,$(STAGES)/5_4_eco.odb,$(SDC_FILES),MODE=func SDC=$(FUNC_SDC)))
 
 # Final files written beside the database
 FINAL := $(STAGES)/6_final
@@ -67,8 +68,9 @@ $(REPORTS)/6_final_layout.png: $(FINAL).odb flow/scripts/views_image.tcl
 clock-report: $(FINAL).odb $(FINAL).spef
 	@OPENROAD="$(OPENROAD)" scripts/clock_report/run.sh $(FINAL).odb
 
-.PHONY: route final views
+.PHONY: route eco final views
 route: $(STAGES)/5_3_detail_route.odb
+eco: $(STAGES)/5_4_eco.odb
 final: $(FINAL).gds $(REPORTS)/6_final_shift.rpt $(REPORTS)/6_final_layout.png
 views: $(FINAL).gds $(FINAL).lef $(FINAL).v $(FINAL).spef $(FINAL).sdc \
   $(STAGES)/demod_lane_ss.lib $(STAGES)/demod_lane_tt.lib $(STAGES)/demod_lane_ff.lib
