@@ -23,146 +23,271 @@ run            what it shows
 ============== ===================================================================
 ``R2``         QPSK and 8PSK at a carrier phase of 0.01 turn with 15% random
                gaps, all settings at reset values (R2)
-``window``     N = 16, 17, 18, 19 and 64, every clamp, byte strobes (R4, R26)
+``window``     N = 16, 17, 18, 19 and 64, every clamp, byte strobes, 8PSK near
+               full scale with the window sums at their limits (R4, R26)
 ``slips``      first offset of 1.5 samples, slips to the empty and full limits,
-               counters read after known slips (R9, R10, R21)
+               counters read after known slips, long drifts to 35 empty and
+               128 full drops (R9, R10, R21)
 ``frame``      flywheel, loss and relock, every rotation for both M, an empty
                cycle right after the markers, a marker with one wrong symbol
                at threshold 32, a search hit on symbol 1 one symbol ahead of
-               the end expected before a loss (R3, R19, R22, R27)
+               the end expected before a loss, markers with one wrong symbol
+               through every rotation and correlator position at thresholds
+               32 and 31, a restart at threshold 1 (R3, R19, R22, R27)
 ``resets``     core and configuration resets alone and together at their
                minimum lengths, mid-traffic, from a random start, an access in
                the first cycle after each, a core reset in each cycle of the
                ENABLE transfer (R24, R28)
-``axil``       unmapped address, write and read at one edge, AW before W and W
-               before AW, read-only writes, the enable delay (R29)
+``axil``       unmapped and unaligned addresses, write and read at one edge,
+               AW before W and W before AW, read-only writes, the enable delay
+               (R29)
 ``R1``         input gaps including 64 idle cycles inside a block, forward
                slips at an empty buffer (R1, R18)
 ``R5``         a backward slip followed by a wrap at the next block (R5)
 ``R6``         random start and reset (R6)
 ``R7``         disable and re-enable mid-stream with M changed (R7, R25)
 ``R11``        carrier phase wrapping both ways with a wrap in a marker's last
-               pair (R11, R17)
+               pair, estimate steps next to both unwrap thresholds (R11, R17)
 ``workload``   a sustained stream with 12 forward and 13 backward slips;
                prints ``FIGURE symbols_per_cycle`` (2.0)
 ============== ===================================================================
 
 Run with ``signoff run signoff/demod_lane.toml --only lock,design,bench``.
-All twelve runs pass on the RTL of commit 85b2b11, in about 21 s including
-the build.
+All twelve runs pass on the RTL, and on the synthesized and final
+netlists of run R5 (sign-off's ``bench`` and ``gatesim`` checks). The RTL
+runs take about 23 s including the build.
 
 Coverage and mutants
 --------------------
 
-``signoff run signoff/demod_lane.toml --only bench,coverage,mutants`` on the
-frozen RTL gave 100% of lines (1130) and 100% of branches (363), and caught
-96.7% of the 30 mutants over all modules (29) and 90% of the 20 in control
-logic (18). Three mutants survive. Each was compared with the design at
-every port in every cycle of all twelve runs:
+You measure coverage and mutants with::
 
-================================================== ==========================================
-survivor                                           why no run catches it
-================================================== ==========================================
-``active | active_q`` stuck at 1 in the clock-gate  the gate stays open while the unit is
-enable of ``u_farrow``                             stopped. ``clear`` is unchanged, so every
-                                                   valid bit reads 0 as before, and only
-                                                   ``m_axis_tdata`` differs, in 33 cycles
-                                                   with ``m_axis_tvalid`` low. AXI4-Stream
-                                                   leaves TDATA undefined without TVALID, so
-                                                   no run checks it there.
-``active_q`` stuck at 0 in the clock-gate enable    the gate closes one edge early at a stop.
-of ``u_symbol_delay``                              The next edge that opens it has ``run``
-                                                   low, so it clears the same state, and the
-                                                   register file rewrites the same word
-                                                   meanwhile. No port differs in any cycle.
-``~rst_q`` stuck at 1 in ``u_symbol_delay``'s       the unit ignores its own reset stage.
-``active``                                         ``u_phase`` and ``u_farrow`` take the
-                                                   reset earlier, and the lane enable drops
-                                                   in every core reset, which clears the unit
-                                                   about 9 cycles later, before any valid can
-                                                   arrive. No port differs in any cycle.
-================================================== ==========================================
+    signoff run signoff/demod_lane.toml --only bench,coverage,mutants -j 4
 
-The three reasons are argued from the RTL, not proved, so the mutants stay
-listed as survivors. Two earlier survivors are now killed by the ``frame``
-run: ``u_frame_sync.match[52]`` stuck at 1 (a marker with symbol 11 wrong
-in rotation 6 at threshold 32 must not lock) and ``~end1`` stuck at 1 in
-``end_now_q``. The reason once given for the second, that a frame length
-of 64 or more never lets the counter read 2 at a frame end, holds only in
-lock. While searching, the counter runs on from the lost lock, and a hit
-on symbol 1 exactly ``F - 1`` symbols after a loss on symbol 0 finds it at
-2 (case ``search_after_loss``, ``F = 64``, ``L = 1``).
+CI runs this default draw. ``--seed 1``, ``--seed 2`` and ``--seed 3`` draw
+other mutants from the same RTL. All figures below come from the RTL of
+commit a29391d, in which the timing estimator's block sums and serial arg
+clear on reset. "Before" is the bench of that commit, run on a working tree
+on top of commit 25da9b9 whose RTL, bench and configuration equal those of
+a29391d. "After" is the bench with the new cases below, run on the working
+tree on top of commit cbd70d5. Every draw, before and after, covers 100% of
+the lines (1141) and of the branches (366).
 
-Another draw of mutants (``--seed 2``) catches only 76.7% of 30, below the
-specification's 85%, with nine survivors: ``u_control.empty_drops_q[5]``
-(no run counts 32 empty drops), high iteration bits of ``timing_arg`` and
-``phase_arg``, ``previous_prime_q[4]`` inverted, a clear-address constant
-of ``history_q`` (a stale entry after a restart), ``u_farrow.product2_q``
-bit 2, and three gate or reset mutants like those above. CI runs the
-default draw. These are weaknesses of the bench that are still open.
+======== ============= ============= ============= =============
+draw     all modules,  all modules,  control,      control,
+         before        after         before        after
+======== ============= ============= ============= =============
+default  96.7% (29)    96.7% (29)    90% (18)      90% (18)
+seed 1   83.3% (25)    93.3% (28)    70% (14)      75% (15)
+seed 2   76.7% (23)    86.7% (26)    90% (18)      95% (19)
+seed 3   80.0% (24)    93.3% (28)    100% (20)     100% (20)
+======== ============= ============= ============= =============
+
+The counts in parentheses are mutants caught of 30 over all modules and of
+20 in control logic. The specification's bars are 85% over all modules and
+70% in control logic. Before the new cases, seeds 1, 2 and 3 fell below the
+first.
+
+The new cases add 47,438 simulated cycles to the twelve runs (104,735
+before, 152,173 after) and take the runs' own simulation time from 0.7 s to
+1.4 s. ``signoff run signoff/demod_lane.toml --only bench -j 4`` took 22 s
+before and 23 s after, most of it the build.
+
+New cases
+~~~~~~~~~
+
+``tests/gen_cases.py`` writes each case from the model and refuses to write
+one that does not reach what it is meant to test.
+
+===================== ========== ========================================= =============================
+case or check         run        what it shows                             catches
+===================== ========== ========================================= =============================
+unaligned addresses   ``axil``   every address 4k + 1 to 4k + 3 of the     ``s_axil_awaddr[1]`` stuck at
+                                 twelve registers gives SLVERR, reads zero 0 in the alignment test
+                                 and changes nothing                       (seed 1)
+``full_scale``        ``window`` 8PSK 5.5 dB above nominal with N = 64.    bit 22 of X in stages 7 and 9
+                                 Both parts of the eighth powers saturate  of the phase arg (seeds 2
+                                 and the window sums reach -2^21, so the   and 3)
+                                 arg's X passes 2^22
+``slip_empty_long``   ``slips``  35 empty drops, so EMPTY_DROPS reaches    ``empty_drops_q[5]`` stuck at
+                                 bit 5. The odd count leaves a lone symbol 0 (seed 2), and the held
+                                 held at the end, which must not reach     symbol kept through a start
+                                 ``slip_full`` after the restart           (seed 3)
+``slip_full_long``    ``slips``  128 full drops (FULL_DROPS bit 7), from   bit 7 of the FULL_DROPS sum
+                                 20,441 input words                        stuck at 0 (seed 1)
+``marker_sweep``      ``frame``  512 8PSK markers, each with one wrong     a match bit stuck at 1 (seed
+                                 symbol, through every rotation,           1), a partial count bit stuck
+                                 correlator position and ending symbol,    at 1 (seed 3)
+                                 at threshold 32. None may hit.
+``marker_sweep_hits`` ``frame``  128 such markers at threshold 31, with    bit 0 of a four-position
+                                 the wrong symbol in each group of four    count stuck at 0 (seed 3)
+                                 positions. Every one must hit.
+``restart_tail``      ``frame``  then ``restart_first``: a restart at      clear-address constants of
+                                 threshold 1 after a run of the points 0   ``history_q`` (seeds 1 and 2)
+                                 and 2, with the first symbol in rotation
+                                 3. One decision left in the marker
+                                 history would tie with it and take a
+                                 lower rotation for the first frame.
+``unwrap_edges``      ``R11``    steps of theta' within 16 of +2048 and    ``previous_prime_q[4]``
+                                 -2048, on both sides of each threshold    inverted (seed 2)
+===================== ========== ========================================= =============================
+
+In seed 2 the clear-address mutant of ``history_q`` first fails in
+``clamp_low``, which runs at threshold 1 right after ``full_scale``, and
+``restart_first`` catches it as well.
+
+Earlier draws left two survivors that ``frame`` catches:
+``u_frame_sync.match[52]`` stuck at 1 (case ``marker_bit_error``) and
+``~end1`` stuck at 1 in ``end_now_q``. The reason once given for the
+second, that a frame length of 64 or more never lets the counter read 2 at
+a frame end, holds only in lock. While searching, the counter runs on from
+the lost lock, and a hit on symbol 1 exactly ``F - 1`` symbols after a loss
+on symbol 0 finds it at 2 (case ``search_after_loss``, ``F = 64``,
+``L = 1``).
+
+Survivors
+~~~~~~~~~
+
+Each survivor was simulated with and without the mutant through all twelve
+runs of the new bench, from the draw's own mutated netlist, and every
+output port (``m_axis_*``, the AXI4-Lite outputs and ``scan_out``) was
+compared in every ``core_clk`` cycle, 152,161 cycles for each mutant. The
+copy of the testbench that prints the ports is not kept in the repository.
+The interface leaves ``m_axis_tdata`` free while ``m_axis_tvalid`` is low,
+and ``m_axis_tkeep`` carries meaning only with ``m_axis_tvalid`` high, so no
+run checks them there.
+
+======= ============================================ =============================================
+draw    survivor                                     why no run catches it
+======= ============================================ =============================================
+default ``active | active_q`` stuck at 1 in the      The gate stays open while the unit is stopped.
+        clock-gate enable of ``u_farrow``            ``clear`` still holds every valid bit at 0, so
+                                                     only ``m_axis_tdata`` differs, in 36 cycles
+                                                     with ``m_axis_tvalid`` low.
+default ``active_q`` stuck at 0 in the clock-gate    The gate closes one edge early at a stop. The
+        enable of ``u_symbol_delay``                 next edge that opens it has ``run`` low and
+                                                     clears the same state, and the register file
+                                                     rewrites the same word meanwhile. No port
+                                                     differs.
+default ``~rst_q`` stuck at 1 in ``active`` of       The unit ignores its own reset stage.
+        ``u_symbol_delay``                           ``u_phase`` and ``u_farrow`` take the reset
+                                                     earlier, and the lane enable drops in every
+                                                     core reset and clears the unit before any
+                                                     valid can arrive. No port differs.
+seed 1  ``ENA`` stuck at 1 on the clock gate of      The output registers keep loading while the
+        ``u_output``                                 lane is stopped. ``m_axis_tdata`` differs in
+                                                     4006 cycles with ``m_axis_tvalid`` low, and
+                                                     ``m_axis_tkeep`` in cycle 1 of the random
+                                                     start, inside the core reset.
+seed 1  bit 4 of ``OUT_MIN`` inverted in             Unreachable. The first square takes parts of
+        ``rounded < OUT_MIN`` of ``u_square2_1``     -512 to 511, so its rounded terms never fall
+        (-8176 for -8192)                            below -8176. No port differs.
+seed 1  ``u_timing.est_valid_q`` inverted            The strobe control then loads the estimate
+                                                     registers in almost every cycle. They hold the
+                                                     latest estimate, which is block b's whenever
+                                                     block b starts there, since block b + 1 ends at
+                                                     least 25 words later. The queue flag that
+                                                     changes feeds only an assertion. No port
+                                                     differs.
+seed 1  ``ren_in`` stuck at 1 on the power-term      The memory reads in every cycle, but the
+        memory                                       leaving terms are taken only in the cycle
+                                                     after a read. Only ``m_axis_tdata`` differs,
+                                                     in 5942 cycles with ``m_axis_tvalid`` low.
+seed 1  bit 14 of the FORWARD_SLIPS sum stuck at 0   It needs 16,384 forward slips. A slip takes at
+                                                     least two blocks, so a run would need over two
+                                                     million input words.
+seed 1  ``arg_valid`` inverted as the load enable    The register loads the offset in every cycle
+        of ``u_timing.last_offset_q``                without a new estimate. The offset changes
+                                                     only with a new estimate, so at each estimate
+                                                     the register still holds the previous block's
+                                                     offset. No port differs.
+seed 1  ``select_valid_q`` stuck at 1 as the load    The window samples load in every cycle, but
+        enable of ``u_strobe.fx_samples_q``          the interpolator takes them only with the valid
+                                                     of the same edge. Only ``m_axis_tdata``
+                                                     differs, in 240 cycles with ``m_axis_tvalid``
+                                                     low.
+seed 2  ``SE`` stuck at 1 on the clock gate of       The gate stays open. ``clear`` holds the valid
+        ``u_sample_delay``                           bits while the unit is stopped, as before. No
+                                                     port differs.
+seed 2  ``x_shifted[27]`` stuck at 0 in the upper    Unreachable. C_b lies within 2^26 of zero and
+        adder of ``y_if_negative`` in                S_b within 2^27, so X is at most 2^26 at the
+        ``timing_arg``                               first step and below 2^28 after it, and the
+                                                     shifted X never sets bit 27. No port differs.
+seed 2  ``rst_q`` inverted in the clock-gate enable  The gate stays open out of reset, and in a
+        of ``u_strobe``                              reset it closes once the unit has stopped. The
+                                                     state kept through the reset is cleared at the
+                                                     first edge after it, before the lane can
+                                                     start. No port differs.
+seed 2  bit 2 of a low product in                    Equivalent. The other addends of the Horner
+        ``u_farrow.product2_q`` stuck at 0           sum have their low five bits at zero, so bits
+                                                     0 to 4 of the low product never carry into bit
+                                                     10. No port differs.
+seed 2  ``~rst_q`` stuck at 1 in ``active`` of       The unit runs through its reset stage until the
+        ``u_farrow``                                 lane enable drops. ``u_strobe`` is cleared
+                                                     first, so no window arrives, and ``u_phase``,
+                                                     in reset, drops what leaves the pipeline. Only
+                                                     ``m_axis_tdata`` differs, in 9 cycles with
+                                                     ``m_axis_tvalid`` low.
+seed 3  ``word_valid_q`` stuck at 1 as the load      The newest word loads in every cycle. Between
+        enable of ``u_strobe.word_2_q``              words the sample delay's output holds the last
+                                                     word read, so it loads the same value. No port
+                                                     differs.
+seed 3  ``SE`` stuck at 1 on the clock gate of       As for the first ``u_farrow`` survivor,
+        ``u_farrow``                                 ``m_axis_tdata`` differs in 36 cycles with
+                                                     ``m_axis_tvalid`` low.
+======= ============================================ =============================================
+
+The reasons are argued from the RTL and the port comparison, not proved,
+so the mutants stay listed as survivors.
 
 Own checks
 ----------
 
 - ``tests/four_state/run.sh``: Icarus from an unknown start, both resets at
-  their minimum lengths, then no control output unknown, idle and with a
-  stream. Passes on the RTL; a copy of ``u_output`` that holds the valid
-  during clear makes it fail.
+  their minimum lengths (18 ``core_clk`` and 3 ``cfg_clk`` cycles), then no
+  control output unknown (``m_axis_tvalid``, ``m_axis_tkeep``,
+  ``m_axis_tuser``, every AXI4-Lite valid, ready and response, and
+  ``scan_out``), idle for 400 cycles and with a stream of 512 words.
+  ``make signoff`` runs it on the RTL (``four-state``), on the synthesized
+  netlist (``four-state-synth``) and on the final netlist
+  (``four-state-final``). A copy of ``u_output`` that holds the valid
+  during clear makes the RTL run fail. On the synthesized netlist of run
+  R4 it fails: ``m_axis_tkeep`` and ``m_axis_tuser`` are unknown from cycle
+  629 and ``m_axis_tvalid`` from cycle 682, with 57 output beats. That
+  netlist's timing estimator left its block sums and its serial arg's
+  iteration registers without a reset, and the synthesized adders let
+  their unknown bits through where the RTL masks them (see the
+  specification, RTL freeze). With those registers cleared, the run passes
+  on the synthesized netlist of the current RTL: 1,363 cycles checked, no
+  unknown sample, 402 output beats. On the final netlist of run R5 it passes
+  with the same figures.
 - ``scripts/scan_shift/run.sh``: traces and shifts all 16 chains of a
-  stitched netlist (in run R4, chains 0 to 14 of 581 flops and chain 15 of
-  87). It passes on the final netlists of runs R2, R3 and R4. On the
+  stitched netlist (in run R5, chains 0 to 14 of 581 flops and chain 15 of
+  87). It passes on the final netlists of runs R2 to R5. On the
   placed trial netlist it failed while the stitch left each ``scan_out`` port with a
   second driver from its old tie-off.
-- The four-state run on a gate-level netlist (``tests/four_state/run.sh
-  --netlist``) is not part of ``make signoff``. It failed on the final
-  netlist of run R2 for two reasons:
-
-  1. ``scan_out`` was unknown after reset on three chains, which ended on
-     flip-flops that reset does not clear in function mode. The stitch now
-     simulates the minimum resets and ends every chain on a flip-flop that
-     they clear. On the final netlist of run R4, ``scan_out`` is known from
-     the first cycle after reset until the stream starts (cycle 624).
-  2. ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tvalid`` turned
-     unknown during the stream (first in cycle 625 after the resets). Every one of
-     these unknowns traces back to one flip-flop,
-     ``u_timing.u_arg.y_q[30]``, at the first block start of the timing arg
-     (cycle 519). The arg's iteration registers have no reset and are
-     loaded by ``start``. Synthesis moved the ``start`` selection of bit 30
-     into both legs of a multiplexer whose select is an unknown carry, and
-     both legs are 1. The cell models have no consensus term, so the
-     simulation yields an unknown where every real circuit yields 1. A SAT
-     miter of the cone, with the known leaves fixed to their simulated
-     values and the unknown leaves free in two copies, proved that the next
-     state does not depend on the unknown leaves, on both the synthesized
-     and the final netlist. Forcing that one bit to its proven value for that cycle makes the synthesized
-     netlist pass with outputs equal to the RTL run. Six runs from random
-     register and memory start states also gave outputs equal to the RTL
-     run. This is gate-level pessimism, not a reset fault, so the RTL
-     is left unchanged.
-
-     On the final netlist of run R4 the stream outputs and ``scan_out``
-     turn unknown from cycle 624, with 57 output beats against the RTL's
-     402. The same study found two sources there: ``u_timing/y_sum_q[29]``
-     at the first block load (cycle 455), whose next-state logic reduces
-     to ``QN | ~QN`` through an AO21 and an OA21, and then
-     ``u_timing/u_arg/y_q[30]`` (cycle 520) as above. The miter proved
-     both next states independent of their unknown leaves. With both
-     forced to their proven value for that one cycle, the run passes: no
-     control output or ``scan_out`` sample is unknown, 402 beats, and every
-     control output and every valid ``m_axis_tdata`` equal the RTL run.
-
-     The study used scripts outside the repository. A gate-level check
-     that finds and proves such corrections by itself, and fails when a
-     proof does not settle, is not written, so this run stays a listed
-     miss.
-
 - ``scripts/flow_checks/check_vt.tcl``: SLVT share of the standard cells
-  at most 28% (20.12% in run R4). ``scripts/clock_report``: insertion and
-  skew at the port and crossing registers at SS and FF, failing above 5% of
-  the period within a port-register group or beyond +/-15 ps of crossing
-  offset (R4: 26.4 ps and -5.7 ps at worst). ``make check-broken-final``
-  feeds both, and the slice check, a broken copy of the final database
-  (33% SLVT, buffers at the ``cfg_clk`` root, buffers ahead of one
-  ``m_axis`` register, a sliced register off its site) and passed on the
-  build of run R3.
+  at most 28% (19.80% in run R5).
+- ``scripts/clock_report``: insertion and skew at the port and crossing
+  registers at SS, TT and FF, failing above 5% of the period within a
+  port-register group or beyond +/-15 ps of crossing offset (R5: 7.8 ps
+  and -3.4 ps at worst). It also reads the slew at every clock tree pin
+  (2,186 buffer and inverter pins, 24 clock gates, 8,715 register and 8
+  register file clock pins on ``core_clk``, 134 pins on ``cfg_clk``) at
+  the three corners in both modes, and fails where one is over the SDC's
+  clock-path limit or where the SDC sets none. R5: worst 75.8 ps at SS
+  against 90 ps. On run R4's layout, read with the new limit, it fails at
+  every corner (184.2 ps at SS, 28 pins over).
+- ``make check-broken-final`` feeds the SLVT check, the clock report and
+  the slice check broken copies of the final database (33% SLVT, buffers
+  at the ``cfg_clk`` root, buffers ahead of one ``m_axis`` register, a
+  sliced register off its site, a leaf clock buffer downsized to BUFx2),
+  and expects each to fail. The first four passed on the build of run R3;
+  the leaf buffer case passed on R4's layout.
+- ``scripts/views_check``: reads every hand-off view back in fresh
+  sessions (``make views-check``). On run R5 the LEF, GDS, netlist, SPEF
+  and SDC read back clean, four stacked LEFs abut with their supply pins
+  in line, and the Liberty comparison fails (see *Gossan-DEMOD lane
+  integration notes*, Views read back). A LEF with ``s_axis_tvalid`` moved
+  to the north edge made it fail on nine LEF findings.
 - ``python3 tests/test_model.py``: the model's own tests (24).

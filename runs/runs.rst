@@ -77,3 +77,33 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's
      - 100,519 (20.1% SLVT)
      - 13,021 (sign-off cell area)
+   * - G1
+     - `The global placer's -1.05 ns <g1_global_place_slack.rst>`_
+     - global placement (R4's placed database, then a clean clone)
+     - +23.0 (placement estimate)
+     - 0.0
+     - not repaired
+     - n/a
+     - n/a
+     - n/a
+     - 11,532 (placed)
+   * - E1
+     - `ECO stage on run R4's routed lane <e1_eco_stage.rst>`_
+     - ECO on R4's routed database under the 90 ps clock limit, two rounds
+     - +19.5 (flow)
+     - 0.0
+     - +2.1 FF (flow)
+     - n/a
+     - 0 router
+     - 100,604 (R4 plus 85 buffers)
+     - not measured
+   * - R5
+     - `Closure rebuild and release 1.0 <r5_closure_rebuild.rst>`_
+     - GDS, sign-off FAIL (record only, against R4's figures); every project check passes
+     - +18.9 (sign-off and flow)
+     - 0.0
+     - +14.4 FF (sign-off and flow)
+     - 0
+     - 0 router; none beyond a stock block's
+     - 101,020 (19.8% SLVT)
+     - 13,164 (sign-off cell area)
