@@ -11,10 +11,13 @@ what the hand-off views contain. Ports and registers are tabulated in
 *Gossan-DEMOD lane interface*, and the function is specified in
 *Gossan-DEMOD lane specification*.
 
-Every figure here comes from run R4, the signed-off build, unless another
-run is named. Each figure that the views give is printed again by
-``make views-check`` (see `Views read back`_), so you can take the same
-figures from a later build with that one command.
+Every figure here comes from run R5 unless another run is named. Run R5
+was built from the RTL, flow and constraints that commit ab06c88 holds,
+with the clock transition limited to 90 ps. The ECO stage after routing
+found nothing to repair on it and kept the routed database. Each figure
+that the views give is printed again by ``make views-check`` (see `Views
+read back`_), so you can take the same figures from a later build with
+that one command.
 
 Placement
 ---------
@@ -23,7 +26,7 @@ Outline
 ~~~~~~~
 
 ================================ ============================================
-item                             run R4
+item                             run R5
 ================================ ============================================
 die                              313.200 x 78.300 um, aspect 4.0000
 core                             304.560 x 76.140 um, from (4.320, 1.080) um
@@ -62,7 +65,7 @@ MY, R180    west and east pins change sides, against the data flow, and the
 =========== ==================================================================
 
 The core has an even number of rows (282), so the same rail runs along
-both long edges of the core. In run R4 that rail is VSS at the south and
+both long edges of the core. In run R5 that rail is VSS at the south and
 at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
 VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
 abutment.
@@ -71,8 +74,8 @@ Edges
 ~~~~~
 
 The LEF blocks every layer from M1 to M9 over the full width from
-y = 0.841 to 77.657 um. Between two abutted lanes this leaves a band of
-1.484 um (0.643 um of the lower lane and 0.841 um of the upper one) with
+y = 0.913 to 77.504 um. Between two abutted lanes this leaves a band of
+1.709 um (0.796 um of the lower lane and 0.913 um of the upper one) with
 no lane geometry in it.
 
 ====== ====================================== =====================================
@@ -80,9 +83,9 @@ edge   what is on it                          what may sit next to it
 ====== ====================================== =====================================
 north  no pins, VSS rail inside the margin    another lane, abutted, or any block
                                               that keeps its own spacing to the
-                                              obstruction at y = 77.657 um
+                                              obstruction at y = 77.504 um
 south  no pins, VSS rail inside the margin    as north, with the obstruction from
-                                              y = 0.841 um
+                                              y = 0.913 um
 west   sample input, ``core_clk``,            the channelizer, abutted, with its
        ``cfg_clk``, ``core_rst_n``,           outputs on the lane's pin tracks
        ``scan_en``, ``scan_in``
@@ -111,21 +114,21 @@ only way in. Inside the
 lane, the M9 stripes feed an M8 mesh, M7 straps, M5 and M6 straps and the
 M1 and M2 rails.
 
-The static drop of run R4 was computed at TT (0.7 V) with the workload
-run's activity and ideal supplies at the 28 stripes. It is 1.27% on VDD
-(8.87 mV) and 1.25% on VSS (8.77 mV), both at the power-term register file
-``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
+The static drop of run R5 was computed by sign-off at TT (0.7 V) with the
+workload run's activity and ideal supplies at the 28 stripes. It is 1.27%
+on VDD (8.88 mV) and 1.25% on VSS (8.77 mV), both at the power-term
+register file ``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
 specification's 2% per rail. The lane's drop adds to the drop in your
 mesh, so the lane uses 63% of the 2% on each rail. Your mesh may drop at
 most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps and
-the lane's stripes. The lane draws 87.08 mW at TT on the workload run
-(run R4), about 124 mA.
+the lane's stripes. The lane draws 92.09 mW at TT on the workload run
+(run R5), about 132 mA.
 
 The specification counts 3 mW for each register file in the drop
 analysis. The sign-off configuration adds those 3 mW to each instance, on
 top of the 6.06 mW that the register file's Liberty gives on the workload
-run, so the drop analysis of run R4 counted 9.06 mW for each of the four
-(36.24 mW in all, within the 87.08 mW). Both figures rest on the register
+run, so the drop analysis of run R5 counted 9.06 mW for each of the four
+(36.24 mW in all, within the 92.09 mW). Both figures rest on the register
 files' Liberty and are estimates.
 
 Clocks
@@ -136,44 +139,66 @@ Clocks
 divided by two outside the lane. Your divider must deliver it at the lane's
 pin 0 to 50 ps after ``core_clk``, because every constraint mode of the
 lane times the transfers between the two clocks across exactly that
-window. In run R4 the two trees then reach their crossing registers with
-``cfg_clk`` 4.2 to 54.2 ps after ``core_clk`` at SS and -5.7 to 44.3 ps
-at FF.
+window. In run R5 the two trees then reach their crossing registers with
+``cfg_clk`` -3.4 to 46.6 ps after ``core_clk`` at SS, 1.6 to 51.6 ps at TT
+and 2.8 to 52.8 ps at FF.
 
-The ``core_clk`` pin loads its driver with 13.9 fF, and ``cfg_clk`` with
+The ``core_clk`` pin loads its driver with 1.6 fF, and ``cfg_clk`` with
 1.2 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
-at the pin, the driver alone takes 41.2 to 47.1 ps on ``core_clk`` at SS.
+at the pin, the driver adds 3.8 to 5.1 ps on ``core_clk`` at SS.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-For your clock balancing, the insertion delay runs from each clock pin,
-after the driver, to every register and register-file clock pin, early and
-late, with 5% on-chip variation (run R4, flat timing with extracted
-parasitics).
+For your clock balancing, the insertion delay runs from each clock pin to
+every register and register-file clock pin in function mode (run R5,
+project clock report with extracted parasitics). Each pin's arrival is
+taken midway between its early and late arrival with 5% on-chip
+variation. The figures count from the port, so the driver delay above is
+included.
 
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   273.3          344.6          407.5        8,719
-SS     cfg_clk    336.6          361.5          386.9        87
-TT     core_clk   200.6          261.3          309.6        8,719
-TT     cfg_clk    258.4          277.8          297.6        87
-FF     core_clk   161.5          214.0          260.9        8,719
-FF     cfg_clk    212.9          229.4          246.1        87
+SS     core_clk   356.2          386.5          439.5        8,723
+SS     cfg_clk    384.1          385.3          387.0        87
+TT     core_clk   271.9          293.9          336.4        8,723
+TT     cfg_clk    295.8          296.8          298.3        87
+FF     core_clk   223.7          241.2          280.1        8,723
+FF     cfg_clk    244.3          245.3          246.8        87
 ====== ========== ============== ============== ============ ==============
 
-The Liberty views also carry each tree as clock tree path arcs, with a
-narrower spread (SS: 291.9 to 393.5 ps on ``core_clk``, 351.2 to 365.2 ps
-on ``cfg_clk``).
+With the early and late arrivals kept apart, the spread at SS is 327.3 to
+460.8 ps on ``core_clk`` and 357.1 to 407.8 ps on ``cfg_clk``, counted
+after the driver (flat timing of the views read-back, run R5). The
+Liberty views carry each tree as clock tree path arcs (SS: 341.1 to
+434.9 ps on ``core_clk``, 372.8 to 385.1 ps on ``cfg_clk``).
 
 Clock transition
 ~~~~~~~~~~~~~~~~
 
 The lane's constraints limit the transition on every clock path to 90 ps
 at SS, in both modes. The specification derives this limit in its section
-"Floorplan and clocking". Drive both clock pins so that the transition at
-the pin stays within it.
+"Floorplan and clocking" from sign-off's 60 ps at the register clock pins
+at TT and from a tenth of the ``core_clk`` period. The trees are built to
+meet it at SS. Drive both clock pins so that the transition at the pin
+stays within it.
+
+The project's clock report reads the slew at every pin of both trees
+(10,933 on ``core_clk``, 134 on ``cfg_clk``) at each corner in both
+modes. No pin of run R5 is over the limit, and both modes give the same
+worst pins:
+
+====== ============================================ =================================
+corner ``core_clk``                                 ``cfg_clk``
+====== ============================================ =================================
+SS     75.8 ps at ``clkbuf_leaf_2_core_clk_regs/A`` 55.2 ps at ``clkbuf_0_cfg_clk/A``
+TT     69.3 ps at the same pin                      52.2 ps at the same pin
+FF     67.5 ps at the same pin                      51.4 ps at the same pin
+====== ============================================ =================================
+
+Sign-off itself reads only the register clock pins at TT, where the worst
+is 57.0 ps against its 60 ps.
 
 Scan shift
 ~~~~~~~~~~
@@ -222,7 +247,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion 344.6 ps on ``core_clk`` at SS in run R4).
+registers (mean insertion 386.5 ps on ``core_clk`` at SS in run R5).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -253,7 +278,7 @@ output. This holds for ``m_axis_*``, every ``s_axil_*`` output and
 The Liberty views give setup and hold at the inputs and clock-to-output
 delay at the outputs, counted from the clock at the pin, for you to time
 the lane at the chip level. The next table compares them with the lane's
-own flat timing at each corner (run R4): OpenSTA on ``6_final.odb`` with
+own flat timing at each corner (run R5): OpenSTA on ``6_final.odb`` with
 ``6_final.spef``, that corner's libraries and the functional constraints,
 counted from the clock pin after the driver and without clock
 uncertainty, as the model counts. The differences are model minus flat,
@@ -262,27 +287,26 @@ over every arc of the group.
 ======= ================ ========== ========= ================ ================ ================
 check   ports            SS model   SS flat   SS difference    TT difference    FF difference
 ======= ================ ========== ========= ================ ================ ================
-setup   ``s_axis_*``     -141.6     -103.4    -41.6 to -34.4   -34.3 to -29.5   -29.5 to -26.4
-setup   ``s_axil_*``     220.0      272.5     -53.0 to -34.8   -37.4 to -25.2   -28.1 to -19.6
-setup   resets           -60.3      -17.1     -44.5 to -34.2   -36.6 to -24.6   -31.6 to -19.3
-setup   ``scan_in``      -151.8     -114.4    -55.3 to -35.4   -37.3 to -30.1   -29.6 to -26.8
-hold    ``s_axis_*``     215.7      228.7     -15.5 to -8.4    -6.4 to -2.0     -1.5 to +1.0
-hold    ``s_axil_*``     126.1      151.6     -34.5 to -21.4   -24.6 to -16.4   -18.7 to -13.7
-hold    resets           127.3      152.8     -29.9 to -19.4   -21.6 to -9.7    -16.7 to -4.8
-hold    ``scan_in``      226.5      236.2     -15.6 to +0.7    -6.4 to -1.3     -7.3 to +1.5
-output  ``m_axis_*``     557.7      583.4     -60.0 to -18.7   -34.2 to -9.1    -21.3 to -3.9
-output  ``s_axil_*``     607.6      645.8     -58.0 to -33.0   -42.3 to -24.2   -33.4 to -18.9
-output  ``scan_out``     613.4      640.0     -33.2 to -18.4   -24.2 to -8.9    -18.9 to -3.8
+setup   ``s_axis_*``     -163.8     -133.2    -32.3 to -26.3   -23.5 to -19.5   -18.1 to -15.6
+setup   ``s_axil_*``     219.3      272.1     -53.9 to -37.7   -37.9 to -27.0   -28.6 to -21.2
+setup   resets           -56.0      -19.9     -36.4 to -35.1   -26.3 to -25.6   -20.6 to -20.3
+setup   ``scan_in``      -183.6     -135.0    -58.3 to -26.5   -39.3 to -19.6   -28.8 to -15.6
+hold    ``s_axis_*``     244.9      267.0     -25.5 to -18.8   -18.3 to -14.1   -14.2 to -11.5
+hold    ``s_axil_*``     143.9      171.9     -34.2 to -25.4   -24.4 to -19.2   -18.7 to -15.8
+hold    resets           196.3      225.9     -32.2 to -29.6   -23.3 to -21.5   -18.0 to -17.2
+hold    ``scan_in``      253.4      269.7     -24.4 to -0.4    -17.5 to -5.4    -13.6 to -8.0
+output  ``m_axis_*``     587.5      624.6     -70.3 to -30.2   -46.5 to -22.1   -34.1 to -17.4
+output  ``s_axil_*``     622.2      664.2     -59.9 to -34.9   -43.5 to -25.7   -34.2 to -20.2
+output  ``scan_out``     643.0      680.8     -38.1 to -30.9   -27.8 to -22.6   -22.1 to -17.8
 ======= ================ ========== ========= ================ ================ ================
 
 Values are in ps. The model and flat columns give the worst arc of the
-group at SS. Every difference but a few hold arcs is negative, so the
-models are optimistic: they ask for less setup and hold, and promise
-earlier outputs, than the lane's flat timing gives. The gap grows from FF
-to SS, roughly like the 5% derate on the lane's clock tree and paths. Its
-cause has not been traced. Until the views are fixed,
-add the SS differences of this table to your margins, or time the lane
-flat from its netlist and parasitics.
+group at SS. Every difference is negative, so the models are optimistic:
+they ask for less setup and hold, and promise earlier outputs, than the
+lane's flat timing gives. The gap grows from FF to SS, roughly like the 5%
+derate on the lane's clock tree and paths. Its cause has not been traced.
+Until the views are fixed, add the SS differences of this table to your
+margins, or time the lane flat from its netlist and parasitics.
 
 Scan
 ----
@@ -292,41 +316,43 @@ The lane has 16 scan chains. The memories are not in them.
 ====== ========= ====== ====================================== =====================================
 chain  clock     flops  first flop                             last flop
 ====== ========= ====== ====================================== =====================================
-0      core_clk  581    ``u_timing/word_data[2]``              ``u_symbol_delay/read_valid_q[1]``
-1      core_clk  581    ``u_timing/word_data[9]``              ``u_symbol_delay/rd_pointer_q[0]``
-2      core_clk  581    ``u_timing/word_data[17]``             ``u_frame_sync/history_q[22][7]``
-3      core_clk  581    ``u_timing/word_data[25]``             ``u_output/m_axis_tuser[0]``
-4      core_clk  581    ``u_timing/word_data[33]``             ``u_frame_sync/history_q[32][7]``
-5      core_clk  581    ``u_timing/word_data[35]``             ``u_frame_sync/history_q[31][1]``
-6      core_clk  581    ``u_timing/word_data[40]``             ``u_output/m_axis_tuser[1]``
-7      core_clk  581    ``u_timing/word_data[44]``             ``u_control/full_drops_q[10]``
-8      core_clk  581    ``u_timing/word_data[70]``             ``u_control/full_drops_q[11]``
-9      core_clk  581    ``u_timing/word_data[55]``             ``u_control/forward_slips_q[5]``
-10     core_clk  581    ``u_timing/word_data[59]``             ``u_control/forward_slips_q[11]``
-11     core_clk  581    ``u_timing/word_data[65]``             ``u_control/forward_slips_q[13]``
-12     core_clk  581    ``u_timing/abs_q_q[0][9]``             ``u_frame_sync/until_end_q[7]``
-13     core_clk  581    ``u_timing/word_data[78]``             ``u_frame_sync/until_end_q[8]``
-14     core_clk  581    ``u_timing/square_q_q[1][16]``         ``u_phase/write_address_q[0]``
-15     cfg_clk   87     ``u_control/threshold_q[1]``           ``u_control/s_axil_rvalid``
+0      core_clk  581    ``u_timing/word_data[3]``              ``u_output/tkeep_q[0]``
+1      core_clk  581    ``u_timing/word_data[13]``             ``u_phase/u_arg1/valid_q[10]``
+2      core_clk  581    ``u_timing/word_data[18]``             ``u_frame_sync/history_q[32][5]``
+3      core_clk  581    ``u_timing/word_data[24]``             ``u_frame_sync/history_q[31][7]``
+4      core_clk  581    ``u_timing/word_data[31]``             ``u_frame_sync/history_q[29][1]``
+5      core_clk  581    ``u_timing/word_data[36]``             ``u_output/m_axis_tuser[1]``
+6      core_clk  581    ``u_timing/word_data[62]``             ``u_control/full_drops_q[11]``
+7      core_clk  581    ``u_timing/word_data[74]``             ``u_control/full_drops_q[12]``
+8      core_clk  581    ``u_timing/word_data[47]``             ``u_control/full_drops_q[15]``
+9      core_clk  581    ``u_timing/word_data[68]``             ``u_control/backward_slips_q[8]``
+10     core_clk  581    ``u_timing/word_data[58]``             ``u_control/forward_slips_q[11]``
+11     core_clk  581    ``u_timing/abs_q_q[0][7]``             ``u_frame_sync/until_end_q[7]``
+12     core_clk  581    ``u_timing/square_i_q[1][13]``         ``u_frame_sync/history_q[7][0]``
+13     core_clk  581    ``u_timing/square_q_q[0][14]``         ``u_phase/write_address_q[5]``
+14     core_clk  581    ``u_timing/square_q_q[1][15]``         ``u_phase/write_address_q[4]``
+15     cfg_clk   87     ``u_control/threshold_q[1]``           ``u_control/data_held_q``
 ====== ========= ====== ====================================== =====================================
 
-These are the chains of run R4 (chain report of the stitch, cell suffixes
+These are the chains of run R5 (chain report of the stitch, cell suffixes
 left out). The stitch orders flops by location, so another build can
-change the first and last flops.
+change the first and last flops, as it did between runs R4 and R5. The
+chain lengths are the same in both.
 ``scan_in[0]`` to ``scan_in[15]`` sit in chain order, south to north, at
 the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
 to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
-27.984 um). Each chain ends on a flop that the minimum resets clear, and
-each ``scan_out`` has its own buffer. The kit's scan flop has only an
-inverted output, and every chain of run R4 inverts from ``scan_in`` to
-``scan_out``, so your patterns must allow for it.
+27.984 um). Every ``scan_out`` is known from the first cycle after the
+minimum resets (run R5, see `Gate-level simulation`_), and each has its
+own buffer. The kit's scan flop has only an inverted output, and every
+chain of run R5 inverts from ``scan_in`` to ``scan_out``, so your patterns
+must allow for it.
 
 ``scan_en`` is held at 0 in function and at 1 in scan shift, so neither
-constraint mode times it. Timed as a plain ``core_clk`` input (run R4), it
-must be stable 4,008 ps before a ``core_clk`` edge at the pin and held
-419 ps after it at SS (3,125 and 320 ps at TT, 2,650 and 264 ps at FF).
-It reaches its last flop (``u_output/m_axis_tdata[10]``) 3,400 ps after
-the pin at SS, through a chain of repair buffers. Change ``scan_en`` at
+constraint mode times it. Timed as a plain ``core_clk`` input (run R5), it
+must be stable 4,596 ps before a ``core_clk`` edge at the pin and held
+430 ps after it at SS (3,519 and 328 ps at TT, 2,936 and 270 ps at FF).
+It reaches its last flop (``u_output/tkeep_q[0]``) 3,976 ps after the pin
+at SS, through a chain of repair buffers. Change ``scan_en`` at
 least one shift period (10 ns) before the next clock edge.
 
 Gate-level simulation
@@ -343,20 +369,29 @@ Simulate the netlist ``6_final.v`` with these models:
   register files. The kit ships no usable simulation model for them, so
   the project wrote its own.
 
-``scripts/scan_shift/run.sh`` shifts all 16 chains of the final netlist
-and passed on run R4. ``tests/four_state/run.sh --netlist`` runs the
-four-state reset check (Icarus, from an unknown start, both resets at
-their minimum lengths) on a netlist. On the final netlist of run R4,
-``scan_out`` is known from the first cycle after the resets until the
-stream starts. From cycle 624, ``m_axis_tvalid``, ``m_axis_tkeep``,
-``m_axis_tuser`` and ``scan_out`` turn unknown, and the run delivers 57
-output beats against the RTL's 402. The unknowns come from two flops of
-the timing estimator whose next states a SAT miter proved independent of
-their unknown inputs, so this is gate-level pessimism (*Gossan-DEMOD lane
-verification*, section "Own checks"). The run stays a listed miss.
+``make signoff`` runs both gate-level checks of the project on the final
+netlist:
 
-**Run R5 (pending): the four-state result on the new build's final netlist
-is not in yet.**
+====================================== ===================================================
+check                                  result on run R5
+====================================== ===================================================
+``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (741
+                                       shifts of 10 ns), every compared bit right and none
+                                       unknown, every chain inverting
+``tests/four_state/run.sh --netlist``  passes: 1,363 ``core_clk`` cycles checked from the
+                                       end of the resets, through 400 idle cycles and a
+                                       stream of 512 words, with no unknown sample on any
+                                       control output or ``scan_out``, and 402 output
+                                       beats as on the RTL
+====================================== ===================================================
+
+The four-state check runs Icarus from an unknown start with both resets
+at their minimum lengths. It passes on run R5's synthesized netlist as
+well. On the final netlist of run R4 it failed: from cycle 624,
+``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
+turned unknown, and the run delivered 57 output beats. Run R5 was built
+from the RTL in which the timing estimator's block sums and serial arg
+clear on reset (*Gossan-DEMOD lane specification*, section "RTL freeze").
 
 Views
 -----
@@ -390,7 +425,7 @@ view                              corner                  how it was made
 The Liberty views hold the functional mode only. ``scan_en`` has no arc in
 them, and the scan shift timing is not modelled. They declare ``VDD`` and
 ``VSS`` as plain input pins with no capacitance, not as supply pins, and
-their area is the cell area (14,032.8 um2), not the die.
+their area is the cell area (14,176.0 um2 in run R5), not the die.
 
 The register files have a typical view only. The lane's sign-off derates
 them by 10% at every corner, so every path to or from them, the power and
@@ -405,10 +440,10 @@ Views read back
 ``scripts/views_check/run.sh FLOW_FOLDER`` (``make views-check`` for the
 current build) reads each view of a build in a fresh tool session and
 prints what it finds. It fails on any finding, and on a session that
-stops early. It was run on the build folder of run R4.
+stops early. It was run on the build folder of run R5.
 
 ============== ==========================================================================
-view           what was read and what it showed (run R4)
+view           what was read and what it showed (run R5)
 ============== ==========================================================================
 LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
                die. 101 signal pins on the west edge and 154 on the east edge, each on the
@@ -424,28 +459,29 @@ GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die e
                The only empty cells are the two register-file masters, with four
                instances.
 netlist        read and linked by OpenSTA with the SS cell libraries and the register
-               files' Liberty, with no message. 100,532 instances, 100,859 nets, 255
-               ports. No input floats. The 17,700 open pins are all of the listed kinds:
+               files' Liberty, with no message. 101,033 instances, 101,341 nets, 255
+               ports. No input floats. The 17,719 open pins are all of the listed kinds:
                17,616 internal pins of scan flops and clock gates, and the outputs of the
-               84 dummy loads (``clkload*``) that the clock tree adds.
-SPEF           read by OpenSTA on that netlist with no message. It holds 100,734 nets.
+               103 dummy loads (``clkload*``) that the clock tree adds.
+SPEF           read by OpenSTA on that netlist with no message. It holds 101,216 nets.
                Every netlist net is in it except 125 nets with a single connection (unread
                inputs, unused register-file read bits and cell outputs that drive nothing),
                which need no wire. No SPEF net is missing from the netlist.
 SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``, each read
                on the final netlist and parasitics, with no message. ``check_setup`` is
-               clean for the two functional files. In shift mode it counts 15,120
+               clean for the two functional files. In shift mode it counts 14,915
                unconstrained endpoints, because OpenSTA passes no clock edge through a
                clock gate whose test enable is held at 1. That count is printed and not
                judged.
 Liberty        the three views, an arc at every port but the 36 unused bits that the
                sign-off configuration lists, ``scan_en`` (held by case analysis) and the
                supplies. The setup, hold and clock-to-output figures were compared with
-               the flat lane (table in `Port timing`_). The check fails here: 706 arcs
-               at SS, 596 at TT and 448 at FF are more than 5 ps optimistic.
+               the flat lane (table in `Port timing`_). The check fails here: 707 of
+               the 708 arcs at SS, and all 708 at TT and at FF, are more than 5 ps
+               optimistic.
 ============== ==========================================================================
 
-The read-back of run R4 therefore ends in FAIL, on the Liberty views
+The read-back of run R5 therefore ends in FAIL, on the Liberty views
 alone. Fed a copy of run R4's LEF with ``s_axis_tvalid`` moved to the
 north edge, the check also fails on the LEF (the pin on the north edge,
 and the pin on an abutting edge in all eight stacked lanes).
@@ -453,23 +489,30 @@ and the pin on an abutting edge in all eight stacked lanes).
 What is not signed off
 ----------------------
 
-Run R4 ends in SIGNOFF PASS. These points are weaker than that verdict:
+Run R5 ends in SIGNOFF FAIL, on the record check alone. That check holds
+a run's main figures to within 2% of those in ``runs/signoff.csv``, which
+are still run R4's, and run R5 draws 92.09 mW against 87.08 mW and routes
+346,225 um of wire against 334,666 um. Every other check passes in both
+modes at SS, TT and FF or has nothing to judge. The project's own checks
+(floorplan, slices, SLVT share, clock report, four-state runs and scan
+shift) pass on run R5 as well. Setup slack is 18.9 ps at SS. Hold slack
+is 14.4 ps at FF (42.5 ps at SS, 23.7 ps at TT), which leaves room for the
+4 to 6 ps that flat timing inside the receiver can take from a block's
+hold. The lane is signed off only by a run that ends in SIGNOFF PASS.
+
+These points are weaker than the checks that passed:
 
 - The DRC deck ran on 52 of the die's 256 windows. Markers in the 19 rules
-  that stock blocks also break (48,940 in run R4) are not judged.
-- The hold margin at FF is 7.2 ps. Flat timing inside the receiver can
-  take 4 to 6 ps from a block's hold, and the flow has no hold ECO after
-  routing.
+  that stock blocks also break (49,132 in run R5) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
-- The gate-level four-state run on the final netlist fails (see
-  `Gate-level simulation`_), and it is not part of ``make signoff``.
-- Another draw of mutants (``--seed 2``) catches 76.7%, below the
-  specification's 85%.
-- Run R4 was built before the clock transition limit. Its clock tree
-  reaches 184.2 ps at the input of ``clkbuf_leaf_6_core_clk_regs`` at SS,
-  over the 90 ps that the constraints now set. Sign-off judged only the
-  register clock pins at TT (46.2 ps against 60 ps).
+- The final netlist is proved equal to the RTL with ``scan_en`` at 0 only,
+  and 14 of its 26,749 compare points rest on 20,000 random cycles instead
+  of a proof. The scan path is checked by the scan shift simulation.
+- Sign-off runs one draw of mutants, 30 over all modules and 20 in
+  control logic. In run R5 it catches 96.7% and 90% of them, and three
+  survivors stay listed (*Gossan-DEMOD lane verification*, section
+  "Coverage and mutants"). Other draws were not run on run R5.
 - The Liberty views are optimistic against the flat lane (see
   `Port timing`_), and they model the functional mode only.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level

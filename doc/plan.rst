@@ -610,4 +610,5 @@ clock gate opens for it.                  that mask ahead of the unknown bits, w
 ========================================= =================================================
 
 The outline is unchanged by these clears: the synthesized count rose from
-91,687 to 91,787 cells and the die stays 313.200 x 78.300 um.
+91,687 to 91,787 cells, utilization at the floorplan from 54.11% to
+54.14%, and the die stays 313.200 x 78.300 um.
