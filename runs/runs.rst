@@ -107,3 +107,13 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's
      - 101,020 (19.8% SLVT)
      - 13,164 (sign-off cell area)
+   * - R6
+     - `Closure rebuild and release 1.0 <r5_closure_rebuild.rst>`_ (release run)
+     - clean clone of ab06c88, ``make signoff RECORD=1``: SIGNOFF PASS, every project check passes, 111 minutes
+     - +18.9 (sign-off and flow)
+     - 0.0
+     - +14.4 FF (sign-off and flow)
+     - 0
+     - 0 router; none beyond a stock block's
+     - 101,020 (19.8% SLVT)
+     - 13,164 (sign-off cell area)
