@@ -19,7 +19,9 @@ project check passing. Commit ab06c88 holds the release's RTL, flow,
 constraints and checks; the commits after it change only documents and
 run records. The figures below come from run R6 unless the row names
 another run. Run R5 built the same commit stage by stage and gave the same
-figures (`runs/r5_closure_rebuild.rst`).
+figures (`runs/r5_closure_rebuild.rst`). The clone had no locked limits
+beside it, so its lock check had nothing to compare; in this checkout the
+lock check passes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
