@@ -135,9 +135,10 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
   5% derate would if the model left it out, but the cause is not traced.
   Until it is, time the lane at the receiver level with margin or from
   flat netlists (*Gossan-DEMOD lane integration notes*).
-- CI takes about 31 minutes on a clean clone, against an aim of 20.
-  Synthesis and the first timing-driven placement pass run on one thread
-  and take 26 of them. Removing the synthesis buffers before placement
+- CI takes 27 minutes on a clean clone of commit 6184b88 with an empty
+  HOME (1,634 s, coverage included), against an aim of 20. Synthesis and
+  the first timing-driven placement pass run on one thread and take most
+  of it. Removing the synthesis buffers before placement
   cut placement to 3 minutes in a trial, but it left 36 more ports
   unbuffered and lowered the placed slack to +9 ps, and it was not taken
   without a full rebuild to judge it (record G1).
