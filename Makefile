@@ -95,7 +95,7 @@ $(eval $(call stage,2_5_scan_swap,flow/scripts/scan_swap.tcl,$(STAGES)/2_4_grid.
 $(eval $(call stage,2_6_slices,flow/scripts/slices.tcl,$(STAGES)/2_5_scan_swap.odb,$(SLICE_PATTERNS)))
 $(eval $(call stage,3_1_global_place,flow/scripts/global_place.tcl,$(STAGES)/2_6_slices.odb,$(SDC_FILES)))
 $(eval $(call stage,3_2_scan_stitch,flow/scripts/scan_stitch.tcl,$(STAGES)/3_1_global_place.odb))
-$(eval $(call stage,3_3_detail_place,flow/scripts/detail_place.tcl,$(STAGES)/3_2_scan_stitch.odb,$(SDC_FILES)))
+$(eval $(call stage,3_3_detail_place,flow/scripts/detail_place.tcl,$(STAGES)/3_2_scan_stitch.odb,$(SDC_FILES) flow/scripts/scan_enable_tree.tcl))
 
 # Timing after placement
 $(STAGES)/3_4_timing.sha: $(STAGES)/3_3_detail_place.odb flow/scripts/timing.tcl $(COMMON) $(SDC_FILES) FORCE

@@ -5,10 +5,13 @@ read_corners
 set_parasitics
 read_constraints $::env(FUNC_SDC)
 
-# Buffer long and heavily loaded nets
-# The mode constraints hold scan_en constant, which would hide its fanout to every flop from the
-# repair. Free it here so that it gets a buffer tree.
+# Build the scan enable tree
+# The mode constraints hold scan_en constant, which leaves it without arrival times. It is freed here
+# so that the tree can be timed, and the tree's own cells are then kept from repair.
 unset_case_analysis [get_ports scan_en]
+source flow/scripts/scan_enable_tree.tcl
+
+# Buffer long and heavily loaded nets
 estimate_parasitics -placement
 repair_design
 
@@ -21,6 +24,9 @@ set messages [utl::teeStringEnd]
 if {[regexp {DPL-[0-9]+} $messages]} {
   error "placement is not legal:\n$messages"
 }
+
+# Check the scan enable tree on legal sites
+check_scan_enable_tree
 
 # Connect the new buffers
 global_connect

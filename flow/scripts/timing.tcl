@@ -29,8 +29,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Report endpoints
-# In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the
-# registers behind the gates show as unconstrained here; sign-off times them.
 puts "== check_setup"
 check_setup -verbose
 utl::teeFileEnd

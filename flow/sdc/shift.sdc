@@ -3,10 +3,6 @@ set core_period 10000
 set cfg_period 10000
 source flow/sdc/common.sdc
 
-# Hold scan on
-# Shift paths only: scan_en high selects SI at every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -44,3 +40,12 @@ set_input_delay {*}$cfg -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg -max $budget [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg -max $budget [get_ports {scan_out[15]}]
+
+# Scan enable
+# scan_en is timed as an input, not held at 1, so the clocks pass the clock gates and both the SI and
+# the D paths of every scan flop are timed at the shift period. It reaches registers on both clocks,
+# so the cfg_clk delays are added to the core_clk ones.
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max $budget [get_ports scan_en]
+set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg -max $budget -add_delay [get_ports scan_en]
