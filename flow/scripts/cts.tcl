@@ -189,16 +189,6 @@ foreach {inst flops} $register_files {
   incr index
 }
 
-# Buffer the core_clk pin
-# The builder's first buffer can sit tens of microns into the core, and the port's own driver
-# then drives that wire. A buffer beside the pin leaves the driver a short net.
-set pin_box [[$block findBTerm core_clk] getBBox]
-set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk -location [list [expr {$core_x + 1.0}] $pin_y] \
-  -buffer_name core_clk_root
-puts "clock: core_clk_root placed beside the core_clk pin"
-
 # Centre the upper tree buffers on their loads
 # The builder stops its tree at 15 sinks a branch and leaves the branch buffer at the branch
 # point, so one buffer can drive a dozen leaf buffers spread over 100 um to one side of it. Each
@@ -234,6 +224,163 @@ foreach net [$block getNets] {
 }
 puts "clock: $centred upper tree buffers centred on their loads"
 
+# Add a tree buffer that takes loads off a net
+set trunk_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc add_tree_buffer {net loads name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::trunk_buffer $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}
+
+# Buffer both clock pins
+# The builder's first buffers sit 150 to 300 um into the core. A buffer beside each pin leaves the
+# port's own driver a short net, and the trunk below carries the clock from there.
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+foreach clock {core_clk cfg_clk} {
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set net [[$block findBTerm $clock] getNet]
+  add_tree_buffer $net [$net getITerms] ${clock}_root [expr {$core_x + 1.0}] $pin_y
+  puts "clock: ${clock}_root placed beside the $clock pin"
+}
+
+# Position of a net's driver, in microns
+proc driver_point {net} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# Build a trunk on each side of a long net
+# The trunk runs along the driver's row towards the farthest load on that side, in equal steps of
+# at most trunk_step, and every load on that side hangs on its last buffer. Each load of the net
+# then passes the same number of stages, which keeps the builder's balance between them.
+proc build_trunk {net clock} {
+  lassign [driver_point $net] driver_x driver_y
+  set added 0
+  foreach sign {-1 1} {
+    set reach 0.0
+    set side {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}] x y
+      set distance [expr {$sign * ($x - $driver_x)}]
+      if {$distance <= 0} continue
+      lappend side $iterm
+      if {$distance + abs($y - $driver_y) > $::long_net} {
+        set reach [expr {max($reach, $distance)}]
+      }
+    }
+    if {$reach == 0.0} continue
+    set steps [expr {int(ceil($reach / $::trunk_step))}]
+    set step [expr {$reach / $steps}]
+    set current $net
+    for {set index 1} {$index < $steps} {incr index} {
+      set name ${clock}_trunk_[dict get $::trunk_count $clock]
+      dict incr ::trunk_count $clock
+      set buffer [add_tree_buffer $current $side $name [expr {$driver_x + $sign * $index * $step}] $driver_y]
+      set current [[$buffer findITerm Y] getNet]
+      incr added
+    }
+  }
+  if {$added} {
+    puts [format "clock: %s trunk of %d buffers on %s" $clock $added [$net getName]]
+  }
+}
+
+# Find the nets of each tree
+proc tree_nets {clock} {
+  set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Take the resizer's buffers out of the trees
+# The builder's latency balancing runs after its own clock net repair and needs those buffers in
+# place: without the repair, the m_axis output registers saw 53 ps of skew at SS on estimates
+# instead of 24 ps. The repair's buffers (wire4534 to wire4539 in run R6) are then removed here,
+# and each of their nets is buffered again as a trunk below.
+proc foreign_buffer {clock} {
+  foreach net [tree_nets $clock] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && ![regexp {(^|/)(clkbuf_|delaybuf_|clkload|core_clk_|cfg_clk_)} [$inst getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+set removed 0
+foreach clock {core_clk cfg_clk} {
+  while {[set inst [foreign_buffer $clock]] ne ""} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    puts "clock: [$inst getName] taken out of $clock"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "clock: $removed resizer buffers taken out of the trees"
+
+# Buffer the long tree nets
+# A net is long when a load lies more than 120 um from its driver. In run R6 the builder's nets of
+# up to 108 um met the 90 ps clock transition limit at SS with 59 ps routed, and a BUFx12f drove 89
+# um of the cfg_clk root at 55 ps. A trunk step of at most 75 um keeps the weaker BUFx12 well
+# inside the limit. The cfg_clk root runs 300 um to the east end and gets four trunk buffers
+# 60 um apart.
+set long_net 120.0
+set trunk_step 75.0
+set trunk_count {core_clk 0 cfg_clk 0}
+foreach clock {core_clk cfg_clk} {
+  foreach net [tree_nets $clock] {
+    build_trunk $net $clock
+  }
+}
+
 # Legalize the tree buffers
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -256,9 +403,10 @@ proc tree_latency {clock pins} {
 }
 
 # Balance the trees at the crossings
-# cfg_clk has a short tree at the east end, so it arrives first there. Buffers go on its root,
-# next to the pin, until the two trees agree within the tolerance. Each buffer adds about 24 ps,
-# so a tolerance of half that always leaves an answer.
+# cfg_clk has a short tree at the east end, so it arrives first there. Delay buffers go between
+# the pin and cfg_clk_root until the two trees agree within the tolerance. Each adds about 24 ps,
+# so a tolerance of half that always leaves an answer. The weak delay buffers drive only short
+# nets there, and cfg_clk_root still drives the trunk.
 set tolerance 12.0
 set root_net [[$block findBTerm cfg_clk] getNet]
 set pin_y [ord::dbu_to_microns [[[$block findBTerm cfg_clk] getBBox] yMin]]
@@ -273,8 +421,7 @@ while 1 {
   if {$added >= 12} {
     error "cfg_clk is still [format %.1f [expr {-$offset}]] ps early at the crossings after $added root buffers"
   }
-  set x [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + 2.0 + $added}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] -location [list $x $pin_y] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] -location [list [expr {$core_x + 2.0 + $added}] $pin_y] \
     -buffer_name cfg_clk_delay_$added
   incr added
   estimate_parasitics -placement
@@ -282,8 +429,23 @@ while 1 {
 if {$offset > $tolerance} {
   error [format "cfg_clk arrives %.1f ps after core_clk at the crossings" $offset]
 }
+
+# Move cfg_clk_root past the delay buffers
+# Each delay buffer is placed east of the one before, so the root follows the last of them and
+# the clock runs east without turning back.
 if {$added} {
+  [$block findInst cfg_clk_root] setLocation [ord::microns_to_dbu [expr {$core_x + 2.0 + $added}]] \
+    [ord::microns_to_dbu $pin_y]
   detailed_placement
+  estimate_parasitics -placement
+  set core_latency [tree_latency core_clk $core_crossing]
+  set cfg_latency [tree_latency cfg_clk $cfg_crossing]
+  set offset [expr {$cfg_latency - $core_latency}]
+  puts [format "crossing: core_clk tree %.1f ps, cfg_clk tree %.1f ps, offset %+.1f ps once legal" \
+    $core_latency $cfg_latency $offset]
+  if {abs($offset) > $tolerance} {
+    error [format "crossing offset %+.1f ps is outside +/-%.0f ps once legal" $offset $tolerance]
+  }
 }
 
 # Check the placement
@@ -301,7 +463,7 @@ report_clock_latency
 report_design_area
 set buffers 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match cfg_clk_delay* [$inst getName]]} {
+  if {[regexp {(^|/)(clkbuf_|delaybuf_|core_clk_|cfg_clk_)} [$inst getName]]} {
     incr buffers
   }
 }

@@ -11,8 +11,19 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-puts "clock report: $mode mode, $corner corner, $::env(DB_IN)"
+
+# Read the parasitics
+# Before routing the wires are estimated from placement, with clock wires on M5 as the tree stage
+# estimates them.
+if {$::env(SPEF) eq "estimate"} {
+  set_parasitics
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "clock report: $mode mode, $corner corner, $::env(DB_IN), parasitics estimated from placement"
+} else {
+  read_spef $::env(SPEF)
+  puts "clock report: $mode mode, $corner corner, $::env(DB_IN)"
+}
 
 set block [ord::get_db_block]
 
@@ -79,6 +90,7 @@ set missed 0
 # to the register and register file clock pins. Each pin keeps its clock, its kind and the cell
 # that drives its net.
 set tree {}
+set cells {}
 set seen {}
 foreach clock {core_clk cfg_clk} {
   set nets [list [[$block findBTerm $clock] getNet]]
@@ -110,6 +122,7 @@ foreach clock {core_clk cfg_clk} {
         set kind other
       }
       dict set tree "[$inst getName]/[[$iterm getMTerm] getName]" [list $clock $kind $driver]
+      dict set cells [$inst getName] [list $clock $kind $cell $driver]
       if {$kind in {register "register file"}} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -118,6 +131,57 @@ foreach clock {core_clk cfg_clk} {
         }
       }
     }
+  }
+}
+
+# Root paths and tree cells
+# Each root path runs from the clock port through cells that drive one load each, and ends at the
+# first cell that fans out or at a clock gate.
+if {$mode eq "func"} {
+  puts "== root paths"
+  foreach clock {core_clk cfg_clk} {
+    set path [list "$clock (port)"]
+    set net [[$block findBTerm $clock] getNet]
+    while 1 {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        lappend path "fans out to [llength $loads]"
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      lappend path "[$inst getName] ([[$inst getMaster] getName])"
+      set kind [lindex [dict get $cells [$inst getName]] 1]
+      set output [$inst getFirstOutput]
+      if {$kind ne "buffer" || $output eq "NULL" || [$output getNet] eq "NULL"} break
+      set net [$output getNet]
+    }
+    puts "$corner: root $clock: [join $path { -> }]"
+  }
+
+  # Check every tree buffer came from the tree stage
+  # The tree stage names every cell that it adds: the builder uses clkbuf_, delaybuf_ and clkload,
+  # and the flow uses its clock's name (core_clk_root, cfg_clk_trunk_2). Matching these names, and
+  # failing on any other, also catches resizer prefixes other than wire, split and rebuffer. A
+  # tree buffer that a later stage resizes keeps its name and passes.
+  puts "== tree cells"
+  foreach clock {core_clk cfg_clk} {
+    set total 0
+    set foreign 0
+    dict for {name entry} $cells {
+      lassign $entry cell_clock kind cell driver
+      if {$cell_clock ne $clock || $kind ne "buffer"} continue
+      incr total
+      if {[regexp {(^|/)(clkbuf_|delaybuf_|clkload|core_clk_|cfg_clk_)} $name]} continue
+      puts "$corner: tree cell $name ($cell) on $clock after $driver, not built by the tree stage"
+      incr foreign
+    }
+    check_limit [format "%s tree cells, %d of %d buffers and inverters not built by the tree stage" $clock $foreign $total] \
+      [expr {$foreign == 0}]
   }
 }
 

@@ -10,10 +10,23 @@ fail() {
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 design=${1:-}
-[[ -n $design ]] || { echo "usage: $0 DESIGN.odb" >&2; exit 2; }
+parasitics=${2:-}
+[[ -n $design && ( -z $parasitics || $parasitics == --estimate ) ]] || {
+  echo "usage: $0 DESIGN.odb [--estimate]" >&2
+  exit 2
+}
 [[ -f $design ]] || fail "no design $design"
-spef=${design%.odb}.spef
-[[ -f $spef ]] || fail "no parasitics $spef"
+
+# Take the extracted parasitics beside the database
+# A placed database without them is read with --estimate, and its wires are estimated from
+# placement. The routed lane must have its SPEF.
+if [[ -n $parasitics ]]; then
+  spef=estimate
+  echo "clock report: parasitics estimated from placement"
+else
+  spef=${design%.odb}.spef
+  [[ -f $spef ]] || fail "no parasitics $spef"
+fi
 command -v openroad > /dev/null || fail "openroad is not installed"
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 : "${SYNTH_VARS:?SYNTH_VARS names no synthesis variables}"
@@ -21,9 +34,9 @@ logs=$(dirname "$design")/logs
 mkdir -p "$logs"
 
 # Run one session per mode and corner
-# Skew and insertion are taken in func mode. In shift mode OpenSTA passes no edge through a clock
-# gate whose test enable is held at 1, so only the slew is read there. A session that misses a
-# limit still prints every figure, and the report fails after the last session.
+# Skew and insertion are taken in func mode, where the port budgets bind, and shift mode reads the
+# slew. A session that misses a limit still prints every figure, and the report fails after the
+# last session.
 sdc_dir=${CLOCK_SDC_DIR:-flow/sdc}
 missed=()
 for mode in func shift; do
@@ -46,6 +59,8 @@ for mode in func shift; do
       expected+=("^$corner: clock tree $clock pins read: " "^$corner: limit $clock clock slew ")
     done
     if [[ $mode == func ]]; then
+      expected+=("^$corner: root core_clk: core_clk \\(port\\) -> " "^$corner: root cfg_clk: cfg_clk \\(port\\) -> ")
+      expected+=("^$corner: limit core_clk tree cells, " "^$corner: limit cfg_clk tree cells, ")
       for group in "s_axis inputs +core_clk" "s_axil inputs +cfg_clk" "m_axis outputs +core_clk" \
         "s_axil outputs +cfg_clk" "crossing +core_clk" "crossing +cfg_clk" "crossing offset" \
         "tree core_clk +[0-9]+ sinks, insertion" "tree cfg_clk +[0-9]+ sinks, insertion" \
