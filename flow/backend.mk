@@ -56,8 +56,17 @@ $(FINAL).gds: $(FINAL).odb $(KIT_VARS)
 	@echo "gds: $@, $$(stat -c %s $@) bytes"
 
 # Liberty views, one session per corner
-$(STAGES)/demod_lane_%.lib: $(FINAL).odb $(FINAL).sdc $(FINAL).spef flow/scripts/views.tcl
-	$(call run_stage,6_views_$*,$(FINAL).odb,,flow/scripts/views.tcl,VIEW_CORNER=$* VIEW_OUT=$@)
+# The first session measures the lane's derated port timing and writes the timing model. The second
+# wraps the model in the netlist's ports, in OpenSTA because OpenROAD links no netlist without a
+# technology, and gives every arc the lane's figure.
+$(STAGES)/demod_lane_%.lib: $(FINAL).odb $(FINAL).sdc $(FINAL).spef $(FINAL).v flow/scripts/views.tcl \
+  flow/scripts/views_liberty.tcl
+	$(call run_stage,6_views_$*,$(FINAL).odb,,flow/scripts/views.tcl,VIEW_CORNER=$*)
+	@echo "== 6_views_$*_liberty"
+	@DB_IN=$(FINAL).odb VIEW_CORNER=$* VIEW_OUT=$@ sta -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/scripts/views_liberty.tcl > $(LOGS)/6_views_$*_liberty.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/6_views_$*_liberty.log; echo "6_views_$*_liberty failed, log in $(LOGS)/6_views_$*_liberty.log"; exit 1; }
+	@grep -E '^[a-z ]+: ' $(LOGS)/6_views_$*_liberty.log || true
 
 # Picture of the routed lane
 $(REPORTS)/6_final_layout.png: $(FINAL).odb flow/scripts/views_image.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Liberty models and parasitics against the flat lane
+# Liberty views and parasitics against the flat lane
 
 import argparse
 import re
@@ -9,13 +9,15 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("folder", type=Path, help="build flow folder")
 parser.add_argument("out", type=Path, help="views check output folder")
+parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"), help="die in um")
 parser.add_argument("--config", type=Path, default=Path("signoff/demod_lane.toml"))
 parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
 args = parser.parse_args()
 
-# The model may be optimistic against the flat lane by no more than this, in ps. It covers the
-# faster input slew of the model, which is characterized without the port drivers.
-OPTIMISM_MAX = 5.0
+# A view may be optimistic against the flat lane by no more than 1% of the arc's own value or
+# 0.5 ps, whichever is larger.
+SHARE = 0.01
+FLOOR = 0.5
 
 faults = 0
 
@@ -27,16 +29,18 @@ def fault(text):
 
 
 # Parse a Liberty file into nested groups
+# Complex attributes such as voltage_map can repeat, so a list keeps each of them as well.
 def read_liberty(path):
     text = path.read_text()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
     tokens = re.finditer(r'([A-Za-z_][\w.]*)\s*\(([^()]*)\)\s*\{|\}|([A-Za-z_][\w.]*)\s*:\s*("[^"]*"|[^;\n]*);?|'
                          r'([A-Za-z_][\w.]*)\s*\(([^()]*)\)\s*;', text)
-    root = {"name": "root", "args": "", "attributes": {}, "groups": []}
+    root = {"name": "root", "args": "", "attributes": {}, "complex": [], "groups": []}
     stack = [root]
     for token in tokens:
         if token.group(1):
-            group = {"name": token.group(1), "args": token.group(2).strip().strip('"'), "attributes": {}, "groups": []}
+            group = {"name": token.group(1), "args": token.group(2).strip().strip('"'), "attributes": {}, "complex": [],
+                     "groups": []}
             stack[-1]["groups"].append(group)
             stack.append(group)
         elif token.group(0) == "}":
@@ -45,6 +49,7 @@ def read_liberty(path):
             stack[-1]["attributes"][token.group(3)] = token.group(4).strip().strip('"')
         else:
             stack[-1]["attributes"][token.group(5)] = token.group(6).strip()
+            stack[-1]["complex"].append((token.group(5), token.group(6).strip()))
     if len(stack) != 1:
         raise ValueError(f"{path}: unbalanced braces")
     return root
@@ -75,18 +80,31 @@ def pins_of(cell):
             yield from (member for member in group["groups"] if member["name"] == "pin")
 
 
+# Read a port table of the flat lane or of a wrapped view
+def read_ports(path):
+    figures = {}
+    directions = {}
+    for line in path.read_text().splitlines()[1:]:
+        port, direction, edge, setup, hold, late, early = line.split("\t")
+        directions[port] = direction
+        for check, value in (("setup", setup), ("hold", hold), ("late", late), ("early", early)):
+            if value:
+                figures[(port, edge, check)] = float(value)
+    return figures, directions
+
+
+def read_table(path):
+    return [line.split("\t") for line in path.read_text().splitlines()]
+
+
 # Read the ports that need no arc
 config = tomllib.loads(args.config.read_text())
 listed = set()
 for entry in config.get("allow", []):
     if entry["what"] in ("constant_output", "unread_input"):
         listed.update(entry["names"])
-
-views_sdc = (args.folder / "6_final.views.sdc").read_text()
-held = set(re.findall(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)", views_sdc))
-uncertainty = {}
-for kind, value, clock in re.findall(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+(\S+)", views_sdc):
-    uncertainty[(kind, clock)] = float(value)
+final_sdc = (args.folder / "6_final.sdc").read_text()
+held = set(re.findall(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)", final_sdc))
 
 # Output loads as the constraints set them
 # The AXI4-Lite outputs carry 8 fF and every other output 4 fF.
@@ -96,17 +114,57 @@ def load_of(port):
     return 4.0
 
 
-# Compare each corner
-summary = []
+supplies = {name: kind for name, kind in read_table(args.out / "supplies.tsv")}
+die_area = args.die[0] * args.die[1]
+groups = (("s_axis inputs", "input", r"s_axis_"), ("s_axil inputs", "input", r"s_axil_"),
+          ("resets", "input", r"(core|cfg)_rst_n"), ("scan_in", "input", r"scan_in"),
+          ("m_axis outputs", "output", r"m_axis_"), ("s_axil outputs", "output", r"s_axil_"),
+          ("scan_out", "output", r"scan_out"))
+
+# Check each corner
 for corner in args.corners:
     path = args.folder / f"demod_lane_{corner}.lib"
     library = read_liberty(path)["groups"][0]
     cell = next(group for group in library["groups"] if group["name"] == "cell")
     header = library["attributes"]
     print(f"views: liberty {corner}: {path.name} library {library['args']}, {header.get('nom_voltage')} V, "
-          f"{header.get('nom_temperature')} C, area {cell['attributes'].get('area')} um2", flush=True)
+          f"{header.get('nom_temperature')} C", flush=True)
+
+    # Check the supply pins against the kit and the area against the die
+    kit = {name: float(value) for name, value in read_table(args.out / f"voltages_{corner}.tsv")}
+    voltage_map = {}
+    for name, value in library["complex"]:
+        if name == "voltage_map":
+            supply, voltage = [item.strip() for item in value.split(",")]
+            voltage_map[supply] = float(voltage)
+    pg_pins = {group["args"]: group["attributes"] for group in cell["groups"] if group["name"] == "pg_pin"}
+    for supply, kind in supplies.items():
+        pg_type = pg_pins.get(supply, {}).get("pg_type")
+        voltage_name = pg_pins.get(supply, {}).get("voltage_name", supply)
+        if supply not in pg_pins:
+            fault(f"liberty {corner}: {supply} is not a pg_pin")
+        elif pg_type != f"primary_{kind}":
+            fault(f"liberty {corner}: pg_pin {supply} has pg_type {pg_type}, not primary_{kind}")
+        if voltage_name not in voltage_map:
+            fault(f"liberty {corner}: no voltage_map gives {voltage_name}")
+        elif supply not in kit:
+            fault(f"liberty {corner}: the kit maps no voltage to {supply}")
+        elif abs(voltage_map[voltage_name] - kit[supply]) > 1e-6:
+            fault(f"liberty {corner}: voltage_map gives {voltage_name} {voltage_map[voltage_name]} V, the kit "
+                  f"{kit[supply]} V")
+        print(f"views: liberty {corner}: {supply} pg_pin {pg_type}, voltage_map {voltage_map.get(voltage_name)} V, "
+              f"kit {kit.get(supply)} V", flush=True)
+    for pin in pins_of(cell):
+        if pin["args"] in supplies:
+            fault(f"liberty {corner}: supply {pin['args']} is a signal pin")
+    area = float(cell["attributes"].get("area", "nan").rstrip(";"))
+    print(f"views: liberty {corner}: area {area:.4f} um2, die {die_area:.4f} um2", flush=True)
+    if not abs(area - die_area) <= 0.01:
+        fault(f"liberty {corner}: area {area:.4f} um2 is not the die's {die_area:.4f} um2")
 
     # Collect the arcs of every port
+    # An output's late delay is its largest clock-to-output arc at its load and its early delay the
+    # smallest, as a timer takes them.
     model = {}
     clock_tree = {}
     missing = []
@@ -114,98 +172,97 @@ for corner in args.corners:
         name = pin["args"]
         timings = [group for group in pin["groups"] if group["name"] == "timing"]
         if not timings:
-            if name in ("VDD", "VSS") or name in listed or name in held:
+            if name in supplies or name in listed or name in held:
                 continue
             missing.append(name)
             continue
         for timing in timings:
             kind = timing["attributes"].get("timing_type")
-            related = timing["attributes"].get("related_pin", "")
             tables = {group["name"]: group for group in timing["groups"]}
             if kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 clock_tree[(name, kind)] = table_at(tables["cell_rise"], 0)
             elif kind in ("setup_rising", "hold_rising"):
                 check = "setup" if kind == "setup_rising" else "hold"
                 for edge in ("rise", "fall"):
-                    model[(name, edge, check)] = (table_at(tables[f"{edge}_constraint"], 0), related)
+                    model[(name, edge, check)] = table_at(tables[f"{edge}_constraint"], 0)
             elif kind == "rising_edge":
                 for edge in ("rise", "fall"):
-                    model[(name, edge, "output")] = (table_at(tables[f"cell_{edge}"], load_of(name)), related)
+                    if f"cell_{edge}" not in tables:
+                        continue
+                    value = table_at(tables[f"cell_{edge}"], load_of(name))
+                    model[(name, edge, "late")] = max(value, model.get((name, edge, "late"), value))
+                    model[(name, edge, "early")] = min(value, model.get((name, edge, "early"), value))
             else:
                 missing.append(f"{name} ({kind})")
-    print(f"views: liberty {corner}: {len(list(pins_of(cell)))} pins, {len(model)} checks and delays, "
+    print(f"views: liberty {corner}: {len(list(pins_of(cell)))} signal pins, {len(model)} checks and delays, "
           f"{len(listed)} listed unused pins, {len(held)} held by case analysis ({', '.join(sorted(held))})", flush=True)
-    for (clock, kind), value in sorted(clock_tree.items()):
-        print(f"views: liberty {corner}: {clock} {kind.replace('_', ' ')} {value:.1f} ps", flush=True)
     if missing:
         fault(f"liberty {corner}: {len(missing)} pins without an arc: {', '.join(missing[:10])}")
 
-    # Read the flat figures and their clock pin offsets
-    flat = {}
-    directions = {}
-    offsets = {}
-    for line in (args.out / f"flat_{corner}.tsv").read_text().splitlines()[1:]:
-        fields = line.split("\t")
-        if fields[0] == "clock_pin":
-            offsets[(fields[1], fields[2])] = float(fields[3])
-            continue
-        port, direction, edge, setup, hold, late, early = fields
-        directions[port] = direction
-        for check, value in (("setup", setup), ("hold", hold), ("output", late)):
-            if value:
-                flat[(port, edge, check)] = float(value)
-
-    # Compare like with like
-    # The model counts from the clock at the pin, without the driver that the constraints put at
-    # the clock pin and without clock uncertainty, which the chip applies to the model's arcs.
+    # Compare the wrapped view with the flat lane
+    # Both tables count the specification's drivers and loads and the clock uncertainty. A late
+    # figure is optimistic where the view gives less than the lane, an early one where it gives more.
+    flat, directions = read_ports(args.out / f"flat_{corner}.tsv")
+    wrapped, _ = read_ports(args.out / f"model_{corner}.tsv")
     rows = []
-    for key, (value, clock) in sorted(model.items()):
+    for key in sorted(set(flat) | set(wrapped)):
         port, edge, check = key
-        if key not in flat:
-            fault(f"liberty {corner}: {port} {edge} {check} has no flat figure")
+        if port in listed or port in held:
             continue
-        if check == "setup":
-            reference = flat[key] + offsets[(clock, "early")] - uncertainty[("setup", clock)]
-        elif check == "hold":
-            reference = flat[key] - offsets[(clock, "late")] - uncertainty[("hold", clock)]
-        else:
-            reference = flat[key] - offsets[(clock, "late")]
-        rows.append((port, edge, check, clock, value, reference, value - reference))
-    for key in sorted(set(flat) - set(model)):
-        port, edge, check = key
-        if port not in listed and port not in held:
-            fault(f"liberty {corner}: {port} {edge} {check} has a flat figure and no arc")
+        if key not in wrapped:
+            fault(f"liberty {corner}: {port} {edge} {check} has a flat figure and none through the view")
+            continue
+        if key not in flat:
+            fault(f"liberty {corner}: {port} {edge} {check} has a figure through the view and none flat")
+            continue
+        if key not in model:
+            fault(f"liberty {corner}: {port} {edge} {check} has no arc in the view")
+            continue
+        difference = wrapped[key] - flat[key]
+        optimism = difference if check == "early" else -difference
+        allowed = max(SHARE * abs(model[key]), FLOOR)
+        rows.append((port, edge, check, model[key], wrapped[key], flat[key], difference, optimism, allowed))
+
+    # Compare the clock tree arcs with the lane's insertion delays
+    for clock, early, late in read_table(args.out / f"clock_tree_{corner}.tsv")[1:]:
+        for kind, reference, sign in (("min_clock_tree_path", float(early), 1), ("max_clock_tree_path", float(late), -1)):
+            if (clock, kind) not in clock_tree:
+                fault(f"liberty {corner}: {clock} has no {kind} arc")
+                continue
+            value = clock_tree[(clock, kind)]
+            rows.append((clock, "rise", kind, value, value, reference, value - reference, sign * (value - reference),
+                         max(SHARE * abs(value), FLOOR)))
 
     with open(args.out / f"compare_{corner}.tsv", "w") as sink:
-        sink.write("port\tedge\tcheck\tclock\tmodel\tflat\tdifference\n")
+        sink.write("port\tedge\tcheck\tarc\tview\tflat\tdifference\toptimism\tallowed\n")
         for row in rows:
-            sink.write("\t".join(row[:4]) + "\t" + "\t".join(f"{value:.2f}" for value in row[4:]) + "\n")
+            sink.write("\t".join(row[:3]) + "\t" + "\t".join(f"{value:.3f}" for value in row[3:]) + "\n")
 
     # Summarize by interface
-    groups = (("s_axis inputs", "input", r"s_axis_"), ("s_axil inputs", "input", r"s_axil_"),
-              ("resets", "input", r"(core|cfg)_rst_n"), ("scan_in", "input", r"scan_in"),
-              ("m_axis outputs", "output", r"m_axis_"), ("s_axil outputs", "output", r"s_axil_"),
-              ("scan_out", "output", r"scan_out"))
-    for check in ("setup", "hold", "output"):
+    for check in ("setup", "hold", "late", "early"):
         for label, direction, pattern in groups:
-            chosen = [row for row in rows if row[2] == check and directions[row[0]] == direction and re.match(pattern, row[0])]
+            chosen = [row for row in rows if row[2] == check and directions.get(row[0]) == direction
+                      and re.match(pattern, row[0])]
             if not chosen:
                 continue
-            worst_model = max(row[4] for row in chosen)
-            worst_flat = max(row[5] for row in chosen)
-            low = min(row[6] for row in chosen)
-            high = max(row[6] for row in chosen)
-            summary.append((corner, check, label, len(chosen), worst_model, worst_flat, low, high))
-            print(f"views: liberty {corner}: {check:6s} {label:15s} {len(chosen):4d} arcs, worst model {worst_model:7.1f} ps, "
-                  f"flat {worst_flat:7.1f} ps, model minus flat {low:+6.1f} to {high:+6.1f} ps", flush=True)
+            pick = min if check == "early" else max
+            print(f"views: liberty {corner}: {check:5s} {label:15s} {len(chosen):4d} arcs, worst view "
+                  f"{pick(row[4] for row in chosen):7.1f} ps, flat {pick(row[5] for row in chosen):7.1f} ps, view minus "
+                  f"flat {min(row[6] for row in chosen):+7.2f} to {max(row[6] for row in chosen):+7.2f} ps", flush=True)
+    for row in rows:
+        if row[2].endswith("clock_tree_path"):
+            print(f"views: liberty {corner}: {row[0]} {row[2].replace('_', ' ')} {row[3]:.1f} ps, flat insertion "
+                  f"{row[5]:.1f} ps", flush=True)
 
-    # Fail where the model promises more than the lane gives
-    optimistic = [row for row in rows if row[6] < -OPTIMISM_MAX]
-    for row in optimistic[:10]:
-        print(f"views: liberty {corner}: optimistic {row[0]} {row[1]} {row[2]}: model {row[4]:.1f} ps, flat {row[5]:.1f} ps",
-              flush=True)
+    # Print the worst arcs and fail where the view promises more than the lane gives
+    ranked = sorted(rows, key=lambda row: row[7] - row[8], reverse=True)
+    for row in ranked[:5]:
+        print(f"views: liberty {corner}: worst {row[0]} {row[1]} {row[2]}: arc {row[3]:.2f} ps, view {row[4]:.2f} ps, "
+              f"flat {row[5]:.2f} ps, optimistic by {row[7]:+.3f} ps, {row[8]:.2f} ps allowed", flush=True)
+    optimistic = [row for row in ranked if row[7] > row[8]]
     if optimistic:
-        fault(f"liberty {corner}: {len(optimistic)} arcs more than {OPTIMISM_MAX:.0f} ps optimistic against the flat lane")
+        fault(f"liberty {corner}: {len(optimistic)} of {len(rows)} arcs optimistic against the flat lane by more than "
+              f"1% of the arc or 0.5 ps, up to {ranked[0][7]:.1f} ps")
 
 # Compare the nets of the netlist and the parasitics
 # A net that connects one pin needs no wire, so it may be missing from the parasitics.

@@ -1,5 +1,6 @@
 # Flat timing at the ports for one corner
 source $::env(SYNTH_VARS)
+source scripts/views_check/ports.tcl
 set folder $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_OUT)
@@ -20,17 +21,9 @@ read_spef $folder/6_final.spef
 set_clock_latency -source 0 [get_clocks cfg_clk]
 puts "views: flat $corner: 6_final.odb, 6_final.spef and func.sdc read"
 
-# Find the arrival at the start and end of one path
-proc path_times {path_end} {
-  set points [get_property $path_end points]
-  return [list [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
-    [get_property $path_end slack] [get_property [get_property $path_end endpoint_clock] period]]
-}
-
 # Find where each clock leaves its pin driver
-# The constraints put the specification's driver at every input, clock pins included. The model
-# leaves it out, so its delay to the first load on the clock net is measured here and written
-# beside the port figures.
+# The constraints put the specification's driver at every input, clock pins included. Insertion
+# delays count from the first load on the clock net, as the view's clock tree arcs do.
 set offsets {}
 foreach clock {core_clk cfg_clk} {
   set early ""
@@ -46,64 +39,14 @@ foreach clock {core_clk cfg_clk} {
 }
 
 # Measure each port
-# An input's setup is how long before the capturing edge at the clock pin it must arrive, and its
-# hold how long after the launching edge it must stay. An output's delay is its arrival after
-# the launching edge at the clock pin.
-set sink [open $out/flat_$corner.tsv w]
-puts $sink "port\tdirection\tedge\tsetup\thold\tclock_to_output_max\tclock_to_output_min"
-dict for {clock times} $offsets {
-  puts $sink "clock_pin\t$clock\tearly\t[lindex $times 0]"
-  puts $sink "clock_pin\t$clock\tlate\t[lindex $times 1]"
-}
-set measured 0
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in {core_clk cfg_clk}} continue
-  set direction [get_property $port direction]
-  foreach edge {rise fall} {
-    set setup ""
-    set hold ""
-    set late ""
-    set early ""
-    if {$direction eq "input"} {
-      foreach path_end [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1] {
-        lassign [path_times $path_end] start end slack period
-        set value [expr {$period - $start - $slack}]
-        if {$setup eq "" || $value > $setup} {
-          set setup $value
-        }
-      }
-      foreach path_end [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1] {
-        lassign [path_times $path_end] start end slack period
-        set value [expr {$start - $slack}]
-        if {$hold eq "" || $value > $hold} {
-          set hold $value
-        }
-      }
-    } else {
-      foreach path_end [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1] {
-        set value [lindex [path_times $path_end] 1]
-        if {$late eq "" || $value > $late} {
-          set late $value
-        }
-      }
-      foreach path_end [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1] {
-        set value [lindex [path_times $path_end] 1]
-        if {$early eq "" || $value < $early} {
-          set early $value
-        }
-      }
-    }
-    puts $sink [join [list $name $direction $edge $setup $hold $late $early] \t]
-  }
-  incr measured
-}
-close $sink
+set measured [measure_ports $out/flat_$corner.tsv]
 puts "views: flat $corner: $measured ports measured"
 
 # Measure the insertion delay of each tree
 # Insertion counts from the clock pin, after the driver, to every register and register-file
 # clock pin, early and late.
+set sink [open $out/clock_tree_$corner.tsv w]
+puts $sink "clock\tearly\tlate"
 foreach clock {core_clk cfg_clk} {
   lassign [dict get $offsets $clock] early late
   set values {}
@@ -114,7 +57,9 @@ foreach clock {core_clk cfg_clk} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "views: flat %s: %s insertion %.1f / %.1f / %.1f ps (min / mean / max) over %d clock pins" \
     $corner $clock [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $count]
+  puts $sink "$clock\t[tcl::mathfunc::min {*}$values]\t[tcl::mathfunc::max {*}$values]"
 }
+close $sink
 
 # Time scan_en as a plain input
 # Both modes hold scan_en by case analysis, so it is released here and given the core clock.
@@ -143,8 +88,24 @@ if {$setup eq "" || $hold eq ""} {
     $corner $setup $hold $late $latest]
 }
 
-# Name the rails along the long edges
+# List the supply pins
 set block [ord::get_db_block]
+set supplies {}
+set sink [open $out/supplies.tsv w]
+foreach bterm [$block getBTerms] {
+  set type [string tolower [$bterm getSigType]]
+  if {$type in {power ground}} {
+    puts $sink "[$bterm getName]\t$type"
+    lappend supplies "[$bterm getName] $type"
+  }
+}
+close $sink
+if {![llength $supplies]} {
+  puts "views: FAIL, flat $corner: 6_final.odb has no supply pins"
+}
+puts "views: flat $corner: supply pins [join $supplies {, }]"
+
+# Name the rails along the long edges
 set core [$block getCoreArea]
 set rails {}
 foreach net {VDD VSS} {

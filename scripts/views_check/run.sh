@@ -37,7 +37,7 @@ done
 : "${FLOW_HOME:?FLOW_HOME names no flow}"
 export SYNTH_VARS=${SYNTH_VARS:-$folder/../orfs/objects/asap7/demod_lane/base/vars.tcl}
 [[ -f $SYNTH_VARS ]] || fail "no synthesis variables $SYNTH_VARS"
-for view in 6_final.odb 6_final.def 6_final.lef 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.views.sdc \
+for view in 6_final.odb 6_final.def 6_final.lef 6_final.gds 6_final.v 6_final.spef 6_final.sdc \
   demod_lane_ss.lib demod_lane_tt.lib demod_lane_ff.lib; do
   [[ -f $folder/$view ]] || fail "no view $folder/$view"
 done
@@ -84,8 +84,9 @@ for sdc in "$root/flow/sdc/func.sdc" "$root/flow/sdc/shift.sdc" "$folder/6_final
 done
 for corner in ss tt ff; do
   VIEWS_DIR=$folder VIEWS_OUT=$out VIEWS_CORNER=$corner run "flat_$corner" $openroad scripts/views_check/flat.tcl
+  VIEWS_DIR=$folder VIEWS_OUT=$out VIEWS_CORNER=$corner run "model_$corner" $sta scripts/views_check/model.tcl
 done
-run compare python3 scripts/views_check/compare.py "$folder" "$out"
+run compare python3 scripts/views_check/compare.py "$folder" "$out" --die "$die_width" "$die_height"
 
 # Report
 if ((${#findings[@]})); then

@@ -36,18 +36,11 @@ foreach clock [all_clocks] {
 puts "views: sdc: [file tail $sdc] clocks [join $clocks {, }]"
 
 # Check what the constraints leave open
-# With scan_en held at 1, OpenSTA passes no clock edge through a clock gate, so the flops behind
-# the gates show as unconstrained in shift mode. There the count is printed and not judged.
 sta::redirect_string_begin
 check_setup -verbose
 set messages [string trim [sta::redirect_string_end]]
-set source [open $sdc]
-set shift [regexp {set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en} [read $source]]
-close $source
 if {$messages eq ""} {
   puts "views: sdc: [file tail $sdc] check_setup clean"
-} elseif {$shift} {
-  puts "views: sdc: [file tail $sdc] check_setup, not judged in shift mode: [lindex [split $messages \n] 0]"
 } else {
   puts $messages
   puts "views: FAIL, sdc: check_setup finds faults with [file tail $sdc]"
