@@ -123,8 +123,8 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: final views
 	signoff run signoff/demod_lane.toml -j $(NUM_CORES) $(if $(RECORD),--record) || status=$$?; \
-	$(MAKE) -k --no-print-directory check-floorplan check-slices-final check-vt clock-report four-state \
-	  four-state-synth four-state-final scan-shift || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan check-slices-final check-vt clock-report worst-paths four-state \
+	  four-state-synth four-state-final scan-shift views-check || status=1; \
 	exit $${status:-0}
 
 # Floorplan and scan check
@@ -152,6 +152,11 @@ check-slices-final: $(STAGES)/6_final.odb
 check-vt: $(STAGES)/6_final.odb
 	@echo "== check-vt on $<"
 	@DB_IN=$< $(OPENROAD) scripts/flow_checks/check_vt.tcl 2>&1 | grep -v '^\[INFO'
+
+# Worst setup paths at SS and hold paths at FF on the final layout
+.PHONY: worst-paths
+worst-paths: $(FINAL).odb $(FINAL).spef
+	@scripts/worst_paths/run.sh $(FINAL).odb $(FINAL).spef $(REPORTS)/6_final_worst_paths.rpt
 
 # Scan shift through every chain of the final netlist
 .PHONY: scan-shift
