@@ -367,6 +367,104 @@ foreach clock {core_clk cfg_clk} {
     [expr {$over == 0}]
 }
 
+# Scan enable tree
+# In shift mode scan_en is timed as an input, so its tree has arrivals. The walk runs from the
+# port through buffers to the SE pins. Insertion counts from the pin with the derates applied,
+# early for the minimum and late for the maximum, and is held to the targets of the
+# specification (section "Floorplan and clocking", "Scan enable").
+if {$mode eq "shift"} {
+  puts "== scan enable tree"
+  set insertion_min [dict get {ss 162.0 tt 129.0 ff 115.0} $corner]
+  set insertion_max 1000.0
+  set slew_max 120.0
+  proc enable_arrival {pin early} {
+    set values {}
+    foreach edge {rise fall} {
+      set value [get_property $pin arrival_[expr {$early ? "min" : "max"}]_$edge]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        lappend values $value
+      }
+    }
+    if {![llength $values]} {
+      error "[get_full_name $pin] has no scan_en arrival"
+    }
+    return [expr {$early ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+  }
+
+  # Report the worst setup and hold paths from the pin
+  # This also runs the timing search that gives the tree's pins their arrivals.
+  report_checks -from [get_ports scan_en] -path_delay min_max -digits 1
+
+  # Count from the pins on the port's net
+  # OpenSTA gives the port itself no arrival here, and the cells beside the pin are a few um of
+  # wire away from it.
+  set first_pins {}
+  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend first_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $first_pins]} {
+    error "scan_en drives nothing"
+  }
+  set port_early [tcl::mathfunc::min {*}[lmap pin $first_pins {enable_arrival $pin 1}]]
+  set port_late [tcl::mathfunc::max {*}[lmap pin $first_pins {enable_arrival $pin 0}]]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set buffers 0
+  set sinks {}
+  set slew_pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend slew_pins $name
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $name
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "scan_en reaches no pin"
+  }
+  set earliest {1e9 none}
+  set latest {-1e9 none}
+  foreach name $sinks {
+    set pin [get_pins $name]
+    set early [expr {[enable_arrival $pin 1] - $port_early}]
+    set late [expr {[enable_arrival $pin 0] - $port_late}]
+    if {$early < [lindex $earliest 0]} {
+      set earliest [list $early $name]
+    }
+    if {$late > [lindex $latest 0]} {
+      set latest [list $late $name]
+    }
+  }
+  set worst {0 none}
+  foreach name $slew_pins {
+    set slew [get_property [get_pins $name] slew_max]
+    if {![string is double -strict $slew] || $slew <= 0} {
+      error "$name has no slew"
+    }
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew $name]
+    }
+  }
+  puts [format "%s: scan enable tree %d buffers, %d sinks, insertion %.1f ps at %s to %.1f ps at %s" \
+    $corner $buffers [llength $sinks] {*}$earliest {*}$latest]
+  check_limit [format "scan enable insertion earliest %.1f ps, at least %.0f ps" [lindex $earliest 0] $insertion_min] \
+    [expr {[lindex $earliest 0] >= $insertion_min}]
+  check_limit [format "scan enable insertion latest %.1f ps, at most %.0f ps" [lindex $latest 0] $insertion_max] \
+    [expr {[lindex $latest 0] <= $insertion_max}]
+  check_limit [format "scan enable slew worst %.1f ps at %s, at most %.0f ps" {*}$worst $slew_max] \
+    [expr {[lindex $worst 0] <= $slew_max}]
+}
+
 # Fail on a missed limit once every figure is out
 if {$missed} {
   puts "clock report: done, $missed limits missed"

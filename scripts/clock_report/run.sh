@@ -68,6 +68,9 @@ for mode in func shift; do
         "limit s_axil outputs skew" "limit crossing offset"; do
         expected+=("^$corner: $group")
       done
+    else
+      expected+=("^$corner: scan enable tree [0-9]+ buffers" "^$corner: limit scan enable insertion earliest "
+        "^$corner: limit scan enable insertion latest " "^$corner: limit scan enable slew ")
     fi
     for pattern in "${expected[@]}"; do
       grep -qE "$pattern" "$log" || fail "$mode $corner: no line matching '$pattern' in $log"
