@@ -176,7 +176,7 @@ puts "scan enable: [expr {[llength $scan_en_tree] / 2}] buffers over [llength $s
 # left out.
 proc check_scan_enable_tree {} {
   set max_slew 120
-  set min_insertion 115
+  set min_insertion 130
   set max_insertion 1000
   estimate_parasitics -placement
   set tree_pins {}

@@ -374,7 +374,7 @@ foreach clock {core_clk cfg_clk} {
 # specification (section "Floorplan and clocking", "Scan enable").
 if {$mode eq "shift"} {
   puts "== scan enable tree"
-  set insertion_min [dict get {ss 162.0 tt 129.0 ff 115.0} $corner]
+  set insertion_min [dict get {ss 170.0 tt 150.0 ff 130.0} $corner]
   set insertion_max 1000.0
   set slew_max 120.0
   proc enable_arrival {pin early} {
