@@ -5,7 +5,9 @@ The plan of the lane was reviewed before design work by reviewers who had
 only the requirements and the plan, and each finding was worked as a
 concrete failing case. The plan was then fixed. A second reading of the
 plan, and a review of the changed plan against the requirements, added the
-findings from R17 on. The table gives each finding, its severity, the fix
+findings from R17 on. The review of the rewritten section "Floorplan and
+clocking" of the specification, with the timed scan enable and its tree and
+the rebuilt clock roots, added the findings from R32 on. The table gives each finding, its severity, the fix
 or the reason for none, and the test or run that covers it. Where the
 covering test has not run yet, the table says so.
 
@@ -289,3 +291,69 @@ Findings of the review of the changed plan
      - minor
      - ``scan_en`` and the clocks are named as the exceptions.
      - none needed
+
+Findings of the review of the floorplan and clocking section
+------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32
+     - The specification's own drop bound at the north end of
+       ``u_power_ram`` is 12.72 + 0.69 + 2.87 = 16.28 mV, over the 14.0 mV
+       budget, because the VDD straps on M6 and M7 end 4.9 um below the
+       core's north edge and the top three supply bars of the macro hang on
+       its M5 straps alone.
+     - minor
+     - None in the grid. The bound takes every level to carry its current
+       alone. The drop analysis counts each register file at its Liberty
+       power plus the 3 mW of the specification and measures 1.27% on VDD
+       at that macro. The specification states the gap and names the place.
+     - sign-off ``ir`` at TT, every run
+   * - R33
+     - A ``cfg_clk`` delay buffer adds about 26 ps, wider than the 24 ps of
+       the +/-12 ps balancing window, so one placement can step from -13 ps
+       to +13 ps. The offset also moved by +8.6 ps from the placement
+       estimate to the routed lane in run R6, so a tree that ends near
+       +12 ps could miss the clock report's 15 ps after routing.
+     - minor
+     - None in this release. The tree stage fails with its figures when the
+       offset is outside the window after legalization, so the case cannot
+       pass unseen. A smaller last delay cell is the fix if it occurs.
+     - tree stage log; clock report crossing offset at SS, TT and FF
+   * - R34
+     - The hold bound on the ``scan_en`` tree took the SE hold time of
+       SDFHx1 alone (22 and 15 ps at TT and FF, against 25.0 and 16.9 ps for
+       SDFHx2) and had no row for the ``cfg_clk`` flops, whose latest clock
+       carries the 50 ps late source latency. Their FF bound is about
+       128 ps, over the 115 ps target.
+     - minor
+     - The derivation takes the largest LVT SE hold of any size and adds
+       ``cfg_clk`` rows. The minimum insertion targets are 170, 150 and
+       130 ps at SS, TT and FF, and the clock report holds the routed tree
+       to them.
+     - clock report, shift mode, at SS, TT and FF
+   * - R35
+     - The drop estimate subtracted the register files at 9.06 mW each from
+       the measured 92.09 mW, which holds them at their Liberty 6.06 mW. The
+       cells draw 96.9 mA, not 79.8 mA, so the cell bound is 2.73 mV, not
+       2.24 mV.
+     - minor
+     - The figures are corrected. No budget changes from pass to fail.
+     - none needed
+   * - R36
+     - The chain end rule said that the last flop drives no port, while
+       chain 5 ends on ``u_output/m_axis_tuser[1]``, which drives the
+       ``m_axis_tuser[1]`` output through its buffer.
+     - minor
+     - The rule is stated as the stitch applies it: the last flop's output
+       net is not a port net, and it may feed an output's buffer. Its value
+       after reset is known either way.
+     - scan shift simulation through every chain; four-state run on the
+       final netlist

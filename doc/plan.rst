@@ -189,8 +189,9 @@ none                                 unchanged, 2 symbols
 A forward slip with an empty buffer would repeat the last symbol of the
 previous cycle, so that symbol is dropped and the cycle carries only
 symbol 1. A backward slip with a full buffer skips one symbol instant.
-Both are counted (see `Registers`_). A symbol rate above the nominal 2.2 GBd
-gives steady backward slips and loses symbols at the full limit, and a rate
+Both are counted (see *Gossan-DEMOD lane interface*, section
+"Registers"). A symbol rate above the nominal 2.2 GBd gives steady backward
+slips and loses symbols at the full limit, and a rate
 below it gives forward slips, which leave empty slots at the empty limit.
 
 Interpolation instants
@@ -557,11 +558,364 @@ utilization at the floorplan       54.11%
 The floorplan script keeps these 282 rows for every later netlist and
 reports the rows that 54% would give it.
 
-``core_clk`` runs at 909 ps and ``cfg_clk`` at 1818 ps, divided from it
-outside the block, so every other core edge is a configuration edge. The
-integration notes give ``cfg_clk`` an arrival window of 0 to 50 ps after
-``core_clk`` at its pin, and every mode's constraints apply it as early
-and late source latency.
+Bands
+~~~~~
+
+The core is 304.560 um long and starts at x = 4.320 um. The macro script
+and the slice table give each fixed band as a share ``s`` of that length,
+which lies at ``x = 4.320 + 304.560 s`` um. The timing-driven placer puts
+the rest of the logic around the bands.
+
+=================== =========== =================== ====================================
+band                share       x (um)              fixed in it
+=================== =========== =================== ====================================
+sample delay        8% to 22%   28.685 to 71.323    ``u_ram_even`` and ``u_ram_odd``
+Farrow              23% to 45%  74.369 to 141.372   8 register stages of ``u_farrow``
+power-term memory   45% to 72%  141.372 to 223.603  ``u_power_ram``
+power               51% to 60%  159.646 to 187.056  11 register stages of ``u_phase``
+symbol delay        60% to 85%  187.056 to 263.196  ``u_ram`` of ``u_symbol_delay``
+derotation          66% to 84%  205.330 to 260.150  9 register stages of ``u_derotator``
+=================== =========== =================== ====================================
+
+A register file's band is the span in which the macro, its halo and its
+pin channel must end. The macro script places each macro at the west end
+of its band, so the power-term and symbol-delay macros take only the first
+5.1% of theirs, and the slice bands east of them start where the macro's
+pin channel ends. The channel of the power-term memory ends at 50.06%, so
+the power band starts at 51%. The power band ends at 60%, where the halo
+of the symbol-delay macro begins, and the derotation band starts at 66%,
+past that macro's channel (65.06%).
+
+In run R6 the placer kept every unit in data-flow order. The x range below
+holds 5% to 95% of each unit's cells in the final layout.
+
+================== ==================
+unit               x (um), run R6
+================== ==================
+``u_timing``       6.8 to 58.7
+``u_strobe``       59.1 to 73.7
+``u_farrow``       76.1 to 130.3
+``u_phase``        134.6 to 226.4
+``u_derotator``    213.8 to 260.0
+``u_frame_sync``   262.2 to 300.6
+``u_output``       292.1 to 308.4
+``u_control``      295.4 to 308.3
+================== ==================
+
+Register files
+~~~~~~~~~~~~~~
+
+Each register-file wrapper holds one macro, ``u_macro``. The sample delay
+uses the 128x64 register file (8.360 x 33.600 um) and the other two units
+the 64x64 (8.360 x 28.000 um).
+
+================================ ================== ====== ===== ===============
+wrapper                          origin (um)        orient edge  span
+================================ ================== ====== ===== ===============
+``u_sample_delay/u_ram_even``    (30.726, 43.488)   MY     north 8.0% to 13.1%
+``u_sample_delay/u_ram_odd``     (46.116, 1.104)    MY     south 13.1% to 18.1%
+``u_phase/u_power_ram``          (143.424, 49.152)  MY     north 45.0% to 50.1%
+``u_symbol_delay/u_ram``         (189.108, 1.104)   MY     south 60.0% to 65.1%
+================================ ================== ====== ===== ===============
+
+The origins are those of run R6, and each span includes the halo and the
+pin channel. A macro starts one halo (2.0 um) east of the west end of its
+band, or of the keep-out of the macro before it where that ends further
+east, rounded up to the 0.054 um site grid. ``u_ram_even`` starts at
+28.685 + 2.0 = 30.685 um, which rounds to 30.726 um. Its keep-out ends at
+39.086 + 5.0 = 44.086 um, inside the sample-delay band, so ``u_ram_odd``
+starts at 46.086 um, which rounds to 46.116 um.
+
+The placement follows three rules:
+
+- Every macro is mirrored (MY). Its 208 (64x64) or 210 (128x64) signal
+  pins lie on M4 along its west edge in R0. Mirrored, they face east,
+  towards the logic that writes and reads the memory, which is the way
+  the data moves on.
+- No two macros share an x range. The two sample-delay macros stacked in
+  one column would leave 76.140 - 2 x 33.600 = 8.94 um of core height
+  between them, and 4.94 um without their halos, for every bus that passes
+  them along the long axis.
+- Every macro has a 2.0 um halo on its west, north and south sides and a
+  5.0 um pin channel on its pin edge. The channel is a placement blockage
+  over the height of the macro and its halos, and the rows under it are
+  cut, so no cell, tap or end cap stands in front of the pins and their
+  wires can leave the macro. The rows under the halos are cut as well.
+
+Pins
+~~~~
+
+Signal pins sit on the west and east edges only. The same macro fills all
+four lane positions, stacked from north to south, so its north and south
+edges meet other lanes and carry no signal pin. Every pin is on M4, the
+lowest horizontal layer above the M2 rails, and is 0.240 um long and
+0.024 um wide. Each edge spreads its pins evenly over the core height in
+the order of the table, from south to north. Pin ``k`` of the ``n`` pins
+of an edge goes to the M4 track at or below::
+
+    y = 1.080 + (k + 0.5) x 76.140 / n   um
+
+The 101 pins of the west edge are therefore 0.754 um apart on average
+(0.720 or 0.768 um on the 0.048 um track grid), and the 154 pins of the
+east edge 0.494 um apart (0.480 or 0.528 um).
+
+===== ============================================== ==================
+edge  ports, south to north                          y (um), run R6
+===== ============================================== ==================
+west  ``s_axis_tdata[0]`` to ``s_axis_tdata[39]``    1.45 to 30.83
+west  ``s_axis_tvalid``, ``core_rst_n``              31.60, 32.36
+west  ``core_clk``, ``cfg_clk``                      33.08, 33.85
+west  ``scan_en``                                    34.62
+west  ``s_axis_tdata[40]`` to ``s_axis_tdata[79]``   35.34 to 64.76
+west  ``scan_in[0]`` to ``scan_in[15]``              65.53 to 76.81
+east  ``m_axis_tdata``, ``m_axis_tkeep``,            1.31 to 20.08
+      ``m_axis_tuser``, ``m_axis_tvalid``
+east  ``scan_out[0]`` to ``scan_out[15]``            20.60 to 28.00
+east  ``cfg_rst_n``                                  28.48
+east  ``s_axil_*`` in order of name                  29.00 to 76.96
+===== ============================================== ==================
+
+The y values are pin centres. The west edge takes the samples from the
+channelizer, which abuts it, with their valid, the core reset and both
+clocks. The sample bits sit on both sides of the clock pins, so the clocks
+enter near the middle of the edge and both trees start from there. The
+east edge takes the symbols for the LDPC decoder and the AXI4-Lite slave.
+``cfg_rst_n`` enters beside the AXI4-Lite ports, because every ``cfg_clk``
+register lies at the east end. The scan inputs fill the north end of the
+west edge, and the scan outputs sit between the symbol and AXI4-Lite
+ports.
+
+Power grid
+~~~~~~~~~~
+
+The lane takes its supply only through 14 VDD and 14 VSS stripes on M9,
+which are its supply pins. Below them the grid is a mesh of straps down
+to the rails of the rows.
+
+====== ============ =========== =========== ============ ===============
+layer  direction    width (um)  pitch (um)  offset (um)  VDD to VSS (um)
+====== ============ =========== =========== ============ ===============
+M1     east-west    0.018       0.54        rows         rails
+M2     east-west    0.018       0.54        rows         rails
+M5     north-south  0.120       5.4         0.300        0.072
+M6     east-west    0.288       5.4         0.513        0.096
+M7     north-south  0.544       5.4         0.300        0.096
+M8     east-west    1.600       10.8        2.100        0.500
+M9     north-south  1.600       21.6        2.700        0.500
+====== ============ =========== =========== ============ ===============
+
+The pitch is that of one net, and the last column gives the gap between
+the VDD and VSS straps of a pair. The 5.4 um pitch of M5 to M7 is 20 rows
+or 100 sites, and M8 and M9 take twice and four times it, so the straps of
+every layer cross the layer below at the same places all along the core.
+M7 straps above every M5 pair take the M8 mesh down to M6, because a via
+stack from M8 straight to M5 leaves an M6 pad as tall as the M8 strap,
+above the DRC deck's 640 nm limit for M6, and an M7 pad no wider than its
+cuts. For the same deck the V6 and V7 arrays use a 78 nm cut pitch and the
+V8 arrays 114 nm.
+
+Over each register file, M5 straps 0.120 um wide every 1.08 um (offset
+0.844 um) replace the core straps and join its M4 supply bars to M6. They
+meet each bar seven times. The drop analysis draws a register file's
+current at the middle of each bar, so the middle pair straddles the
+macro's centre line. With one M5 pair over each register file at the core
+pitch, run R2 measured 2.32% on VDD and 2.34% on VSS at the register
+files.
+
+Note that the VDD straps on M6 and M7 end at y = 72.3 um, while the VSS
+straps reach 77.3 um. The top 4.9 um of the core, which holds the north
+ends of ``u_ram_even`` and ``u_power_ram``, takes VDD through its M5
+straps alone.
+
+The specification allows a static drop of 2% on each rail, 14.0 mV at the
+0.70 V of the typical corner, at which the drop is analysed. The current
+comes from run R6, whose workload draws 92.09 mW at TT. That figure holds
+each register file at the 6.06 mW that its Liberty gives on the workload,
+so the cells draw 92.09 - 4 x 6.06 = 67.85 mW, or 96.9 mA, over the 22,159
+um2 of core outside the register files, 4.37 uA/um2 on average. For the
+drop analysis each register file counts 9.06 mW, its 6.06 mW plus the 3 mW
+that the specification adds, so one macro draws 12.9 mA and the lane 148.7
+mA.
+
+Each strap collects the current of its own pitch ``p`` and is fed at both
+ends by the level above, at a spacing ``s``. For a current density ``J``,
+a sheet resistance ``R`` and a width ``w``, its largest drop is::
+
+    J p (R / w) s^2 / 8
+
+and a via array carries ``J p s`` through its cuts in parallel. The kit's
+wire settings, taken at each layer's minimum width, give 1.27 ohm per
+square on M1, 0.83 on M2, 0.49 on M4, 0.46 on M5, 0.38 on M6 and 0.40 on
+M7. M8 is taken at M7's value, above the 0.34 that the flow sets for it. A
+cut has 17.2 ohm on V2 and V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3
+on V8, and the arrays of run R6 have 3 cuts on V2, 2 on V3 to V5, 28 on
+V6, 147 on V7 and 196 on V8. The densest load is ``u_power_ram``, whose
+12.9 mA come through only 18 VDD bars. Its current is taken as shared
+evenly by the 126 bar crossings, 7 macro straps, 35 M5 to M6 arrays, 5 M6
+straps and 2 M7 straps over it. The 3 M8 stripes near it take it at the
+two M7 straps, 6.3 and 11.7 um from the west M9 stripe of their 21.6 um
+span.
+
+=========== ======================== =========== ===============
+level       span or array            cells (mV)  register file
+                                                 (mV)
+=========== ======================== =========== ===============
+M1, M2      5.4 um between M5 straps 0.24
+V2 to V4    rail to M5               0.26
+V4          bar to macro strap                   0.61
+M5          5.4 um between M6 straps 0.33        0.93
+V5          M5 to M6                 0.75        2.18
+M6          5.4 um between M7 straps 0.11        1.49
+V6          M6 to M7                 0.04        0.38
+M7          10.8 um between M8       0.26        2.48
+V7          M7 to M8                 0.01        0.12
+M8          21.6 um between M9       0.69        4.46
+V8          M8 to M9                 0.04        0.07
+total                                2.73        12.72
+=========== ======================== =========== ===============
+
+Both totals are bounds, because every level is taken to carry its current
+alone, while in the layout the straps beside it share the load. The cell
+grid needs 2.73 mV of the 14.0 mV at the average density, so it holds the
+budget up to about five times that density. The register file stays within
+the budget at its middle, with 12.72 mV, or 13.41 mV with the cells' own
+share of the same M8 stripes. Its three bars above the last VDD M6 strap
+(y = 73.06 to 76.13 um) hang on the macro straps and add up to 2.87 mV on
+the same bound, 16.28 mV in all, which takes them past the budget. At the north end of
+``u_power_ram`` the grid therefore rests on the drop analysis, and it is
+the first place to look if you add power to a register file.
+
+The drop analysis of run R6 (sign-off, at TT with the workload's activity,
+each register file at its Liberty power plus 3 mW, and ideal supplies at
+the 28 M9 stripes) gave these drops:
+
+=================================== ================= =================
+place                               VDD               VSS
+=================================== ================= =================
+``u_phase/u_power_ram``, worst      8.88 mV (1.27%)   8.77 mV (1.25%)
+``u_symbol_delay/u_ram``            8.06 mV           7.44 mV
+``u_sample_delay/u_ram_even``       5.15 mV           6.00 mV
+``u_sample_delay/u_ram_odd``        4.56 mV           4.36 mV
+worst cell (``clkbuf_regfile_0``)   8.64 mV           8.15 mV
+=================================== ================= =================
+
+The worst cell sits just east of the pin channel of ``u_power_ram``, at
+its north end. The lane's drop adds to that of the receiver's own mesh,
+which may drop the rest of the 2% (*Gossan-DEMOD lane integration notes*,
+section "Power").
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` runs at 909 ps. ``cfg_clk`` runs at 1818 ps and is divided
+from ``core_clk`` outside the lane, so every other core edge is a
+configuration edge. The divider must deliver ``cfg_clk`` at its pin 0 to
+50 ps after ``core_clk``. Every mode's constraints apply that window as
+early and late source latency of ``cfg_clk``, so each transfer between the
+clocks is timed at both ends of it.
+
+Both clocks enter on the west edge near mid-height. ``core_clk`` clocks
+8,715 registers spread over the whole die and the four register files.
+All 87 ``cfg_clk`` registers, those of the AXI4-Lite slave and the
+register file in ``u_control``, lie at the east end. The tree stage builds
+both trees for the slow corner:
+
+- ``core_clk`` is buffered beside its pin by ``core_clk_root``, a
+  BUFx12_ASAP7_75t_L 1 um into the core, so the driver outside the lane
+  sees a short net. ``cfg_clk`` gets a clock buffer beside the ``cfg_clk``
+  pin and a buffered trunk to the east end, where its own tree fans out.
+- The tree builder uses BUFx12_ASAP7_75t_L buffers and groups the sinks
+  into leaf clusters of at most 10 sinks within 25 um. Clock wires are
+  estimated on M5 and routed on M4 to M7.
+- Each tree buffer that drives four or more tree buffers is moved to the
+  centre of its loads and becomes a BUFx16f_ASAP7_75t_L. The builder stops
+  dividing a region at 15 sinks and leaves the branch buffer at the branch
+  point, and centring it halves its longest wire.
+- A register that the builder left on a net that also feeds leaf buffers
+  across the die moves to the nearest leaf net below that net. It keeps
+  its clock and its gating.
+- The register files are taken off the clock before the builder runs,
+  which would otherwise give them a tree of their own, clocked well ahead
+  of the flops beside them. Each is hung afterwards on a buffer of its own
+  beside its clock pins (``clkbuf_regfile_N``), driven from the net above
+  the leaf buffer nearest to it among the flops that shared its clock. It
+  is then clocked level with those flops.
+
+Every unit has one clock gate (ICGx2_ASAP7_75t_L) in its unit control,
+open while the unit is active and during reset. ``u_phase`` also gates its
+eighth-power stage, open for 8PSK only, and the serial arg of ``u_timing``
+has a gate behind the unit's, open while a block is resolved. The test
+enable of every gate is ``scan_en``. These are 12 gates, all on
+``core_clk``, and ``cfg_clk`` is not gated. The tree stage of run R6
+counted these registers on each clock net:
+
+=============================== ========== ================================ ==========
+net                             registers  net                              registers
+=============================== ========== ================================ ==========
+``u_farrow/gclk``               1,816      ``u_phase/eighth_clk``           366
+``u_phase/gclk``                1,774      ``u_sample_delay/gclk``          91
+``u_frame_sync/gclk``           1,350      ``u_output/gclk``                81
+``u_derotator/gclk``            981        ``u_timing/u_arg/arg_clk``       78
+``u_timing/gclk``               817        ``u_symbol_delay/gclk``          63
+``core_clk``, not gated         662        ``u_control/gclk``               5
+``u_strobe/gclk``               631        ``cfg_clk``, not gated           87
+=============================== ========== ================================ ==========
+
+The leaf clusters keep every register near its leaf buffer. In the tree
+trials on run R4's placed lane, clusters of at most 10 sinks gave a worst
+tree pin of 74 ps at SS with 1,037 tree buffers, against 152 ps with the
+builder's own clustering and 107 ps, with 1,685 buffers, for clusters of 6
+(*R5 and R6: closure rebuild and release 1.0*, section "Clock
+transition").
+
+The 87 ``cfg_clk`` registers and the 120 ``core_clk`` registers that
+launch into them or capture from them are the crossing registers. The short
+``cfg_clk`` tree at the east end reaches them first. In run R6 it took
+175.6 ps to them against 397.3 ps for ``core_clk`` before balancing, on the
+placement estimate at SS. Delay buffers (``cfg_clk_delay_N``,
+BUFx4_ASAP7_75t_L, about 24 ps each) go on the ``cfg_clk`` root beside the
+pin until the two trees agree at the crossing registers within 12 ps. That
+tolerance is half a delay buffer, so the loop always stops. Run R6 took 8
+delay buffers and ended at -12.0 ps on the placement estimate. On the
+routed lane the ``cfg_clk`` tree reached the crossing registers 3.4 ps
+before the ``core_clk`` tree (crossing offset -3.4 ps at SS), so with the
+window at the pin ``cfg_clk`` arrives there -3.4 to 46.6 ps after
+``core_clk``. The project's clock report fails on an offset beyond 15 ps
+either way.
+
+The results below are from the routed lane of run R6, and the delays,
+skews and transitions are those of the project's clock report at SS in
+function mode. Insertion delays count from the port, with the
+specification's BUFx2_ASAP7_75t_L driving it, and take each pin midway
+between its early and late arrival. The trunk buffers of run R6 are
+BUFx12f_ASAP7_75t_SL cells that the builder's clock net repair placed on
+the long root nets.
+
+========================================== ======================== ========================
+figure                                     ``core_clk``             ``cfg_clk``
+========================================== ======================== ========================
+sinks                                      8,715 registers and 8    87 registers
+                                           register-file pins
+clock gates                                12                       none
+cells from the pin to a register           11 to 15                 13
+buffer beside the pin                      ``core_clk_root``        ``cfg_clk_delay_0`` in
+                                           (BUFx12_ASAP7_75t_L)     run R6 (BUFx4_ASAP7_75t_L)
+delay buffers at the root                  none                     8 in run R6
+trunk buffers                              1 in run R6, at x =      3 in run R6, at x = 54.4,
+                                           86.9 um                  135.5 and 216.4 um
+insertion, min / mean / max (ps)           356.2 / 386.5 / 439.5    384.1 / 385.3 / 387.0
+crossing registers, min / mean / max (ps)  377.6 / 385.4 / 417.5    380.8 / 382.0 / 383.7
+port register skew (ps)                    7.8 (``s_axis``),        1.5 (``s_axil`` in),
+                                           4.9 (``m_axis``)         1.4 (``s_axil`` out)
+worst transition (ps)                      75.8                     55.2
+========================================== ======================== ========================
+
+The port register skew is the spread of the clock arrivals over the
+registers of one port group, and its limit is 5% of the period (45 ps on
+``core_clk``, 90 ps on ``cfg_clk``). The worst transitions are at
+``clkbuf_leaf_2_core_clk_regs/A`` and ``clkbuf_0_cfg_clk/A``. The tree
+stage of run R6 counted 1,037 tree buffers in both trees, centred 104 of
+them and moved 2 registers off the upper tree.
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -581,6 +935,225 @@ applies to every pin of the trees: the root and tree buffers, the clock
 gates' inputs and outputs, and the register and register file clock pins.
 The project's clock report reads each of them at the slow, typical and fast
 corners in both modes.
+
+Sliced registers
+~~~~~~~~~~~~~~~~
+
+The registers of the Farrow, power and derotation stages are placed in
+bit-ordered columns along the data flow and fixed before global placement,
+and the logic is placed around them. The slice table gives each unit's
+band and its stages in data-flow order. A stage is a list of patterns,
+each matched against the register names of the netlist without the bit
+index. The slice stage fails when a pattern matches no register, when two
+patterns match one register or when a stage does not fit. When you change
+a word width, the stage therefore runs again without edits. Where the
+netlist names a register after the port or wire that it drives
+(``sym_data``, ``dr_data``, the ``out_*`` of each power square and the low
+operand bits ``difference_low`` and ``im_low``), the table lists that name
+with its stage.
+
+Each band is cut into equal slots, one for each stage, from west to east.
+A stage's registers are sorted by name and then by bit, and fill rows from
+south to north, one register in each column of the slot, west to east
+within a row. A stage takes the fewest columns for which its registers
+fill at most half of the rows that are free in every column, so the logic
+of the stage has room beside its registers. A slot holds at most as many
+columns as fit two register widths each, and a stage in a narrow slot
+fills its one column further. The rows in use are spread evenly over the
+free rows, so every column spans the core height. The column pitch is the
+slot width divided by the number of columns. The slots are 67.003 / 8 =
+8.375 um wide in the Farrow band, 27.410 / 11 = 2.492 um in the power band
+and 54.821 / 9 = 6.091 um in the derotation band.
+
+============================================== ========== ======= ========== ======
+stage                                          registers  columns pitch (um) rows
+============================================== ========== ======= ========== ======
+``u_farrow/window_q``                          306        3       2.792      102
+``u_farrow/coefficient_q``                     224        2       4.188      112
+``u_farrow/product1_q``                        312        3       2.792      104
+``u_farrow/sum1_q``                            180        2       4.188      90
+``u_farrow/product2_q``                        272        2       4.188      136
+``u_farrow/sum2_q``                            132        1       8.375      132
+``u_farrow/product3_q``                        160        2       4.188      80
+``u_farrow/sym_data``                          48         1       8.375      48
+``u_phase/symbols_q``                          44         1       2.492      44
+``u_phase/u_square2_*/operand_q`` and low bits 84         1       2.492      84
+``u_phase/u_square2_*/product_q``              112        1       2.492      112
+``u_phase/u_square2_*/out_*``                  56         1       2.492      56
+``u_phase/u_square4_*/operand_q`` and low bits 116        1       2.492      116
+``u_phase/u_square4_*/product_q``              160        1       2.492      160
+``u_phase/u_square4_*/out_*``                  64         1       2.492      64
+``u_phase/u_square8_*/operand_q`` and low bits 132        1       2.492      132
+``u_phase/u_square8_*/product_q``              170        1       2.492      170
+``u_phase/u_square8_*/out_*``                  64         1       2.492      64
+``u_phase/term_q``                             64         1       2.492      64
+``u_derotator/in_q``                           72         1       6.091      72
+``u_derotator/rotate1_q`` to ``rotate4_q``     126 each   1       6.091      126
+``u_derotator/rotate5_q``                      96         1       6.091      96
+``u_derotator/product_q``                      192        2       3.046      96
+``u_derotator/round_q``                        60         1       6.091      60
+``u_derotator/dr_data``                        48         1       6.091      48
+============================================== ========== ======= ========== ======
+
+The counts and rows are those of run R6, out of 282 free rows in every
+slot. The Farrow stages hold 1,634 registers, the power stages 1,066 and
+the derotation stages 972, 3,672 in all. Within a stage the registers
+follow each other in name order, each from its lowest bit, so bit 0 of the
+first register is at the south end. Where a stage has two or three
+columns, consecutive bits share a row from west to east. Each register
+records its site, and a check after the tree stage and every later stage
+fails on a sliced register off its site. In run R6 none of the 3,672 moved
+from the tree stage to the final layout.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop (SDFH), 8,802 in run R6, 8,715 of them on
+``core_clk`` and 87 on ``cfg_clk``. The register files are not in the
+chains. ``core_clk`` has 15 chains and ``cfg_clk`` one, so no chain
+crosses between the clocks. The flops of each clock are sorted from south
+to north and cut into chains of equal length (8,715 / 15 = 581), so each
+chain takes one band of rows and runs west to east through it, from its
+``scan_in`` pin on the west edge towards its ``scan_out`` pin on the east.
+
+``scan_out`` is a plain output in function mode and must be known from the
+first cycle after reset. A chain therefore ends on a flop that the resets
+clear and whose inputs are known at the end of reset. Its output net must
+not be a port net itself, but it may feed an output port's buffer, as the
+last flop of chain 5 (``u_output/m_axis_tuser[1]``) does. The stitch searches from the east end of the chain, and a chain
+without such a flop takes one from another chain on its clock and gives
+it its own flop nearest to the borrowed one, so every chain keeps its
+length. In run R6 chain 0 took ``u_output/tkeep_q[0]`` from chain 5. Each
+``scan_out`` port is driven by its own BUFx2_ASAP7_75t_L beside the pin.
+The kit's scan flop has only an inverted output, and every chain of run R6
+inverts from ``scan_in`` to ``scan_out``.
+
+====== ========= ====== ====================================== =====================================
+chain  clock     flops  first flop                             last flop
+====== ========= ====== ====================================== =====================================
+0      core_clk  581    ``u_timing/word_data[3]``              ``u_output/tkeep_q[0]``
+1      core_clk  581    ``u_timing/word_data[13]``             ``u_phase/u_arg1/valid_q[10]``
+2      core_clk  581    ``u_timing/word_data[18]``             ``u_frame_sync/history_q[32][5]``
+3      core_clk  581    ``u_timing/word_data[24]``             ``u_frame_sync/history_q[31][7]``
+4      core_clk  581    ``u_timing/word_data[31]``             ``u_frame_sync/history_q[29][1]``
+5      core_clk  581    ``u_timing/word_data[36]``             ``u_output/m_axis_tuser[1]``
+6      core_clk  581    ``u_timing/word_data[62]``             ``u_control/full_drops_q[11]``
+7      core_clk  581    ``u_timing/word_data[74]``             ``u_control/full_drops_q[12]``
+8      core_clk  581    ``u_timing/word_data[47]``             ``u_control/full_drops_q[15]``
+9      core_clk  581    ``u_timing/word_data[68]``             ``u_control/backward_slips_q[8]``
+10     core_clk  581    ``u_timing/word_data[58]``             ``u_control/forward_slips_q[11]``
+11     core_clk  581    ``u_timing/abs_q_q[0][7]``             ``u_frame_sync/until_end_q[7]``
+12     core_clk  581    ``u_timing/square_i_q[1][13]``         ``u_frame_sync/history_q[7][0]``
+13     core_clk  581    ``u_timing/square_q_q[0][14]``         ``u_phase/write_address_q[5]``
+14     core_clk  581    ``u_timing/square_q_q[1][15]``         ``u_phase/write_address_q[4]``
+15     cfg_clk   87     ``u_control/threshold_q[1]``           ``u_control/data_held_q``
+====== ========= ====== ====================================== =====================================
+
+The table gives the chain report of run R6 without the cells' suffixes.
+The stitch orders flops by location, so another placement can change the
+first and last flops, while the lengths follow from the flop counts.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` enters on the west edge and reaches 8,814 pins: the SE pin of
+each of the 8,802 scan flops and the SE pin of each of the 12 clock gates.
+It is distributed by a buffer tree of its own, which is built before
+repair and is then kept from it. In scan shift both clocks run at 10 ns,
+and ``scan_en`` is timed like every other shift input. It gets 40% of the
+period (4,000 ps) outside the lane, counted from the mean clock arrival at
+the registers, against ``core_clk`` and ``cfg_clk`` alike.
+
+The tree has to meet setup at SS and hold at SS, TT and FF at every SE
+pin. These checks bound its insertion delay, which counts from the pin to
+the SE pins.
+
+Insertion is taken as timed, with the 5% derates applied (late for setup,
+early for hold). Setup at SS leaves the tree the period less the outside
+budget, the 27 ps setup uncertainty, the largest SE setup time in the
+kit's SS tables (89 ps at a scan flop, 113 ps at a clock gate) and the
+amount by which a capturing clock pin can be earlier than the mean
+arrival. No clock pin is earlier than the clock port, so the last term is
+at most the mean insertion of ``core_clk`` (386.5 ps at SS in run R5) with
+its late derate:
+
+.. math::
+
+   D_{max} \le 10{,}000 - 4{,}000 - 27 - 113 - 406 = 5{,}454 \text{ ps}
+
+Hold at each corner needs the earliest ``scan_en`` edge to reach an SE pin
+after the latest clock edge there, counted from the same mean arrival. The
+tree's minimum insertion must cover the distance of the latest clock pin
+(late derate) from the mean arrival (early derate), the largest SE hold
+time of an LVT scan flop (the flops' flavour) of any size in the kit's
+tables, the 8 ps hold uncertainty, and the 25 ps margin to which the flow
+repairs hold. For the ``cfg_clk`` flops the latest clock pin also carries
+the 50 ps late source latency of that clock's arrival window. A clock
+gate's SE pin has a negative hold time in LVT and an earlier clock, so the
+scan flops set the bound:
+
+====== ======== ================================== ======= =========== ====== ==========
+corner clock    latest clock pin after mean        SE hold uncertainty margin minimum
+                                                                              insertion
+====== ======== ================================== ======= =========== ====== ==========
+SS     core_clk 1.05 x 439.5 - 0.95 x 386.5 = 94   35 ps   8 ps        25 ps  162 ps
+SS     cfg_clk  1.05 x 437.0 - 0.95 x 385.3 = 93   35 ps   8 ps        25 ps  161 ps
+TT     core_clk 1.05 x 336.4 - 0.95 x 293.9 = 74   25 ps   8 ps        25 ps  132 ps
+TT     cfg_clk  1.05 x 344.1 - 0.95 x 292.8 = 83   25 ps   8 ps        25 ps  141 ps
+FF     core_clk 1.05 x 280.1 - 0.95 x 241.2 = 65   17 ps   8 ps        25 ps  115 ps
+FF     cfg_clk  1.05 x 291.5 - 0.95 x 240.4 = 78   17 ps   8 ps        25 ps  128 ps
+====== ======== ================================== ======= =========== ====== ==========
+
+The ``core_clk`` figures are the maximum and mean insertions of run R5 at
+each corner. The ``cfg_clk`` figures at SS are those of run R6 with the
+50 ps added, and at TT and FF they are scaled from SS by the ``core_clk``
+ratios (0.76 and 0.62), because run R6 reported that tree at SS only.
+
+The tree is built to these targets, each row's larger figure rounded up to
+10 ps:
+
+================================ ===================================================
+target                           value
+================================ ===================================================
+minimum insertion                170 ps at SS, 150 ps at TT, 130 ps at FF
+maximum insertion at SS          1,000 ps
+transition at every tree pin     120 ps at SS
+and every SE pin
+================================ ===================================================
+
+The maximum of 1,000 ps keeps more than 4.4 ns of the 5,454 ps bound
+unused, so that the tree never decides shift setup. The placement stage
+builds the tree to the FF minimum and the slew target, and the SS and TT
+minimums then follow, because the tree's cells are about 1.5 times slower
+at SS than at FF, while the rows grow by less than that. The project's
+clock report holds the routed tree to every target at its corner. The transition target does not come from the
+budget, since the SE setup and hold figures above are the largest in the
+tables for edges up to 320 ps. It keeps every leaf well inside the kit's
+characterized range and its 320 ps limit, so that the insertion spread,
+on which the hold rows rest, stays small.
+
+The tree is built from the SE pins up. The pins are cut into leaf groups
+of at most 32 pins within 28 um (half perimeter), and a ``BUFx6f`` is
+placed at the centroid of each group. The leaf buffers are grouped the
+same way into levels of ``BUFx12f`` and ``BUFx16f`` until one buffer is
+left near the middle of the core. A trunk of ``BUFx16f`` repeaters, at most
+50 um apart, runs from the pin to it. Every sink therefore passes the same
+number of cells, which keeps the spread small.
+
+====== ============ ========= ======================================
+level  cell         buffers   grouping
+====== ============ ========= ======================================
+1      BUFx6f       298       at most 32 SE pins within 28 um
+2      BUFx12f      31        at most 10 buffers within 60 um
+3      BUFx16f      6         at most 8 buffers within 120 um
+4      BUFx16f      2         at most 4 buffers within 180 um
+5      BUFx16f      1         the root
+trunk  BUFx16f      4         from the pin to the root
+====== ============ ========= ======================================
+
+Every tree net and cell is marked dont_touch, so repair and the ECO stage
+leave it as it is built, and the placement stage stops if the tree misses
+a target on legal sites.
 
 RTL freeze
 ----------
