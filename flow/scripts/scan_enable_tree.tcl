@@ -87,6 +87,8 @@ proc split_points {points count span} {
 }
 
 # Place a buffer and move loads onto its output
+# The output net takes its own name, because the written netlist cannot hold a wire and a cell of
+# one name.
 proc add_buffer {name cell x y loads} {
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $::block $master $name]
@@ -94,7 +96,7 @@ proc add_buffer {name cell x y loads} {
   set y [expr {min(max($y - [$master getHeight] / 2, [$::core yMin]), [$::core yMax] - [$master getHeight])}]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   [$inst findITerm Y] connect $net
   foreach iterm $loads {
     $iterm disconnect
