@@ -9,7 +9,10 @@ carrier and polarization, stacked north to south. These notes tell you how
 to place the lanes, feed them power and clocks, reset and test them, and
 what the hand-off views contain. Ports and registers are tabulated in
 *Gossan-DEMOD lane interface*, and the function is specified in
-*Gossan-DEMOD lane specification*.
+*Gossan-DEMOD lane specification*. The floorplan, power grid, clock trees
+and scan chains inside the lane are derived in *Gossan-DEMOD lane
+specification*, section "Floorplan and clocking", and these notes do not
+repeat them.
 
 Every figure here comes from run R5 unless another run is named. Run R5
 was built from the RTL, flow and constraints that commit ab06c88 holds,
@@ -110,9 +113,7 @@ Run your M9 straps north to south on exactly these x positions over the
 whole column, so that each strap lands on one stripe of every lane. The
 stripes of two abutted lanes end 2.142 um apart, and your strap bridges
 that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
-only way in. Inside the
-lane, the M9 stripes feed an M8 mesh, M7 straps, M5 and M6 straps and the
-M1 and M2 rails.
+only way in.
 
 The static drop of run R5 was computed by sign-off at TT (0.7 V) with the
 workload run's activity and ideal supplies at the 28 stripes. It is 1.27%
@@ -124,12 +125,10 @@ most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps and
 the lane's stripes. The lane draws 92.09 mW at TT on the workload run
 (run R5), about 132 mA.
 
-The specification counts 3 mW for each register file in the drop
-analysis. The sign-off configuration adds those 3 mW to each instance, on
-top of the 6.06 mW that the register file's Liberty gives on the workload
-run, so the drop analysis of run R5 counted 9.06 mW for each of the four
-(36.24 mW in all, within the 92.09 mW). Both figures rest on the register
-files' Liberty and are estimates.
+The drop counts each register file at the power of its Liberty plus the
+specification's 3 mW, so the drop and the power are estimates. The grid
+behind the stripes and its drop budget are derived in *Gossan-DEMOD lane
+specification*, section "Floorplan and clocking".
 
 Clocks
 ------
@@ -171,8 +170,10 @@ FF     cfg_clk    244.3          245.3          246.8        87
 With the early and late arrivals kept apart, the spread at SS is 327.3 to
 460.8 ps on ``core_clk`` and 357.1 to 407.8 ps on ``cfg_clk``, counted
 after the driver (flat timing of the views read-back, run R5). The
-Liberty views carry each tree as clock tree path arcs (SS: 341.1 to
-434.9 ps on ``core_clk``, 372.8 to 385.1 ps on ``cfg_clk``).
+Liberty views carry each tree as clock tree path arcs with the same
+derates, counted from the pin after the driver (SS, on the release 1.0
+layout of run R6: 326.6 to 460.9 ps on ``core_clk``, 356.8 to 407.9 ps
+on ``cfg_clk``).
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -184,27 +185,18 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-The project's clock report reads the slew at every pin of both trees
-(10,933 on ``core_clk``, 134 on ``cfg_clk``) at each corner in both
-modes. No pin of run R5 is over the limit, and both modes give the same
-worst pins:
-
-====== ============================================ =================================
-corner ``core_clk``                                 ``cfg_clk``
-====== ============================================ =================================
-SS     75.8 ps at ``clkbuf_leaf_2_core_clk_regs/A`` 55.2 ps at ``clkbuf_0_cfg_clk/A``
-TT     69.3 ps at the same pin                      52.2 ps at the same pin
-FF     67.5 ps at the same pin                      51.4 ps at the same pin
-====== ============================================ =================================
-
-Sign-off itself reads only the register clock pins at TT, where the worst
-is 57.0 ps against its 60 ps.
+No pin of either tree was over the limit in run R5, at any corner in
+either mode. The worst pins lie inside the lane and are given with the
+tree figures in the same section of the specification.
 
 Scan shift
 ~~~~~~~~~~
 
-In scan shift both clocks run at 100 MHz (10 ns), ``scan_en`` is held at
-1, and every port budget is 40% of the period.
+In scan shift both clocks run at 100 MHz (10 ns), and every port budget
+is 40% of the period. The shift constraints time ``scan_en`` as an input
+instead of holding it at 1, so both clocks pass the clock gates, and the SI
+and D paths of every scan flop are timed at 10 ns. The section `Scan`_
+gives the ``scan_en`` budget and tree.
 
 Resets
 ------
@@ -264,6 +256,8 @@ interface          clock     budget       what the neighbour must meet
 ``cfg_rst_n``      cfg_clk   727 ps in    40% of the period
 ``scan_in``        own chain 40% in,      0 to 14 on core_clk, 15 on cfg_clk, in
                              45% out      function mode
+``scan_en``        both      4.0 ns in    scan shift only, 40% of the 10 ns period
+                                          against each clock, held at 0 in function
 ================== ========= ============ ================================================
 
 The lane assumes ``BUFx2_ASAP7_75t_L`` driving every input, 4 fF on every
@@ -276,68 +270,66 @@ output. This holds for ``m_axis_*``, every ``s_axil_*`` output and
 ``scan_out``, so no path runs from an input port to an output port.
 
 The Liberty views give setup and hold at the inputs and clock-to-output
-delay at the outputs, counted from the clock at the pin, for you to time
-the lane at the chip level. The next table compares them with the lane's
-own flat timing at each corner (run R5): OpenSTA on ``6_final.odb`` with
-``6_final.spef``, that corner's libraries and the functional constraints,
-counted from the clock pin after the driver and without clock
-uncertainty, as the model counts. The differences are model minus flat,
-over every arc of the group.
+delay at the outputs, counted from the clock at the lane's pin, for you to
+time the lane at the chip level. Every arc already carries the lane's 5%
+on-chip variation (10% on the register files), so your derates must not
+be applied to it again: set ``set_timing_derate -cell_delay -early 1.0``
+and ``-late 1.0`` on the ``demod_lane`` library cell. Each output has a
+late clock-to-output arc and an early arc for each edge, and your timer
+takes the late one for setup and the early one for hold. Clock
+uncertainty and the arrival of your clocks at the pins are not in the
+arcs.
 
-======= ================ ========== ========= ================ ================ ================
-check   ports            SS model   SS flat   SS difference    TT difference    FF difference
-======= ================ ========== ========= ================ ================ ================
-setup   ``s_axis_*``     -163.8     -133.2    -32.3 to -26.3   -23.5 to -19.5   -18.1 to -15.6
-setup   ``s_axil_*``     219.3      272.1     -53.9 to -37.7   -37.9 to -27.0   -28.6 to -21.2
-setup   resets           -56.0      -19.9     -36.4 to -35.1   -26.3 to -25.6   -20.6 to -20.3
-setup   ``scan_in``      -183.6     -135.0    -58.3 to -26.5   -39.3 to -19.6   -28.8 to -15.6
-hold    ``s_axis_*``     244.9      267.0     -25.5 to -18.8   -18.3 to -14.1   -14.2 to -11.5
-hold    ``s_axil_*``     143.9      171.9     -34.2 to -25.4   -24.4 to -19.2   -18.7 to -15.8
-hold    resets           196.3      225.9     -32.2 to -29.6   -23.3 to -21.5   -18.0 to -17.2
-hold    ``scan_in``      253.4      269.7     -24.4 to -0.4    -17.5 to -5.4    -13.6 to -8.0
-output  ``m_axis_*``     587.5      624.6     -70.3 to -30.2   -46.5 to -22.1   -34.1 to -17.4
-output  ``s_axil_*``     622.2      664.2     -59.9 to -34.9   -43.5 to -25.7   -34.2 to -20.2
-output  ``scan_out``     643.0      680.8     -38.1 to -30.9   -27.8 to -22.6   -22.1 to -17.8
-======= ================ ========== ========= ================ ================ ================
+The arcs are written for the drivers and loads above. With
+``BUFx2_ASAP7_75t_L`` at every input and 4 fF or 8 fF on the outputs, a
+timer that reads the views gives the lane's own flat setup, hold and
+output delays (``6_final.odb`` with ``6_final.spef``, that corner's
+libraries and the functional constraints), as the views read-back
+measures at every arc (see `Views read back`_). The worst arc of each
+group on the release 1.0 layout of run R6:
 
-Values are in ps. The model and flat columns give the worst arc of the
-group at SS. Every difference is negative, so the models are optimistic:
-they ask for less setup and hold, and promise earlier outputs, than the
-lane's flat timing gives. The gap grows from FF to SS, roughly like the 5%
-derate on the lane's clock tree and paths. Its cause has not been traced.
-Until the views are fixed, add the SS differences of this table to your
-margins, or time the lane flat from its netlist and parasitics.
+======= ================ ========== ========== ==========
+arc     ports            SS (ps)    TT (ps)    FF (ps)
+======= ================ ========== ========== ==========
+setup   ``s_axis_*``     -136.5     -128.2     -118.6
+setup   ``s_axil_*``     269.5      141.7      76.6
+setup   resets           -21.9      -54.3      -68.8
+setup   ``scan_in``      -156.7     -116.2     -94.8
+hold    ``s_axis_*``     270.2      217.9      190.5
+hold    ``s_axil_*``     175.1      155.0      141.8
+hold    resets           228.9      195.8      176.0
+hold    ``scan_in``      276.6      224.6      192.1
+late    ``m_axis_*``     624.7      452.8      355.9
+late    ``s_axil_*``     664.3      488.0      387.5
+late    ``scan_out``     681.0      508.8      411.4
+early   ``m_axis_*``     446.7      336.0      272.8
+early   ``s_axil_*``     529.3      393.0      314.6
+early   ``scan_out``     463.6      347.4      280.1
+======= ================ ========== ========== ==========
+
+Setup and hold are the largest of the group and the output delays the
+largest late and smallest early delay, read at the specification's load.
+The output pins have no capacitance, so your timer reads each load table
+at your own load. With another driver or load the views are no longer
+exact: the setup and hold arcs do not follow the input slew inside the
+lane, and the output tables change with load as the model does, without
+the 5% derate.
+
+The Liberty views delivered with release 1.0 (run R6) were written
+without the derates and with a single clock-to-output arc. Timed in the
+same way they are optimistic by up to 69.6 ps at SS, 46.1 ps at TT and
+33.9 ps at FF, so replace them with views that the current flow writes.
 
 Scan
 ----
 
-The lane has 16 scan chains. The memories are not in them.
+The lane has 16 scan chains, and the register files are not in them.
+Chains 0 to 14 shift on ``core_clk`` with 581 flops each, and chain 15
+shifts on ``cfg_clk`` with 87 flops. The order of the flops, and the first
+and last flop of each chain, are given in *Gossan-DEMOD lane
+specification*, section "Floorplan and clocking". Another placement can
+change the first and last flops but not the lengths.
 
-====== ========= ====== ====================================== =====================================
-chain  clock     flops  first flop                             last flop
-====== ========= ====== ====================================== =====================================
-0      core_clk  581    ``u_timing/word_data[3]``              ``u_output/tkeep_q[0]``
-1      core_clk  581    ``u_timing/word_data[13]``             ``u_phase/u_arg1/valid_q[10]``
-2      core_clk  581    ``u_timing/word_data[18]``             ``u_frame_sync/history_q[32][5]``
-3      core_clk  581    ``u_timing/word_data[24]``             ``u_frame_sync/history_q[31][7]``
-4      core_clk  581    ``u_timing/word_data[31]``             ``u_frame_sync/history_q[29][1]``
-5      core_clk  581    ``u_timing/word_data[36]``             ``u_output/m_axis_tuser[1]``
-6      core_clk  581    ``u_timing/word_data[62]``             ``u_control/full_drops_q[11]``
-7      core_clk  581    ``u_timing/word_data[74]``             ``u_control/full_drops_q[12]``
-8      core_clk  581    ``u_timing/word_data[47]``             ``u_control/full_drops_q[15]``
-9      core_clk  581    ``u_timing/word_data[68]``             ``u_control/backward_slips_q[8]``
-10     core_clk  581    ``u_timing/word_data[58]``             ``u_control/forward_slips_q[11]``
-11     core_clk  581    ``u_timing/abs_q_q[0][7]``             ``u_frame_sync/until_end_q[7]``
-12     core_clk  581    ``u_timing/square_i_q[1][13]``         ``u_frame_sync/history_q[7][0]``
-13     core_clk  581    ``u_timing/square_q_q[0][14]``         ``u_phase/write_address_q[5]``
-14     core_clk  581    ``u_timing/square_q_q[1][15]``         ``u_phase/write_address_q[4]``
-15     cfg_clk   87     ``u_control/threshold_q[1]``           ``u_control/data_held_q``
-====== ========= ====== ====================================== =====================================
-
-These are the chains of run R5 (chain report of the stitch, cell suffixes
-left out). The stitch orders flops by location, so another build can
-change the first and last flops, as it did between runs R4 and R5. The
-chain lengths are the same in both.
 ``scan_in[0]`` to ``scan_in[15]`` sit in chain order, south to north, at
 the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
 to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
@@ -399,8 +391,8 @@ Views
 ``make final views`` writes every view into the build's ``flow`` folder.
 ``flow/scripts/final.tcl`` writes the database, DEF, netlist, LEF, SPEF and
 SDC at the end of the flow, ``flow/backend.mk`` streams the GDS, and
-``flow/scripts/views.tcl`` writes the Liberty views, one session per
-corner.
+``flow/scripts/views.tcl`` and ``flow/scripts/views_liberty.tcl`` write
+the Liberty views, two sessions for each corner.
 
 ================================= ======================= =====================================
 view                              corner                  how it was made
@@ -417,15 +409,32 @@ view                              corner                  how it was made
                                   for every corner        single rule file
 ``6_final.sdc``                   SS and FF loaded        the functional constraints as read,
                                                           written by ``write_sdc``
-``demod_lane_{ss,tt,ff}.lib``     SS, TT, FF              ``write_timing_model`` on the routed
-                                                          lane with ``6_final.spef`` and
-                                                          ``6_final.sdc`` less its driving cells
+``demod_lane_{ss,tt,ff}.lib``     SS, TT, FF              ``write_timing_model`` for the ports,
+                                                          input capacitances and load tables.
+                                                          Every arc is the lane's own derated
+                                                          timing at the specification's drivers
+                                                          and loads.
 ================================= ======================= =====================================
 
 The Liberty views hold the functional mode only. ``scan_en`` has no arc in
-them, and the scan shift timing is not modelled. They declare ``VDD`` and
-``VSS`` as plain input pins with no capacitance, not as supply pins, and
-their area is the cell area (14,176.0 um2 in run R5), not the die.
+them, and the scan shift timing is not modelled. ``VDD`` and ``VSS`` are
+supply pins (``primary_power`` and ``primary_ground``), and their
+``voltage_map`` takes the voltages of that corner's kit libraries: 0.63 V
+at SS, 0.70 V at TT and 0.77 V at FF, and 0 V on ``VSS``. The cell's area
+is the die's, 24,523.56 um2, read from the database.
+
+``write_timing_model`` sets every ``set_timing_derate`` aside while it
+writes, so its arcs carry no on-chip variation. Run as the first timing
+search of a session, it also writes clock-to-output arcs 10 to 50 ps
+early at SS. The flow therefore takes only the ports, the input
+capacitances and the output load tables from it. The first session times
+the lane flat with ``6_final.sdc`` and ``6_final.spef``, derates and
+drivers included, and records each port's setup, hold and late and early
+clock-to-output delay and the insertion delay of each tree. The second
+session places the model alone in a wrapper with the netlist's ports,
+measures what the driver adds at each pin, and writes every arc so that
+the wrapper gives the lane's own figure. Each output's load table is
+moved as a whole onto the lane's delay at the specification's load.
 
 The register files have a typical view only. The lane's sign-off derates
 them by 10% at every corner, so every path to or from them, the power and
@@ -469,22 +478,30 @@ SPEF           read by OpenSTA on that netlist with no message. It holds 101,216
                which need no wire. No SPEF net is missing from the netlist.
 SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``, each read
                on the final netlist and parasitics, with no message. ``check_setup`` is
-               clean for the two functional files. In shift mode it counts 14,915
-               unconstrained endpoints, because OpenSTA passes no clock edge through a
-               clock gate whose test enable is held at 1. That count is printed and not
-               judged.
-Liberty        the three views, an arc at every port but the 36 unused bits that the
-               sign-off configuration lists, ``scan_en`` (held by case analysis) and the
-               supplies. The setup, hold and clock-to-output figures were compared with
-               the flat lane (table in `Port timing`_). The check fails here: 707 of
-               the 708 arcs at SS, and all 708 at TT and at FF, are more than 5 ps
-               optimistic.
+               clean for all three files. In shift mode ``scan_en`` is timed instead of
+               held at 1, so the clocks pass the clock gates and no endpoint is left
+               unconstrained.
+Liberty        the three views, rebuilt on the release 1.0 layout of run R6. ``VDD`` and
+               ``VSS`` are supply pins with the kit's voltages, and the area is the die's.
+               There is an arc at every port but the 36 unused bits that the sign-off
+               configuration lists and ``scan_en`` (held by case analysis). Each view was
+               placed alone in a wrapper with the netlist's ports and the functional
+               constraints, with no derate on its own arcs, and timed port by port as the
+               flat lane is. An arc fails when it is optimistic by more than 1% of its value
+               or 0.5 ps. At each corner the 864 setup, hold and late and early output
+               figures agree with the flat lane within 0.001 ps, and the four clock tree
+               arcs lie at most 0.7 ps outside the flat insertion delays.
 ============== ==========================================================================
 
-The read-back of run R5 therefore ends in FAIL, on the Liberty views
-alone. Fed a copy of run R4's LEF with ``s_axis_tvalid`` moved to the
-north edge, the check also fails on the LEF (the pin on the north edge,
-and the pin on an abutting edge in all eight stacked lanes).
+The read-back therefore passes. Fed the Liberty views of release 1.0 next
+to the other views of run R6, it fails at every corner: ``VDD`` and
+``VSS`` are signal pins without a ``voltage_map``, the area is 14,176.0
+um2, and 866 of the 868 figures at SS (all 868 at TT and FF) are
+optimistic by more than the limit, by up to 69.6 ps at SS
+(``m_axis_tkeep[1]``, late). Fed a copy of run R4's LEF with
+``s_axis_tvalid`` moved to the north edge, the check also fails on the
+LEF (the pin on the north edge, and the pin on an abutting edge in all
+eight stacked lanes).
 
 What is not signed off
 ----------------------
@@ -514,7 +531,7 @@ These points are weaker than the checks that passed:
   control logic. In run R5 it catches 96.7% and 90% of them, and three
   survivors stay listed (*Gossan-DEMOD lane verification*, section
   "Coverage and mutants"). Other draws were not run on run R5.
-- The Liberty views are optimistic against the flat lane (see
-  `Port timing`_), and they model the functional mode only.
+- The Liberty views are exact at the specification's driver and loads
+  only (see `Port timing`_), and they model the functional mode only.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
   route onto them was not tried.
