@@ -21,6 +21,8 @@ cases=(
   "port_skew   clock   missed func (ss|tt|ff), m_axis outputs skew"
   "clock_slew  clock   ss: clock slew [0-9.]+ ps at \S+ \(core_clk [a-z ]+\), worst of [0-9]+ pins driven by TARGET, [1-9][0-9]* over the limit"
   "slices      slices  sliced registers, 1 off their sites"
+  "tree_buffer clock   limit core_clk tree cells, 1 of [0-9]+ buffers and inverters not built by the tree stage, FAIL"
+  "scan_enable clock   limit scan enable insertion earliest [0-9.]+ ps, at least [0-9]+ ps, FAIL"
 )
 
 passed=0

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 switch $case {
   slvt {
     # Swap logic cells to their SLVT twins until the share is 5 points over the limit
+    # The scan enable tree is dont_touch, and the database refuses a new master for it.
     set cells {}
     set slvt 0
     foreach inst [$block getInsts] {
@@ -22,6 +23,7 @@ switch $case {
     set swapped 0
     foreach inst $cells {
       if {$slvt >= $goal} break
+      if {[$inst isDoNotTouch]} continue
       if {![regexp {^(.*_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
       set twin [[ord::get_db] findMaster ${stem}_SL]
       if {$twin eq "NULL" || ![$inst swapMaster $twin]} continue
@@ -116,6 +118,39 @@ switch $case {
     $moved setLocation [expr {$x + $width}] $y
     $moved setPlacementStatus FIRM
     puts "break: [$moved getName] moved from ($x, $y) to ([expr {$x + $width}], $y)"
+  }
+  tree_buffer {
+    # Put a buffer with a resizer's name on the core_clk trunk
+    read_corners
+    set root [$block findInst core_clk_root]
+    if {$root eq "NULL"} {
+      error "no core_clk_root"
+    }
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[[$root findITerm Y] getNet] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name wire_broken
+    puts "break: a resizer-named BUFx12_ASAP7_75t_L added after core_clk_root"
+  }
+  scan_enable {
+    # Hang one scan flop's SE pin straight on the scan_en port
+    set port_net [[$block findBTerm scan_en] getNet]
+    set moved ""
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set se [$inst findITerm SE]
+      if {[$se getNet] eq "NULL" || [$se getNet] eq $port_net} continue
+      set moved $inst
+      break
+    }
+    if {$moved eq ""} {
+      error "no scan flop behind the scan enable tree"
+    }
+    set net [$se getNet]
+    $net setDoNotTouch 0
+    $port_net setDoNotTouch 0
+    $se disconnect
+    $se connect $port_net
+    puts "break: [$moved getName]/SE moved from [$net getName] to the scan_en port net"
   }
   default {
     error "no case $case"
