@@ -325,7 +325,10 @@ Findings of the review of the floorplan and clocking section
      - minor
      - None in this release. The tree stage fails with its figures when the
        offset is outside the window after legalization, so the case cannot
-       pass unseen. A smaller last delay cell is the fix if it occurs.
+       pass unseen. In run R8 the offset moved the other way, from -7.4 ps
+       after legalization to -14.3 ps at SS on the routed lane, 0.7 ps
+       inside the clock report's limit. A smaller last delay cell and a
+       window centred on the routed shift are the fix, and stay open.
      - tree stage log; clock report crossing offset at SS, TT and FF
    * - R34
      - The hold bound on the ``scan_en`` tree took the SE hold time of

@@ -820,10 +820,9 @@ All 87 ``cfg_clk`` registers, those of the AXI4-Lite slave and the
 register file in ``u_control``, lie at the east end. The tree stage builds
 both trees for the slow corner:
 
-- ``core_clk`` is buffered beside its pin by ``core_clk_root``, a
-  BUFx12_ASAP7_75t_L 1 um into the core, so the driver outside the lane
-  sees a short net. ``cfg_clk`` gets a clock buffer beside the ``cfg_clk``
-  pin and a buffered trunk to the east end, where its own tree fans out.
+- Each clock pin is buffered by a BUFx12_ASAP7_75t_L 1 um into the core
+  (``core_clk_root``, ``cfg_clk_root``), so the driver outside the lane
+  sees a short net.
 - The tree builder uses BUFx12_ASAP7_75t_L buffers and groups the sinks
   into leaf clusters of at most 10 sinks within 25 um. Clock wires are
   estimated on M5 and routed on M4 to M7.
@@ -868,28 +867,48 @@ builder's own clustering and 107 ps, with 1,685 buffers, for clusters of 6
 (*R5 and R6: closure rebuild and release 1.0*, section "Clock
 transition").
 
+Long tree nets are then buffered as trunks. The builder's own clock net
+repair leaves resizer buffers (``wire`` and ``max_length`` names) on the
+long root nets, because its latency balancing needs them: without them,
+the ``m_axis`` output registers saw 53 ps of skew at SS on the placement
+estimate instead of 24 ps. Once the builder is done, the tree stage takes
+every such buffer out of both trees and reconnects its loads to the net
+above. Every tree net with a load more than 120 um from its driver is then
+buffered again along the driver's row, towards its farthest load, in equal
+steps of at most 75 um, and all the loads on that side hang on the last
+trunk buffer (``core_clk_trunk_N``, ``cfg_clk_trunk_N``, BUFx12_ASAP7_75t_L).
+Every load of the net therefore passes the same number of stages, which
+keeps the builder's balance. On the routed trees of release 1.0 the
+builder's nets of up to 108 um met the 90 ps transition limit at 59 ps,
+and a BUFx12f drove 89 um of the ``cfg_clk`` root at 55 ps, so a 75 um
+step keeps the BUFx12 inside the limit. The ``cfg_clk`` root runs about
+300 um to the east end and takes four trunk buffers.
+
 The 87 ``cfg_clk`` registers and the 120 ``core_clk`` registers that
 launch into them or capture from them are the crossing registers. The short
-``cfg_clk`` tree at the east end reaches them first. In run R6 it took
-175.6 ps to them against 397.3 ps for ``core_clk`` before balancing, on the
-placement estimate at SS. Delay buffers (``cfg_clk_delay_N``,
-BUFx4_ASAP7_75t_L, about 24 ps each) go on the ``cfg_clk`` root beside the
-pin until the two trees agree at the crossing registers within 12 ps. That
-tolerance is half a delay buffer, so the loop always stops. Run R6 took 8
-delay buffers and ended at -12.0 ps on the placement estimate. On the
-routed lane the ``cfg_clk`` tree reached the crossing registers 3.4 ps
-before the ``core_clk`` tree (crossing offset -3.4 ps at SS), so with the
-window at the pin ``cfg_clk`` arrives there -3.4 to 46.6 ps after
-``core_clk``. The project's clock report fails on an offset beyond 15 ps
-either way.
+``cfg_clk`` tree at the east end reaches them first. In run R8 it took
+259.2 ps to them against 435.4 ps for ``core_clk`` before balancing, on
+the placement estimate at SS, counted from the first cell after each pin.
+Delay buffers (``cfg_clk_delay_N``, BUFx4_ASAP7_75t_L, about 25 ps each)
+go between the pin and ``cfg_clk_root`` until the two trees agree at the
+crossing registers within 12 ps. That tolerance is half a delay buffer,
+so the loop always stops. Run R8 took 7 delay buffers and ended at
+-1.9 ps on the placement estimate, and at -7.4 ps once the buffers were
+legalized. On the routed lane the ``cfg_clk`` tree reached the crossing
+registers 14.3 ps before the ``core_clk`` tree (crossing offset -14.3 ps
+at SS), so with the window at the pin ``cfg_clk`` arrives there -14.3 to
+35.7 ps after ``core_clk``. The project's clock report fails on an offset
+beyond 15 ps either way. The routed offset lies 7 ps below the estimate,
+and the margin to that limit is 0.7 ps. One delay buffer is coarser than
+the margin, so a finer balancing step is listed open (*Design review*, finding
+R33).
 
-The results below are from the routed lane of run R6, and the delays,
+The results below are from the routed lane of run R8, and the delays,
 skews and transitions are those of the project's clock report at SS in
 function mode. Insertion delays count from the port, with the
 specification's BUFx2_ASAP7_75t_L driving it, and take each pin midway
-between its early and late arrival. The trunk buffers of run R6 are
-BUFx12f_ASAP7_75t_SL cells that the builder's clock net repair placed on
-the long root nets.
+between its early and late arrival. The root path lists the cells from
+the pin that drive one load each, up to the first cell that fans out.
 
 ========================================== ======================== ========================
 figure                                     ``core_clk``             ``cfg_clk``
@@ -897,25 +916,30 @@ figure                                     ``core_clk``             ``cfg_clk``
 sinks                                      8,715 registers and 8    87 registers
                                            register-file pins
 clock gates                                12                       none
-cells from the pin to a register           11 to 15                 13
-buffer beside the pin                      ``core_clk_root``        ``cfg_clk_delay_0`` in
-                                           (BUFx12_ASAP7_75t_L)     run R6 (BUFx4_ASAP7_75t_L)
-delay buffers at the root                  none                     8 in run R6
-trunk buffers                              1 in run R6, at x =      3 in run R6, at x = 54.4,
-                                           86.9 um                  135.5 and 216.4 um
-insertion, min / mean / max (ps)           356.2 / 386.5 / 439.5    384.1 / 385.3 / 387.0
-crossing registers, min / mean / max (ps)  377.6 / 385.4 / 417.5    380.8 / 382.0 / 383.7
-port register skew (ps)                    7.8 (``s_axis``),        1.5 (``s_axil`` in),
-                                           4.9 (``m_axis``)         1.4 (``s_axil`` out)
-worst transition (ps)                      75.8                     55.2
+root path                                  ``core_clk_root``,       ``cfg_clk_delay_0`` to
+                                           ``core_clk_trunk_0``,    ``_6`` (BUFx4),
+                                           ``core_clk_trunk_1``     ``cfg_clk_root``,
+                                           (BUFx12), then 2 loads   ``cfg_clk_trunk_0`` to
+                                                                    ``_3`` (BUFx12),
+                                                                    ``clkbuf_0_cfg_clk``
+                                                                    (BUFx16f), then 8 loads
+trunk buffers                              4 (2 on the root net,    4
+                                           2 on branch nets)
+tree buffers and inverters                 1,143                    28
+insertion, min / mean / max (ps)           403.8 / 434.0 / 496.2    422.3 / 423.5 / 425.2
+crossing registers, min / mean / max (ps)  425.2 / 434.4 / 462.4    418.9 / 420.1 / 421.9
+port register skew (ps)                    8.4 (``s_axis``),        1.6 (``s_axil`` in),
+                                           25.4 (``m_axis``)        1.2 (``s_axil`` out)
+worst transition (ps)                      76.0                     34.3
 ========================================== ======================== ========================
 
 The port register skew is the spread of the clock arrivals over the
 registers of one port group, and its limit is 5% of the period (45 ps on
 ``core_clk``, 90 ps on ``cfg_clk``). The worst transitions are at
-``clkbuf_leaf_2_core_clk_regs/A`` and ``clkbuf_0_cfg_clk/A``. The tree
-stage of run R6 counted 1,037 tree buffers in both trees, centred 104 of
-them and moved 2 registers off the upper tree.
+``clkbuf_3_1_0_core_clk_regs/A`` and ``clkbuf_0_cfg_clk/A``. The tree
+stage of run R8 counted 1,068 tree buffers in both trees before the
+trunks, centred 104 of them, took 6 resizer buffers out (3 in each tree)
+and moved 2 registers off the upper tree.
 
 Clock transition
 ~~~~~~~~~~~~~~~~
