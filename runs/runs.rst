@@ -117,3 +117,23 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's
      - 101,020 (19.8% SLVT)
      - 13,164 (sign-off cell area)
+   * - R7
+     - `Release 1.1 <r7_r8_release_1_1.rst>`_ (stage-wise build)
+     - stages 3_1 to 6_final on R6's placed database; sign-off FAIL, since no reader took the final netlist (a wire and a cell of one name)
+     - +18.6 (flow)
+     - 0.0
+     - +15.6 FF (flow)
+     - 0
+     - 0 router; deck not judged
+     - 100,669 (19.9% SLVT)
+     - not measured
+   * - R8
+     - `Release 1.1 <r7_r8_release_1_1.rst>`_ (release run)
+     - clean clone of b96cd8a, ``make signoff RECORD=1``: SIGNOFF PASS, lock 2 of 2, every project check passes, 117 minutes
+     - +18.6 (sign-off and flow)
+     - 0.0
+     - +15.7 FF (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's
+     - 100,669 (19.9% SLVT)
+     - 13,016 (sign-off cell area)
