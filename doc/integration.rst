@@ -14,10 +14,10 @@ and scan chains inside the lane are derived in *Gossan-DEMOD lane
 specification*, section "Floorplan and clocking", and these notes do not
 repeat them.
 
-Every figure here comes from run R5 unless another run is named. Run R5
-was built from the RTL, flow and constraints that commit ab06c88 holds,
-with the clock transition limited to 90 ps. The ECO stage after routing
-found nothing to repair on it and kept the routed database. Each figure
+Every figure here comes from run R8 unless another run is named. Run R8
+is the release 1.1 run, built from a clean checkout of commit b96cd8a by
+``make signoff RECORD=1 NUM_CORES=8``. The ECO stage after routing found
+nothing to repair on it and kept the routed database. Each figure
 that the views give is printed again by ``make views-check`` (see `Views
 read back`_), so you can take the same figures from a later build with
 that one command.
@@ -29,7 +29,7 @@ Outline
 ~~~~~~~
 
 ================================ ============================================
-item                             run R5
+item                             run R8
 ================================ ============================================
 die                              313.200 x 78.300 um, aspect 4.0000
 core                             304.560 x 76.140 um, from (4.320, 1.080) um
@@ -68,7 +68,7 @@ MY, R180    west and east pins change sides, against the data flow, and the
 =========== ==================================================================
 
 The core has an even number of rows (282), so the same rail runs along
-both long edges of the core. In run R5 that rail is VSS at the south and
+both long edges of the core. In run R8 that rail is VSS at the south and
 at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
 VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
 abutment.
@@ -115,15 +115,15 @@ stripes of two abutted lanes end 2.142 um apart, and your strap bridges
 that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
 only way in.
 
-The static drop of run R5 was computed by sign-off at TT (0.7 V) with the
+The static drop of run R8 was computed by sign-off at TT (0.7 V) with the
 workload run's activity and ideal supplies at the 28 stripes. It is 1.27%
 on VDD (8.88 mV) and 1.25% on VSS (8.77 mV), both at the power-term
 register file ``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
 specification's 2% per rail. The lane's drop adds to the drop in your
 mesh, so the lane uses 63% of the 2% on each rail. Your mesh may drop at
 most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps and
-the lane's stripes. The lane draws 92.09 mW at TT on the workload run
-(run R5), about 132 mA.
+the lane's stripes. The lane draws 92.11 mW at TT on the workload run,
+about 132 mA.
 
 The drop counts each register file at the power of its Liberty plus the
 specification's 3 mW, so the drop and the power are estimates. The grid
@@ -138,20 +138,22 @@ Clocks
 divided by two outside the lane. Your divider must deliver it at the lane's
 pin 0 to 50 ps after ``core_clk``, because every constraint mode of the
 lane times the transfers between the two clocks across exactly that
-window. In run R5 the two trees then reach their crossing registers with
-``cfg_clk`` -3.4 to 46.6 ps after ``core_clk`` at SS, 1.6 to 51.6 ps at TT
-and 2.8 to 52.8 ps at FF.
+window. In run R8 the two trees then reach their crossing registers with
+``cfg_clk`` -14.3 to 35.7 ps after ``core_clk`` at SS, -10.5 to 39.5 ps at
+TT and -10.3 to 39.7 ps at FF.
 
 The ``core_clk`` pin loads its driver with 1.6 fF, and ``cfg_clk`` with
 1.2 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
-at the pin, the driver adds 3.8 to 5.1 ps on ``core_clk`` at SS.
+at the pin, the driver added 3.8 to 5.1 ps on ``core_clk`` at SS in run
+R5, which has the same buffer beside the pin. This figure was not read
+again on run R8.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 For your clock balancing, the insertion delay runs from each clock pin to
-every register and register-file clock pin in function mode (run R5,
-project clock report with extracted parasitics). Each pin's arrival is
+every register and register-file clock pin in function mode (project
+clock report with extracted parasitics). Each pin's arrival is
 taken midway between its early and late arrival with 5% on-chip
 variation. The figures count from the port, so the driver delay above is
 included.
@@ -159,21 +161,20 @@ included.
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   356.2          386.5          439.5        8,723
-SS     cfg_clk    384.1          385.3          387.0        87
-TT     core_clk   271.9          293.9          336.4        8,723
-TT     cfg_clk    295.8          296.8          298.3        87
-FF     core_clk   223.7          241.2          280.1        8,723
-FF     cfg_clk    244.3          245.3          246.8        87
+SS     core_clk   403.8          434.0          496.2        8,723
+SS     cfg_clk    422.3          423.5          425.2        87
+TT     core_clk   306.1          328.0          374.2        8,723
+TT     cfg_clk    320.5          321.6          323.3        87
+FF     core_clk   250.3          267.6          305.0        8,723
+FF     cfg_clk    260.6          261.8          263.5        87
 ====== ========== ============== ============== ============ ==============
 
-With the early and late arrivals kept apart, the spread at SS is 327.3 to
-460.8 ps on ``core_clk`` and 357.1 to 407.8 ps on ``cfg_clk``, counted
-after the driver (flat timing of the views read-back, run R5). The
-Liberty views carry each tree as clock tree path arcs with the same
-derates, counted from the pin after the driver (SS, on the release 1.0
-layout of run R6: 326.6 to 460.9 ps on ``core_clk``, 356.8 to 407.9 ps
-on ``cfg_clk``).
+With the early and late arrivals kept apart, the spread at SS is 372.5 to
+523.3 ps on ``core_clk`` and 393.2 to 447.9 ps on ``cfg_clk``, counted
+after the driver (flat timing of the views read-back). The Liberty views
+carry each tree as clock tree path arcs with the same derates, counted
+from the pin after the driver (SS: 371.8 to 523.5 ps on ``core_clk``,
+393.0 to 448.0 ps on ``cfg_clk``).
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -185,8 +186,8 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-No pin of either tree was over the limit in run R5, at any corner in
-either mode. The worst pins lie inside the lane and are given with the
+No pin of either tree was over the limit in run R8, at any corner in
+either mode (76.0 ps at worst, at SS). The worst pins lie inside the lane and are given with the
 tree figures in the same section of the specification.
 
 Scan shift
@@ -239,7 +240,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion 386.5 ps on ``core_clk`` at SS in run R5).
+registers (mean insertion 434.0 ps on ``core_clk`` at SS).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -286,25 +287,25 @@ timer that reads the views gives the lane's own flat setup, hold and
 output delays (``6_final.odb`` with ``6_final.spef``, that corner's
 libraries and the functional constraints), as the views read-back
 measures at every arc (see `Views read back`_). The worst arc of each
-group on the release 1.0 layout of run R6:
+group:
 
 ======= ================ ========== ========== ==========
 arc     ports            SS (ps)    TT (ps)    FF (ps)
 ======= ================ ========== ========== ==========
-setup   ``s_axis_*``     -136.5     -128.2     -118.6
-setup   ``s_axil_*``     269.5      141.7      76.6
-setup   resets           -21.9      -54.3      -68.8
-setup   ``scan_in``      -156.7     -116.2     -94.8
-hold    ``s_axis_*``     270.2      217.9      190.5
-hold    ``s_axil_*``     175.1      155.0      141.8
-hold    resets           228.9      195.8      176.0
-hold    ``scan_in``      276.6      224.6      192.1
-late    ``m_axis_*``     624.7      452.8      355.9
-late    ``s_axil_*``     664.3      488.0      387.5
-late    ``scan_out``     681.0      508.8      411.4
-early   ``m_axis_*``     446.7      336.0      272.8
-early   ``s_axil_*``     529.3      393.0      314.6
-early   ``scan_out``     463.6      347.4      280.1
+setup   ``s_axis_*``     -144.5     -126.6     -111.3
+setup   ``s_axil_*``     286.6      163.6      97.9
+setup   resets           -33.2      -52.3      -58.5
+setup   ``scan_in``      -151.8     -106.1     -78.6
+hold    ``s_axis_*``     327.6      260.6      224.4
+hold    ``s_axil_*``     225.8      190.7      168.0
+hold    resets           271.8      232.3      208.6
+hold    ``scan_in``      326.2      261.6      223.5
+late    ``m_axis_*``     705.6      510.2      399.8
+late    ``s_axil_*``     704.9      514.4      405.0
+late    ``scan_out``     742.4      554.1      446.5
+early   ``m_axis_*``     516.3      383.9      308.1
+early   ``s_axil_*``     567.8      418.2      331.4
+early   ``scan_out``     516.0      384.1      308.9
 ======= ================ ========== ========== ==========
 
 Setup and hold are the largest of the group and the output delays the
@@ -334,18 +335,23 @@ change the first and last flops but not the lengths.
 the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
 to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
 27.984 um). Every ``scan_out`` is known from the first cycle after the
-minimum resets (run R5, see `Gate-level simulation`_), and each has its
+minimum resets (see `Gate-level simulation`_), and each has its
 own buffer. The kit's scan flop has only an inverted output, and every
-chain of run R5 inverts from ``scan_in`` to ``scan_out``, so your patterns
+chain of run R8 inverts from ``scan_in`` to ``scan_out``, so your patterns
 must allow for it.
 
-``scan_en`` is held at 0 in function and at 1 in scan shift, so neither
-constraint mode times it. Timed as a plain ``core_clk`` input (run R5), it
-must be stable 4,596 ps before a ``core_clk`` edge at the pin and held
-430 ps after it at SS (3,519 and 328 ps at TT, 2,936 and 270 ps at FF).
-It reaches its last flop (``u_output/tkeep_q[0]``) 3,976 ps after the pin
-at SS, through a chain of repair buffers. Change ``scan_en`` at
-least one shift period (10 ns) before the next clock edge.
+``scan_en`` is held at 0 in function mode. In scan shift it is timed as
+an input against both clocks, with 40% of the 10 ns period (4.0 ns)
+outside the lane, counted from the mean clock arrival at the lane's
+registers. Drive it from a register of your test controller so that it
+changes between 0 and 4.0 ns after that clock edge. A buffer tree of 342
+cells from the pin takes it to the 8,802 scan flops and the SE pins of the
+12 clock gates (*Gossan-DEMOD lane specification*, section "Floorplan and
+clocking"). It reaches them 258.0 to 382.6 ps after the pin at SS, 200.1
+to 298.8 ps at TT and 165.8 to 252.2 ps at FF, with at most 110.8 ps of
+transition at SS. Within that budget the lane leaves 5,299 ps of setup
+slack at SS and 87.8 ps of hold slack at FF (104.3 ps at TT, 134.2 ps at
+SS).
 
 Gate-level simulation
 ---------------------
@@ -365,7 +371,7 @@ Simulate the netlist ``6_final.v`` with these models:
 netlist:
 
 ====================================== ===================================================
-check                                  result on run R5
+check                                  result on run R8
 ====================================== ===================================================
 ``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (741
                                        shifts of 10 ns), every compared bit right and none
@@ -378,11 +384,11 @@ check                                  result on run R5
 ====================================== ===================================================
 
 The four-state check runs Icarus from an unknown start with both resets
-at their minimum lengths. It passes on run R5's synthesized netlist as
+at their minimum lengths. It passes on run R8's synthesized netlist as
 well. On the final netlist of run R4 it failed: from cycle 624,
 ``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
-turned unknown, and the run delivered 57 output beats. Run R5 was built
-from the RTL in which the timing estimator's block sums and serial arg
+turned unknown, and the run delivered 57 output beats. Runs R5 to R8 were
+built from the RTL in which the timing estimator's block sums and serial arg
 clear on reset (*Gossan-DEMOD lane specification*, section "RTL freeze").
 
 Views
@@ -449,10 +455,11 @@ Views read back
 ``scripts/views_check/run.sh FLOW_FOLDER`` (``make views-check`` for the
 current build) reads each view of a build in a fresh tool session and
 prints what it finds. It fails on any finding, and on a session that
-stops early. It was run on the build folder of run R5.
+stops early. It was run on the build folder of run R8, in ``make
+signoff``.
 
 ============== ==========================================================================
-view           what was read and what it showed (run R5)
+view           what was read and what it showed (run R8)
 ============== ==========================================================================
 LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
                die. 101 signal pins on the west edge and 154 on the east edge, each on the
@@ -468,11 +475,11 @@ GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die e
                The only empty cells are the two register-file masters, with four
                instances.
 netlist        read and linked by OpenSTA with the SS cell libraries and the register
-               files' Liberty, with no message. 101,033 instances, 101,341 nets, 255
+               files' Liberty, with no message. 100,682 instances, 100,990 nets, 255
                ports. No input floats. The 17,719 open pins are all of the listed kinds:
                17,616 internal pins of scan flops and clock gates, and the outputs of the
                103 dummy loads (``clkload*``) that the clock tree adds.
-SPEF           read by OpenSTA on that netlist with no message. It holds 101,216 nets.
+SPEF           read by OpenSTA on that netlist with no message. It holds 100,865 nets.
                Every netlist net is in it except 125 nets with a single connection (unread
                inputs, unused register-file read bits and cell outputs that drive nothing),
                which need no wire. No SPEF net is missing from the netlist.
@@ -481,7 +488,7 @@ SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``
                clean for all three files. In shift mode ``scan_en`` is timed instead of
                held at 1, so the clocks pass the clock gates and no endpoint is left
                unconstrained.
-Liberty        the three views, rebuilt on the release 1.0 layout of run R6. ``VDD`` and
+Liberty        the three views. ``VDD`` and
                ``VSS`` are supply pins with the kit's voltages, and the area is the die's.
                There is an arc at every port but the 36 unused bits that the sign-off
                configuration lists and ``scan_en`` (held by case analysis). Each view was
@@ -489,12 +496,12 @@ Liberty        the three views, rebuilt on the release 1.0 layout of run R6. ``V
                constraints, with no derate on its own arcs, and timed port by port as the
                flat lane is. An arc fails when it is optimistic by more than 1% of its value
                or 0.5 ps. At each corner the 864 setup, hold and late and early output
-               figures agree with the flat lane within 0.001 ps, and the four clock tree
-               arcs lie at most 0.7 ps outside the flat insertion delays.
+               figures agree with the flat lane within 0.01 ps, and the four clock tree
+               arcs lie within 0.7 ps of the flat insertion delays.
 ============== ==========================================================================
 
 The read-back therefore passes. Fed the Liberty views of release 1.0 next
-to the other views of run R6, it fails at every corner: ``VDD`` and
+to the other views of run R6, the release 1.0 run, it fails at every corner: ``VDD`` and
 ``VSS`` are signal pins without a ``voltage_map``, the area is 14,176.0
 um2, and 866 of the 868 figures at SS (all 868 at TT and FF) are
 optimistic by more than the limit, by up to 69.6 ps at SS
@@ -506,31 +513,27 @@ eight stacked lanes).
 What is not signed off
 ----------------------
 
-The lane is signed off. Run R6, a clean checkout of commit ab06c88
+The lane is signed off. Run R8, a clean checkout of commit b96cd8a
 rebuilt with ``make signoff RECORD=1``, ends in SIGNOFF PASS with nothing
 pending, and the project's own checks (floorplan, slices, SLVT share,
-clock report, four-state runs and scan shift) pass in it. Its figures
-equal run R5's, which this document quotes. Run R5 alone was judged
-against run R4's recorded figures and failed only the record check, since
-the deeper clock tree draws 92.09 mW against 87.08 mW and routes 346,225
-um of wire against 334,666 um; run R6 recorded the new figures. Setup
-slack is 18.9 ps at SS. Hold slack is 14.4 ps at FF (42.5 ps at SS, 23.7
-ps at TT), which leaves room for the 4 to 6 ps that flat timing inside
-the receiver can take from a block's hold.
+clock report, worst paths, four-state runs, scan shift and the views
+read-back) pass in it. Setup slack is 18.6 ps at SS. Hold slack is 15.7
+ps at FF (41.4 ps at SS, 27.6 ps at TT), which leaves room for the 4 to 6
+ps that flat timing inside the receiver can take from a block's hold.
 
 These points are weaker than the checks that passed:
 
-- The DRC deck ran on 52 of the die's 256 windows. Markers in the 19 rules
-  that stock blocks also break (49,132 in run R5) are not judged.
+- The DRC deck ran on 52 of the die's 256 windows. Markers in the 18 rules
+  that stock blocks also break (49,121 in run R8) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the RTL with ``scan_en`` at 0 only,
-  and 14 of its 26,749 compare points rest on 20,000 random cycles instead
+  and 17 of its 26,749 compare points rest on 20,000 random cycles instead
   of a proof. The scan path is checked by the scan shift simulation.
 - Sign-off runs one draw of mutants, 30 over all modules and 20 in
-  control logic. In run R5 it catches 96.7% and 90% of them, and three
+  control logic. In run R8 it catches 96.7% and 90% of them, and three
   survivors stay listed (*Gossan-DEMOD lane verification*, section
-  "Coverage and mutants"). Other draws were not run on run R5.
+  "Coverage and mutants"). Other draws were not run on run R8.
 - The Liberty views are exact at the specification's driver and loads
   only (see `Port timing`_), and they model the functional mode only.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level

@@ -54,7 +54,7 @@ run            what it shows
 
 Run with ``signoff run signoff/demod_lane.toml --only lock,design,bench``.
 All twelve runs pass on the RTL, and on the synthesized and final
-netlists of run R5 (sign-off's ``bench`` and ``gatesim`` checks). The RTL
+netlists of run R8 (sign-off's ``bench`` and ``gatesim`` checks). The RTL
 runs take about 23 s including the build.
 
 Coverage and mutants
@@ -259,35 +259,56 @@ Own checks
   their unknown bits through where the RTL masks them (see the
   specification, RTL freeze). With those registers cleared, the run passes
   on the synthesized netlist of the current RTL: 1,363 cycles checked, no
-  unknown sample, 402 output beats. On the final netlist of run R5 it passes
+  unknown sample, 402 output beats. On the final netlist of run R8 it passes
   with the same figures.
 - ``scripts/scan_shift/run.sh``: traces and shifts all 16 chains of a
-  stitched netlist (in run R5, chains 0 to 14 of 581 flops and chain 15 of
-  87). It passes on the final netlists of runs R2 to R5. On the
+  stitched netlist (in run R8, chains 0 to 14 of 581 flops and chain 15 of
+  87, 741 shifts). It passes on the final netlists of runs R2 to R6 and
+  R8. On run R7 it could not compile the netlist, which held a wire and a
+  cell of one name. On the
   placed trial netlist it failed while the stitch left each ``scan_out`` port with a
   second driver from its old tie-off.
 - ``scripts/flow_checks/check_vt.tcl``: SLVT share of the standard cells
-  at most 28% (19.80% in run R5).
+  at most 28% (19.91% in run R8).
 - ``scripts/clock_report``: insertion and skew at the port and crossing
   registers at SS, TT and FF, failing above 5% of the period within a
-  port-register group or beyond +/-15 ps of crossing offset (R5: 7.8 ps
-  and -3.4 ps at worst). It also reads the slew at every clock tree pin
-  (2,186 buffer and inverter pins, 24 clock gates, 8,715 register and 8
-  register file clock pins on ``core_clk``, 134 pins on ``cfg_clk``) at
-  the three corners in both modes, and fails where one is over the SDC's
-  clock-path limit or where the SDC sets none. R5: worst 75.8 ps at SS
-  against 90 ps. On run R4's layout, read with the new limit, it fails at
-  every corner (184.2 ps at SS, 28 pins over).
+  port-register group or beyond +/-15 ps of crossing offset (R8: 25.4 ps
+  and -14.3 ps at worst). It lists the cells on each clock's root path and
+  fails on any tree buffer that the tree stage did not build, named by the
+  prefixes that stage uses. It reads the slew at every clock tree pin
+  (2,190 buffer and inverter pins, 24 clock gates, 8,715 register and 8
+  register file clock pins on ``core_clk``, 136 pins on ``cfg_clk`` in
+  R8) at the three corners in both modes, and fails where one is over the
+  SDC's clock-path limit or where the SDC sets none (R8: worst 76.0 ps at
+  SS against 90 ps). In shift mode it walks the ``scan_en`` tree from
+  the pin and holds it to the specification's targets: minimum insertion
+  170, 150 and 130 ps at SS, TT and FF, at most 1,000 ps, and 120 ps of
+  transition. On run R4's layout, read with the clock-path limit, it
+  fails at every corner (184.2 ps at SS, 28 pins over). On run R6's
+  layout it fails on the six resizer buffers in the trees
+  (``wire4534`` to ``wire4539``) and on the ``scan_en`` repair chain,
+  whose last flop is reached 3,924 ps after the pin.
 - ``make check-broken-final`` feeds the SLVT check, the clock report and
   the slice check broken copies of the final database (33% SLVT, buffers
   at the ``cfg_clk`` root, buffers ahead of one ``m_axis`` register, a
-  sliced register off its site, a leaf clock buffer downsized to BUFx2),
-  and expects each to fail. The first four passed on the build of run R3;
-  the leaf buffer case passed on R4's layout.
+  leaf clock buffer downsized to BUFx2, a sliced register off its site, a
+  resizer-named buffer after ``core_clk_root``, and one SE pin moved onto
+  the ``scan_en`` port net), and expects each to fail. On run R8's final
+  database all seven were caught. The SLVT case skips the dont_touch
+  ``scan_en`` tree, which the database refuses to resize.
+- ``scripts/worst_paths``: the five worst setup paths at SS and hold paths
+  at FF in function mode on the final layout, with start and end, logic
+  depth, the three slowest stages and the x span of each path
+  (``make worst-paths``, in ``make signoff``). It fails when the SPEF
+  reads with a warning, since the file then belongs to another layout.
 - ``scripts/views_check``: reads every hand-off view back in fresh
-  sessions (``make views-check``). On run R5 the LEF, GDS, netlist, SPEF
-  and SDC read back clean, four stacked LEFs abut with their supply pins
-  in line, and the Liberty comparison fails (see *Gossan-DEMOD lane
-  integration notes*, Views read back). A LEF with ``s_axis_tvalid`` moved
-  to the north edge made it fail on nine LEF findings.
+  sessions (``make views-check``, in ``make signoff``). On run R8 the LEF,
+  GDS, netlist, SPEF and SDC read back clean, four stacked LEFs abut with
+  their supply pins in line, ``check_setup`` is clean in both modes, and
+  every Liberty arc at SS, TT and FF agrees with the flat lane within
+  0.01 ps.
+  A LEF with ``s_axis_tvalid`` moved to the north edge made it fail on
+  nine LEF findings, and the Liberty views of release 1.0 made it fail at
+  every corner (see *Gossan-DEMOD lane integration notes*, Views read
+  back).
 - ``python3 tests/test_model.py``: the model's own tests (24).

@@ -9,62 +9,68 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![Routed lane, run R6](runs/r6_routed.png)
+![Routed lane, run R8](runs/r8_routed.png)
 
-This is **release 1.0** of the lane, and it is **signed off**: a clean
-checkout of commit ab06c88 rebuilt with `make signoff RECORD=1
-NUM_CORES=8` (run R6, 111 minutes) ends in SIGNOFF PASS, with every
-check passed in both modes at every corner, nothing pending, and every
-project check passing. Commit ab06c88 holds the release's RTL, flow,
-constraints and checks; the commits after it change only documents and
-run records. The figures below come from run R6 unless the row names
-another run. Run R5 built the same commit stage by stage and gave the same
-figures (`runs/r5_closure_rebuild.rst`). The clone had no locked limits
-beside it, so its lock check had nothing to compare; in this checkout the
-lock check passes.
+This is **release 1.1** of the lane, and it is **signed off**: a clean
+checkout of commit b96cd8a rebuilt with `make signoff RECORD=1
+NUM_CORES=8` (run R8, 117 minutes) ends in SIGNOFF PASS, with every
+check passed in both modes at every corner, the lock compared (2 of 2),
+nothing pending, and every project check passing, the views read-back
+included. Commit b96cd8a holds the release's RTL, flow, constraints and
+checks. The commits after it change documents and run records, and add
+two broken-input cases to `make check-broken-final`, which `make signoff`
+does not run. The figures below come from run R8
+(`runs/r7_r8_release_1_1.rst`). The RTL is that of release 1.0.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | R6, bench `test=workload` | met |
-| function | bit-exact to the model | every bench run passes on RTL, synthesized and final netlists; final netlist equal to synthesized and to the RTL (14 of 26,749 points on random cycles) | R6 | met |
-| coverage | 90% lines and branches | 100% of 1,141 lines, 100% of 366 branches | R6 | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seeds 1, 2, 3: 93.3%, 86.7%, 93.3% | R6; seeds on the bench of commit cc5989f | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +18.9 ps | R6 | met |
-| hold at SS, TT and FF | slack >= 0 | +14.4 ps at FF, +23.7 ps at TT | R6 | met |
-| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | worst port register 29.7 ps from the mean arrival on core_clk (limit 45.45 ps) | R6 | met |
-| clock slew at register pins | 60 ps at TT | 57.0 ps | R6 | met |
-| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 75.8 ps at SS, 69.3 at TT, 67.5 at FF | R6 (`make clock-report`) | met |
-| static IR drop | 2% per rail | 1.27% VDD, 1.25% VSS | R6 | met |
-| DRC | no class of error beyond a stock block's | none on the 52 windows drawn | R6 | met |
-| LVS | pins and ports on their nets | 7 of 7 items pass | R6 | met |
-| layers | signals M1 to M7, M8 and M9 power | routing check passes | R6 | met |
-| power | estimate at TT | 92.09 mW on the workload run | R6 | reported |
-| SLVT share | at most 28% of cells | 19.80% | R6 (`make check-vt`) | met |
-| cells | about 92,000 synthesized and 100,000 routed planned (corrected from 50,000 after run S1), 100,000 synthesized ceiling | 91,787 synthesized (sign-off counts 91,783), 101,020 routed | R6 | met |
-| starting utilization | 54% | 54.14% at the floorplan (54.11% for the netlist frozen in R4) | R6 | met |
-| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | R6 | met |
-| no unknown control output after reset | four-state simulation | passes on RTL, synthesized and final netlists | R6 (`make four-state-final`) | met |
+| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | R8, bench `test=workload` | met |
+| function | bit-exact to the model | every bench run passes on RTL, synthesized and final netlists; final netlist proved equal to synthesized (8,802 of 8,802 registers) and to the RTL (17 of 26,749 points on random cycles) | R8 | met |
+| coverage | 90% lines and branches | 100% of 1,141 lines, 100% of 366 branches | R8 | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seeds 1, 2, 3: 93.3%, 86.7%, 93.3% | R8; seeds on the bench of commit cc5989f | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +18.6 ps (function), +5,213.7 ps (scan shift) | R8 | met |
+| hold at SS, TT and FF | slack >= 0 | +15.7 ps at FF, +27.6 ps at TT, +41.4 ps at SS | R8 | met |
+| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | worst port register 31.2 ps from the mean arrival on core_clk (limit 45.45 ps) | R8 | met |
+| `scan_en` in scan shift | 40% of 10 ns outside; tree targets of the specification (Floorplan and clocking, Scan enable) | setup +5,299 ps at SS, hold +87.8 ps at FF; insertion 258.0 to 382.6 ps at SS (at least 170, at most 1,000), 165.8 ps earliest at FF (at least 130), transition 110.8 ps (at most 120) | R8 (`make clock-report`) | met |
+| clock slew at register pins | 60 ps at TT | 41.5 ps | R8 | met |
+| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 76.0 ps at SS, 70.1 at TT, 68.3 at FF | R8 (`make clock-report`) | met |
+| crossing offset | within +/-15 ps (specification, Floorplan and clocking) | -14.3 ps at SS, -10.5 at TT, -10.3 at FF | R8 (`make clock-report`) | met, 0.7 ps to spare |
+| Liberty views | optimistic on no arc by more than 1% or 0.5 ps | every arc of the three views within 0.01 ps of the flat lane; clock tree arcs within 0.7 ps | R8 (`make views-check`) | met |
+| static IR drop | 2% per rail | 1.27% VDD, 1.25% VSS | R8 | met |
+| DRC | no class of error beyond a stock block's | none on the 52 windows drawn | R8 | met |
+| LVS | pins and ports on their nets | 7 of 7 items pass | R8 | met |
+| layers | signals M1 to M7, M8 and M9 power | routing check passes | R8 | met |
+| power | estimate at TT | 92.11 mW on the workload run | R8 | reported |
+| SLVT share | at most 28% of cells | 19.91% | R8 (`make check-vt`) | met |
+| cells | about 92,000 synthesized and 100,000 routed planned (corrected from 50,000 after run S1), 100,000 synthesized ceiling | 91,787 synthesized (sign-off counts 91,783), 100,669 routed | R8 | met |
+| starting utilization | 54% | 54.14% at the floorplan | R8 | met |
+| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | R8 | met |
+| no unknown control output after reset | four-state simulation | passes on RTL, synthesized and final netlists | R8 (`make four-state-final`) | met |
 
-## Release 1.0
+## Release 1.1
 
-Changes since run R4:
+Changes since release 1.0 (commit ab06c88, run R6):
 
-- The timing estimator's block sums and serial arg clear on reset, so a
-  gate-level simulation of the final netlist shows no unknown stream
-  output after reset (specification, RTL freeze). The four-state run on
-  the synthesized and final netlists is part of `make signoff`.
-- Both modes limit clock transition to 90 ps. The tree stage builds leaf
-  clusters of at most 10 sinks, centres the upper tree buffers on their
-  loads and buffers the `core_clk` pin. The clock report reads every tree
-  pin at SS, TT and FF in both modes.
-- An ECO stage (`5_4_eco`) repairs the routed database before the final
-  stage. It changed nothing on R5 and R6 (record E1 shows it on a
-  violation).
-- Global placement no longer sees the unloaded AXI4-Lite inputs as a
-  -1.05 ns path (record G1).
-- New bench cases catch the survivors of the mutant draws on seeds 1 to 3.
-- Integration notes (`doc/integration.rst`) and a read-back of every view
-  (`make views-check`).
+- Liberty views carry the lane's own derated timing. The writer's
+  arcs left out every derate and counted the clock port's driver, so the
+  views of release 1.0 were optimistic by up to 69.6 ps at SS. The flow
+  now measures each port flat and writes the arcs to match, with early
+  and late output arcs, `VDD` and `VSS` as supply pins and the die's
+  area. `make views-check` compares every arc at each corner and is part
+  of `make signoff`.
+- `scan_en` reaches the 8,802 scan flops and 12 clock gates through a
+  designed buffer tree of 342 cells, clustered by placement, with its
+  targets derived in the specification. Scan shift times `scan_en`
+  instead of holding it at 1, so the shift constraints leave no endpoint
+  unconstrained, and the clock report holds the tree to its targets.
+- Both clock roots are a buffer beside the pin and a trunk of
+  BUFx12 repeaters. No resizer buffer is left in either tree, and the
+  clock report lists each root path and fails on such a buffer.
+- The specification's section "Floorplan and clocking" derives the bands,
+  register files, pins, power grid, clock trees, sliced registers, scan
+  chains and the `scan_en` tree as built.
+- `make worst-paths` reports the five worst setup paths at SS and hold
+  paths at FF, and is part of `make signoff`.
 
 Hand-off views, built by `make signoff` or by the targets below, in
 `build/flow/`:
@@ -98,13 +104,15 @@ hand-off views, runs `signoff run signoff/demod_lane.toml` in full, then
 the project's own checks (floorplan, slices on the final database, SLVT
 share, the clock report with port skew, crossing offset and the
 transition at every clock tree pin at SS, TT and FF in both modes, the
-four-state reset simulation on the RTL and the synthesized and final
-netlists, scan shift through every chain), and fails when one fails.
-`make signoff RECORD=1` also writes the run's figures to
+root paths and the `scan_en` tree, the five worst paths, the four-state
+reset simulation on the RTL and the synthesized and final netlists, scan
+shift through every chain, and the read-back of every view), and fails
+when one fails. `make signoff RECORD=1` also writes the run's figures to
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make
 route`, `make eco`, `make final`, `make views`, `make views-check` (read
-every view back), `make check-broken` and `make check-broken-final` (feed
-each project check a broken input and expect it to fail). The vectors are
+every view back), `make worst-paths`, `make check-broken` and `make
+check-broken-final` (feed each project check a broken input and expect
+it to fail). The vectors are
 regenerated with `python3 tests/gen_cases.py`.
 
 ## Tools
@@ -129,29 +137,32 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The Liberty views are optimistic against the lane's own flat timing:
-  `make views-check` fails on 707 arcs at SS and 708 at TT and FF, by 8
-  to 34 ps at FF (run R5). The offset grows with the path delay, as the
-  5% derate would if the model left it out, but the cause is not traced.
-  Until it is, time the lane at the receiver level with margin or from
-  flat netlists (*Gossan-DEMOD lane integration notes*).
-- CI takes 27 minutes on a clean clone of commit 6184b88 with an empty
-  HOME (1,634 s, coverage included), against an aim of 20. Synthesis and
-  the first timing-driven placement pass run on one thread and take most
-  of it. Removing the synthesis buffers before placement
-  cut placement to 3 minutes in a trial, but it left 36 more ports
-  unbuffered and lowered the placed slack to +9 ps, and it was not taken
-  without a full rebuild to judge it (record G1).
-- The register clock pin slew at TT is 57.0 ps against sign-off's 60 ps
-  since the tree became deeper.
+- CI takes about 30 minutes on a clean clone with an empty HOME (1,849 s
+  for commit 9becebd, with a release run sharing the machine; 1,634 s for
+  commit 6184b88 alone), against an aim of 20. Synthesis and the first
+  timing-driven placement pass run on one thread and take most of it.
+  Removing the synthesis buffers before placement cut placement to 3
+  minutes in a trial, but it left 36 more ports unbuffered and lowered the
+  placed slack to +9 ps, and it was not taken without a full rebuild to
+  judge it (record G1).
+- The crossing offset is -14.3 ps at SS against the clock report's
+  +/-15 ps. The tree stage balances the two trees in steps of one delay
+  buffer (about 25 ps) on the placement estimate, and routing moved the
+  offset by -6.9 ps (design review R33).
+- The `scan_en` tree's worst transition is 110.8 ps at SS against its
+  120 ps target.
+- The Liberty views are exact at the specification's driver and loads.
+  With another driver the setup and hold arcs do not follow the input
+  slew, and the output load tables carry no derate. They were read only
+  by OpenSTA, and they hold the function mode only.
 - Mutant survivors stay listed with their reasons in
   *Gossan-DEMOD lane verification*: 3 in the default draw and 17 over
   the four draws, argued from the RTL and a port-by-port comparison, not
   proved.
 - The DRC deck is judged on sampled windows. Markers in the rules that
-  stock blocks also break (49,132 in R5) are not judged.
+  stock blocks also break (49,121 in R8) are not judged.
 - The 8PSK power terms round to zero for inputs 9 dB below nominal, so the
   input level range is stated in the specification (design review R23).
 - The register files' power is 6.06 mW each in their Liberty on the
   workload run; sign-off adds the specification's 3 mW each for the drop
-  analysis.
+  analysis, so power and drop are estimates.
