@@ -15,8 +15,8 @@ R7: one name for a wire and a cell
 R7 reran stages 3_1 to 6_final with the scripts of commit f9baf7b on a
 copy of run R6's build, at eight threads, and then the views, sign-off and
 the project's checks with the scripts of the commits that followed, up to
-the Liberty views and the worst path report. The layout closed as well as R6 did: setup +18.6 ps
-at SS and hold +15.6 ps at FF in the flow, no global route overflow, no
+the Liberty views and the worst path report. The layout closed as well as
+R6 did: setup +18.6 ps at SS and hold +15.6 ps at FF in the flow, no global route overflow, no
 detailed route violation, and an ECO stage with nothing to repair. Shift
 mode, now with ``scan_en`` timed, gave +5,213.7 ps of setup at SS and
 +12.9 ps of hold at FF. The new Liberty views agreed with the flat lane
@@ -45,10 +45,10 @@ parasitics extracted again. Every figure met its limit:
 ===================================== ============= ============= =============
 figure                                SS            TT            FF
 ===================================== ============= ============= =============
-insertion, first to last flop (ps)    258.0 - 382.6 200.1 - 298.8 165.8 - 252.2
+insertion, first to last SE pin (ps)  258.0 - 382.6 200.1 - 298.8 165.8 - 252.2
 target, minimum insertion (ps)        170           150           130
 worst transition (ps)                 110.8         not read      not read
-hold slack, core_clk / cfg_clk (ps)   188.4 / 134.2 132.1 / 104.3 100.7 / 87.8
+hold slack, core_clk / cfg_clk (ps)   134.2 / 188.4 104.3 / 132.1 87.8 / 100.7
 ===================================== ============= ============= =============
 
 Setup of ``scan_en`` against the 4.0 ns budget was 5,300 to 5,600 ps.
