@@ -137,9 +137,9 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- CI takes about 30 minutes on a clean clone with an empty HOME (1,849 s
-  for commit 9becebd, with a release run sharing the machine; 1,634 s for
-  commit 6184b88 alone), against an aim of 20. Synthesis and the first
+- CI takes 28 to 31 minutes on a clean clone with an empty HOME (1,737 s
+  for commit 666a8a0 alone, 1,849 s for commit 9becebd with a release run
+  sharing the machine), against an aim of 20. Synthesis and the first
   timing-driven placement pass run on one thread and take most of it.
   Removing the synthesis buffers before placement cut placement to 3
   minutes in a trial, but it left 36 more ports unbuffered and lowered the
