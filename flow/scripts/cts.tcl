@@ -448,6 +448,33 @@ if {$added} {
   }
 }
 
+# Trim the offset with the delay buffers' threshold voltage
+# A delay buffer step is about 25 ps, so the offset can end anywhere in the window, and routing
+# has moved it by up to 9 ps either way after that. The flavours of BUFx4 share one footprint, so a
+# delay buffer changes flavour in place: RVT adds about 7 ps at SS over LVT, and SLVT takes off
+# about 4. Buffers are swapped one at a time until the offset lies within the trim tolerance.
+set trim_tolerance 4.0
+set delay_buffers [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match cfg_clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set trimmed 0
+foreach name $delay_buffers {
+  if {abs($offset) <= $trim_tolerance} break
+  set flavour [expr {$offset < 0 ? "R" : "SL"}]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx4_ASAP7_75t_$flavour] 0]
+  estimate_parasitics -placement
+  set core_latency [tree_latency core_clk $core_crossing]
+  set cfg_latency [tree_latency cfg_clk $cfg_crossing]
+  set offset [expr {$cfg_latency - $core_latency}]
+  incr trimmed
+  puts [format "crossing: core_clk tree %.1f ps, cfg_clk tree %.1f ps, offset %+.1f ps with %s as BUFx4_ASAP7_75t_%s" \
+    $core_latency $cfg_latency $offset $name $flavour]
+}
+puts [format "crossing: offset %+.1f ps after %d of %d delay buffers changed flavour" $offset $trimmed [llength $delay_buffers]]
+if {abs($offset) > $tolerance} {
+  error [format "crossing offset %+.1f ps is outside +/-%.0f ps after the trim" $offset $tolerance]
+}
+
 # Check the placement
 utl::teeStringBegin
 check_placement -verbose
