@@ -7,7 +7,9 @@ concrete failing case. The plan was then fixed. A second reading of the
 plan, and a review of the changed plan against the requirements, added the
 findings from R17 on. The review of the rewritten section "Floorplan and
 clocking" of the specification, with the timed scan enable and its tree and
-the rebuilt clock roots, added the findings from R32 on. The table gives each finding, its severity, the fix
+the rebuilt clock roots, added the findings from R32 on. The review of the
+offset trim by delay buffer flavour in the tree stage added the findings
+from R37 on. The table gives each finding, its severity, the fix
 or the reason for none, and the test or run that covers it. Where the
 covering test has not run yet, the table says so.
 
@@ -323,12 +325,15 @@ Findings of the review of the floorplan and clocking section
        estimate to the routed lane in run R6, so a tree that ends near
        +12 ps could miss the clock report's 15 ps after routing.
      - minor
-     - None in this release. The tree stage fails with its figures when the
-       offset is outside the window after legalization, so the case cannot
-       pass unseen. In run R8 the offset moved the other way, from -7.4 ps
-       after legalization to -14.3 ps at SS on the routed lane, 0.7 ps
-       inside the clock report's limit. A smaller last delay cell and a
-       window centred on the routed shift are the fix, and stay open.
+     - The tree stage fails with its figures when the offset is outside
+       the window after legalization, so the case cannot pass unseen. In
+       run R8 the offset moved the other way, from -7.4 ps after
+       legalization to -14.3 ps at SS on the routed lane, 0.7 ps inside the
+       clock report's limit. The tree stage now trims the offset to within
+       4 ps at SS by changing delay buffers to RVT or SLVT (R37 to R41).
+       In run R10 it trimmed -5.0 ps to +2.5 ps, and routing then moved
+       the offset to +12.6 ps at SS. A trim on the routed lane stays open
+       (R37).
      - tree stage log; clock report crossing offset at SS, TT and FF
    * - R34
      - The hold bound on the ``scan_en`` tree took the SE hold time of
@@ -360,3 +365,59 @@ Findings of the review of the floorplan and clocking section
        after reset is known either way.
      - scan shift simulation through every chain; four-state run on the
        final netlist
+   * - R37
+     - The trim is steered at SS on the placement estimate. A step moves
+       the offset about half as much at TT and a third or less at FF, and
+       each step's direction comes from the sign at SS. A loop that stops
+       at -12 ps and takes two RVT steps reaches +2.8 ps at SS but only
+       -7.6 ps at FF if the corners started equal, and a routing shift of
+       -6.9 ps (run R8) then leaves 0.5 ps to the clock report's 15 ps.
+       From +12 ps, three SLVT steps leave FF near +8.7 ps, and a shift of
+       +8.6 ps (run R6) fails.
+     - serious
+     - None in this release. In run R10 the corners did not start equal:
+       the routed offset was +12.6 ps at SS, +10.0 ps at TT and +6.7 ps at
+       FF, after a routing shift of +10.1 ps at SS from the trimmed
+       +2.5 ps. The fix is a trim on the routed, extracted lane that reads
+       all three corners and takes the flavour change that lowers the
+       worst of them. Since a flavour change keeps the footprint and every
+       net, it needs no routing. With the steps measured on run R8, the
+       RVT buffer of run R10 back to LVT and one more buffer to SLVT would
+       give about +1.5, +4.0 and +3.7 ps. It stays open.
+     - clock report crossing offset at SS, TT and FF on every routed lane
+   * - R38
+     - A delay buffer step of up to 25.3 ps is wider than the 24 ps window
+       of the delay loop, so an offset of -12.4 ps becomes about +12.4 ps
+       with one more buffer. The text gave the loop a window that it does
+       not always meet, and "half a delay buffer" is 12.65 ps, not 12.
+     - minor
+     - The loop only adds buffers and stops at the first count at -12 ps
+       or above. Past +12 ps the stage fails with its figures, and the
+       specification now says so. Letting the trim take that case is not
+       done.
+     - tree stage log
+   * - R39
+     - With too few delay buffers the trim cannot reach its window: two
+       buffers at +12 ps reach only +4.6 ps after both change to SLVT, and
+       with none an offset of up to 12 ps stays as it is.
+     - minor
+     - The stage keeps the offset that it reached and fails only beyond
+       12 ps, and the specification says so. The clock report still holds
+       the routed offset to 15 ps.
+     - tree stage log; clock report
+   * - R40
+     - The trim had been shown only up to legal placement (run R9), and
+       the 4 ps window with run R6's +8.6 ps shift leaves 2.4 ps.
+     - minor
+     - Run R10 routed and signed off the trimmed lane. The routed offset
+       was +12.6 ps at SS, so the trim moved it towards the limit in that
+       run (without it, about +5.2 ps by run R8's step), and R37 stays
+       open.
+     - run R10, clock report
+   * - R41
+     - The step figures of the trim lacked the typical and fast corners
+       and a run.
+     - minor
+     - The specification gives both steps at SS, TT and FF from run R8's
+       routed lane, and the delay buffer step from run R8's tree stage.
+     - none needed

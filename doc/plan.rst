@@ -889,21 +889,44 @@ launch into them or capture from them are the crossing registers. The short
 ``cfg_clk`` tree at the east end reaches them first. In run R8 it took
 259.2 ps to them against 435.4 ps for ``core_clk`` before balancing, on
 the placement estimate at SS, counted from the first cell after each pin.
-Delay buffers (``cfg_clk_delay_N``, BUFx4_ASAP7_75t_L, about 25 ps each)
-go between the pin and ``cfg_clk_root`` until the two trees agree at the
-crossing registers within 12 ps. That tolerance is half a delay buffer,
-so the loop always stops. Run R8 took 7 delay buffers and ended at
--1.9 ps on the placement estimate, and at -7.4 ps once the buffers were
-legalized. On the routed lane the ``cfg_clk`` tree reached the crossing
-registers 14.3 ps before the ``core_clk`` tree (crossing offset -14.3 ps
-at SS), so with the window at the pin ``cfg_clk`` arrives there -14.3 to
-35.7 ps after ``core_clk``. The project's clock report fails on an offset
-beyond 15 ps either way. The routed offset lies 7 ps below the estimate,
-and the margin to that limit is 0.7 ps. One delay buffer is coarser than
-the margin, so a finer balancing step is listed open (*Design review*, finding
-R33).
+Delay buffers (``cfg_clk_delay_N``, BUFx4_ASAP7_75t_L, 24.8 to 25.3 ps
+each at SS in run R8) go between the pin and ``cfg_clk_root``, and the
+loop stops at the first count that brings the offset to -12 ps or above.
+A step can carry it past +12 ps, and the stage then fails with its
+figures. The loop only adds buffers, so it cannot alternate. The offset can
+end anywhere from -12 to +12 ps, and routing moves it further: by +8.6 ps
+from the placement estimate in run R6 and by -6.9 ps in run R8, where it
+ended at -14.3 ps against the clock report's 15 ps.
 
-The results below are from the routed lane of run R8, and the delays,
+The tree stage therefore trims the offset once the delay buffers are
+legal. The three flavours of BUFx4 share one footprint, so a delay buffer
+changes flavour in place, with no legalization and no change to any net.
+On the routed lane of run R8 one delay buffer changed flavour at a time
+moved the offset by these amounts:
+
+=========== ========== ========== ==========
+change      SS (ps)    TT (ps)    FF (ps)
+=========== ========== ========== ==========
+LVT to RVT  +7.4       +4.0       +2.2
+LVT to SLVT -3.7       -2.0       -0.8
+=========== ========== ========== ==========
+
+Delay buffers change flavour one at a time, to RVT while the offset is
+negative and to SLVT while it is positive, until the offset at SS lies
+within 4 ps. A step of at most 7.4 ps cannot jump across that 8 ps
+window, so the trim cannot reverse. When no buffer is left, the stage
+keeps the offset it reached and fails only beyond 12 ps. The trim runs
+before timing repair, so hold is repaired on the trimmed tree. With the
+synthesis and placement of run R9, 7 delay buffers gave +0.8 ps on the
+placement estimate and -5.0 ps once legal, and one RVT buffer brought it
+to +2.5 ps.
+
+The trim is steered at SS on the placement estimate. A step moves the
+offset about half as much at TT and a third or less at FF, and routing
+still shifts it, so the routed offset at each corner is what the clock
+report holds to 15 ps (*Design review*, findings R37 to R41).
+
+The results below are from the routed lane of run R10, and the delays,
 skews and transitions are those of the project's clock report at SS in
 function mode. Insertion delays count from the port, with the
 specification's BUFx2_ASAP7_75t_L driving it, and take each pin midway
@@ -916,30 +939,35 @@ figure                                     ``core_clk``             ``cfg_clk``
 sinks                                      8,715 registers and 8    87 registers
                                            register-file pins
 clock gates                                12                       none
-root path                                  ``core_clk_root``,       ``cfg_clk_delay_0`` to
-                                           ``core_clk_trunk_0``,    ``_6`` (BUFx4),
-                                           ``core_clk_trunk_1``     ``cfg_clk_root``,
-                                           (BUFx12), then 2 loads   ``cfg_clk_trunk_0`` to
+root path                                  ``core_clk_root``,       ``cfg_clk_delay_0``
+                                           ``core_clk_trunk_0``,    (BUFx4, RVT), ``_1`` to
+                                           ``core_clk_trunk_1``     ``_6`` (BUFx4, LVT),
+                                           (BUFx12), then 2 loads   ``cfg_clk_root``,
+                                                                    ``cfg_clk_trunk_0`` to
                                                                     ``_3`` (BUFx12),
                                                                     ``clkbuf_0_cfg_clk``
                                                                     (BUFx16f), then 8 loads
-trunk buffers                              4 (2 on the root net,    4
-                                           2 on branch nets)
-tree buffers and inverters                 1,143                    28
-insertion, min / mean / max (ps)           403.8 / 434.0 / 496.2    422.3 / 423.5 / 425.2
-crossing registers, min / mean / max (ps)  425.2 / 434.4 / 462.4    418.9 / 420.1 / 421.9
-port register skew (ps)                    8.4 (``s_axis``),        1.6 (``s_axil`` in),
-                                           25.4 (``m_axis``)        1.2 (``s_axil`` out)
-worst transition (ps)                      76.0                     34.3
+trunk buffers                              2, on the root net       4
+tree buffers and inverters                 1,153                    28
+insertion, min / mean / max (ps)           394.6 / 419.2 / 494.0    430.1 / 431.2 / 432.4
+crossing registers, min / mean / max (ps)  409.0 / 415.7 / 449.1    427.2 / 428.3 / 429.6
+port register skew (ps)                    8.3 (``s_axis``),        2.3 (``s_axil`` in),
+                                           8.5 (``m_axis``)         2.2 (``s_axil`` out)
+worst transition (ps)                      75.6                     37.3
 ========================================== ======================== ========================
 
 The port register skew is the spread of the clock arrivals over the
 registers of one port group, and its limit is 5% of the period (45 ps on
-``core_clk``, 90 ps on ``cfg_clk``). The worst transitions are at
-``clkbuf_3_1_0_core_clk_regs/A`` and ``clkbuf_0_cfg_clk/A``. The tree
-stage of run R8 counted 1,068 tree buffers in both trees before the
-trunks, centred 104 of them, took 6 resizer buffers out (3 in each tree)
-and moved 2 registers off the upper tree.
+``core_clk``, 90 ps on ``cfg_clk``). The worst transitions are at the
+clock input of the ``u_farrow`` clock gate and at ``clkbuf_0_cfg_clk/A``.
+The tree stage of run R10 counted 1,070 tree buffers in both trees before
+the trunks, centred 104 of them, took 5 resizer buffers out (2 in
+``core_clk``, 3 in ``cfg_clk``) and moved 1 register off the upper tree.
+After routing, two leaf buffer inputs of ``core_clk`` were over the 90 ps
+limit (108.6 ps at worst), and the ECO stage moved two loads of their
+driver to a new BUFx12 (``clkbuf_eco``), which the count above includes.
+The crossing offset of run R10 was +12.6 ps at SS, +10.0 ps at TT and
++6.7 ps at FF.
 
 Clock transition
 ~~~~~~~~~~~~~~~~

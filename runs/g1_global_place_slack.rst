@@ -116,3 +116,11 @@ placement, so its effect on routed timing is not known. The clock gate
 outputs (``u_derotator/gclk`` and others) also show large negative driver
 slacks, but the resizer leaves clock nets out, and they were not looked
 into further.
+
+Later
+-----
+
+Release 1.2 takes the synthesis buffers out ahead of placement, keeping
+those on port nets. Global placement then took 3 minutes at 8 threads,
+and the lane closed with +23.6 ps of setup at SS (record *R9 and R10:
+release 1.2*).

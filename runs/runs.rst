@@ -137,3 +137,23 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's
      - 100,669 (19.9% SLVT)
      - 13,016 (sign-off cell area)
+   * - R9
+     - `Release 1.2 <r9_r10_release_1_2.rst>`_ (stage-wise trial)
+     - stages 2_1 to 5_1 on a copy of R8's build with the buffer removal and the offset trim; stopped at global route
+     - +4.1 (flow, global route)
+     - 0.0
+     - +22.8 FF (flow, global route)
+     - 0
+     - not routed
+     - 100,434 (19.9% SLVT)
+     - not measured
+   * - R10
+     - `Release 1.2 <r9_r10_release_1_2.rst>`_ (release run)
+     - clean clone of 354b26f, ``make signoff RECORD=1``: SIGNOFF PASS, lock 2 of 2, every project check passes, 134 minutes
+     - +23.6 (sign-off and flow)
+     - 0.0
+     - +9.7 FF (sign-off and flow)
+     - 0
+     - 0 router; none beyond a stock block's
+     - 100,437 (19.9% SLVT)
+     - 13,000 (sign-off cell area)
