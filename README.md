@@ -9,47 +9,63 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![Routed lane, run R8](runs/r8_routed.png)
+![Routed lane, run R10](runs/r10_routed.png)
 
-This is **release 1.1** of the lane, and it is **signed off**: a clean
-checkout of commit b96cd8a rebuilt with `make signoff RECORD=1
-NUM_CORES=8` (run R8, 117 minutes) ends in SIGNOFF PASS, with every
+This is **release 1.2** of the lane, and it is **signed off**: a clean
+checkout of commit 354b26f rebuilt with `make signoff RECORD=1
+NUM_CORES=8` (run R10, 134 minutes) ends in SIGNOFF PASS, with every
 check passed in both modes at every corner, the lock compared (2 of 2),
 nothing pending, and every project check passing, the views read-back
-included. Commit b96cd8a holds the release's RTL, flow, constraints and
-checks. The commits after it change documents and run records, and add
-two broken-input cases to `make check-broken-final`, which `make signoff`
-does not run. The figures below come from run R8
-(`runs/r7_r8_release_1_1.rst`). The RTL is that of release 1.0.
+included. Commit 354b26f holds the release's RTL, flow, constraints and
+checks. The commits after it change documents and run records only. The
+figures below come from run R10 (`runs/r9_r10_release_1_2.rst`). The RTL
+is that of release 1.0.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | R8, bench `test=workload` | met |
-| function | bit-exact to the model | every bench run passes on RTL, synthesized and final netlists; final netlist proved equal to synthesized (8,802 of 8,802 registers) and to the RTL (17 of 26,749 points on random cycles) | R8 | met |
-| coverage | 90% lines and branches | 100% of 1,141 lines, 100% of 366 branches | R8 | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seeds 1, 2, 3: 93.3%, 86.7%, 93.3% | R8; seeds on the bench of commit cc5989f | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +18.6 ps (function), +5,213.7 ps (scan shift) | R8 | met |
-| hold at SS, TT and FF | slack >= 0 | +15.7 ps at FF, +27.6 ps at TT, +41.4 ps at SS | R8 | met |
-| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | worst port register 31.2 ps from the mean arrival on core_clk (limit 45.45 ps) | R8 | met |
-| `scan_en` in scan shift | 40% of 10 ns outside; tree targets of the specification (Floorplan and clocking, Scan enable) | setup +5,299 ps at SS, hold +87.8 ps at FF; insertion 258.0 to 382.6 ps at SS (at least 170, at most 1,000), 165.8 ps earliest at FF (at least 130), transition 110.8 ps (at most 120) | R8 (`make clock-report`) | met |
-| clock slew at register pins | 60 ps at TT | 41.5 ps | R8 | met |
-| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 76.0 ps at SS, 70.1 at TT, 68.3 at FF | R8 (`make clock-report`) | met |
-| crossing offset | within +/-15 ps (specification, Floorplan and clocking) | -14.3 ps at SS, -10.5 at TT, -10.3 at FF | R8 (`make clock-report`) | met, 0.7 ps to spare |
-| Liberty views | optimistic on no arc by more than 1% or 0.5 ps | every arc of the three views within 0.01 ps of the flat lane; clock tree arcs within 0.7 ps | R8 (`make views-check`) | met |
-| static IR drop | 2% per rail | 1.27% VDD, 1.25% VSS | R8 | met |
-| DRC | no class of error beyond a stock block's | none on the 52 windows drawn | R8 | met |
-| LVS | pins and ports on their nets | 7 of 7 items pass | R8 | met |
-| layers | signals M1 to M7, M8 and M9 power | routing check passes | R8 | met |
-| power | estimate at TT | 92.11 mW on the workload run | R8 | reported |
-| SLVT share | at most 28% of cells | 19.91% | R8 (`make check-vt`) | met |
-| cells | about 92,000 synthesized and 100,000 routed planned (corrected from 50,000 after run S1), 100,000 synthesized ceiling | 91,787 synthesized (sign-off counts 91,783), 100,669 routed | R8 | met |
-| starting utilization | 54% | 54.14% at the floorplan | R8 | met |
-| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | R8 | met |
-| no unknown control output after reset | four-state simulation | passes on RTL, synthesized and final netlists | R8 (`make four-state-final`) | met |
+| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | R10, bench `test=workload` | met |
+| function | bit-exact to the model | every bench run passes on RTL, synthesized and final netlists; final netlist proved equal to synthesized (8,802 of 8,802 registers) and to the RTL (13 of 26,749 points on random cycles) | R10 | met |
+| coverage | 90% lines and branches | 100% of 1,141 lines, 100% of 366 branches | R10 | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seeds 1, 2, 3: 93.3%, 86.7%, 93.3% | R10; seeds on the bench of commit cc5989f | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +23.6 ps (function), +5,213.0 ps (scan shift) | R10 | met |
+| hold at SS, TT and FF | slack >= 0 | +9.7 ps at FF, +24.4 ps at TT, +39.3 ps at SS | R10 | met |
+| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | worst port register 26.9 ps from the mean arrival on core_clk (limit 45.45 ps) | R10 | met |
+| `scan_en` in scan shift | 40% of 10 ns outside; tree targets of the specification (Floorplan and clocking, Scan enable) | setup +5,262.8 ps at SS, hold +77.8 ps at FF; insertion 260.3 to 374.4 ps at SS (at least 170, at most 1,000), 167.2 ps earliest at FF (at least 130), transition 109.1 ps (at most 120) | R10 (`make clock-report`) | met |
+| clock slew at register pins | 60 ps at TT | 32.1 ps | R10 | met |
+| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 75.6 ps at SS, 70.1 at TT, 68.3 at FF | R10 (`make clock-report`) | met |
+| crossing offset | within +/-15 ps (specification, Floorplan and clocking) | +12.6 ps at SS, +10.0 at TT, +6.7 at FF | R10 (`make clock-report`) | met, 2.4 ps to spare |
+| Liberty views | optimistic on no arc by more than 1% or 0.5 ps | every arc of the three views within 0.01 ps of the flat lane; clock tree arcs within 0.7 ps | R10 (`make views-check`) | met |
+| static IR drop | 2% per rail | 1.27% VDD, 1.28% VSS | R10 | met |
+| DRC | no class of error beyond a stock block's | none on the 52 windows drawn | R10 | met |
+| LVS | pins and ports on their nets | 7 of 7 items pass | R10 | met |
+| layers | signals M1 to M7, M8 and M9 power | routing check passes | R10 | met |
+| power | estimate at TT | 92.09 mW on the workload run | R10 | reported |
+| SLVT share | at most 28% of cells | 19.90% | R10 (`make check-vt`) | met |
+| cells | about 92,000 synthesized and 100,000 routed planned (corrected from 50,000 after run S1), 100,000 synthesized ceiling | 91,787 synthesized (sign-off counts 91,783), 100,437 routed | R10 | met |
+| starting utilization | 54% | 54.14% at the floorplan | R10 | met |
+| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | R10 | met |
+| no unknown control output after reset | four-state simulation | passes on RTL, synthesized and final netlists | R10 (`make four-state-final`) | met |
+| CI time | aim of 20 minutes | 771 s (12.9 minutes) on a clean clone of commit 354b26f with an empty HOME | CI run beside R10 | met |
+
+## Release 1.2
+
+Changes since release 1.1 (commit b96cd8a, run R8):
+
+- Global placement takes out the 5,863 synthesis buffers that are not on
+  a port net before it starts, as the stock flow does. The placer no
+  longer takes them apart on one thread in its first timing-driven pass,
+  so the stage runs in about 3 minutes instead of 22, and CI in 13
+  minutes instead of 29. Setup at SS came out 5 ps better, and hold at FF
+  6 ps worse on one input path (see Open items).
+- The tree stage trims the crossing offset after the delay loop by
+  changing delay buffers between the LVT, RVT and SLVT flavours of
+  BUFx4, which share one footprint, until the offset at SS lies within
+  4 ps on the placement estimate.
 
 ## Release 1.1
 
-Changes since release 1.0 (commit ab06c88, run R6):
+Release 1.1 is commit b96cd8a, signed off by run R8. Its changes since
+release 1.0 (commit ab06c88, run R6):
 
 - Liberty views carry the lane's own derated timing. The writer's
   arcs left out every derate and counted the clock port's driver, so the
@@ -137,19 +153,19 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- CI takes 28 to 31 minutes on a clean clone with an empty HOME (1,737 s
-  for commit 666a8a0 alone, 1,849 s for commit 9becebd with a release run
-  sharing the machine), against an aim of 20. Synthesis and the first
-  timing-driven placement pass run on one thread and take most of it.
-  Removing the synthesis buffers before placement cut placement to 3
-  minutes in a trial, but it left 36 more ports unbuffered and lowered the
-  placed slack to +9 ps, and it was not taken without a full rebuild to
-  judge it (record G1).
-- The crossing offset is -14.3 ps at SS against the clock report's
-  +/-15 ps. The tree stage balances the two trees in steps of one delay
-  buffer (about 25 ps) on the placement estimate, and routing moved the
-  offset by -6.9 ps (design review R33).
-- The `scan_en` tree's worst transition is 110.8 ps at SS against its
+- The crossing offset is +12.6 ps at SS against the clock report's
+  +/-15 ps. The tree stage trims it at SS on the placement estimate
+  (+2.5 ps in R10), and routing then moved it by +10.1 ps. Routing has
+  shifted it by -6.9 to +10.1 ps over three runs, so the fix is a trim on
+  the routed lane that reads all three corners (design review R37).
+- Hold at FF is +9.7 ps on one path, from `scan_in[15]` at the west edge
+  to an SI pin of `u_control` at the east end, whose capture clock carries
+  the 50 ps late arrival of `cfg_clk`. Flat timing in a receiver can take
+  some picoseconds of that. The next path has +14.1 ps.
+- 43 inverters drive nothing. They sit on settings bits that `u_timing`,
+  `u_frame_sync` and `u_symbol_delay` do not read, and synthesis keeps
+  them because it keeps the units' boundaries (record R9 and R10).
+- The `scan_en` tree's worst transition is 109.1 ps at SS against its
   120 ps target.
 - The Liberty views are exact at the specification's driver and loads.
   With another driver the setup and hold arcs do not follow the input
@@ -160,7 +176,7 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
   the four draws, argued from the RTL and a port-by-port comparison, not
   proved.
 - The DRC deck is judged on sampled windows. Markers in the rules that
-  stock blocks also break (49,121 in R8) are not judged.
+  stock blocks also break (49,421 in R10) are not judged.
 - The 8PSK power terms round to zero for inputs 9 dB below nominal, so the
   input level range is stated in the specification (design review R23).
 - The register files' power is 6.06 mW each in their Liberty on the
