@@ -14,13 +14,16 @@ and scan chains inside the lane are derived in *Gossan-DEMOD lane
 specification*, section "Floorplan and clocking", and these notes do not
 repeat them.
 
-Every figure here comes from run R8 unless another run is named. Run R8
-is the release 1.1 run, built from a clean checkout of commit b96cd8a by
-``make signoff RECORD=1 NUM_CORES=8``. The ECO stage after routing found
-nothing to repair on it and kept the routed database. Each figure
-that the views give is printed again by ``make views-check`` (see `Views
-read back`_), so you can take the same figures from a later build with
-that one command.
+Every figure here comes from run R10 unless another run is named. Run R10
+is the release 1.2 run, built from a clean checkout of commit 354b26f by
+``make signoff RECORD=1 NUM_CORES=8``. After routing, 69 pins were over
+their transition limit and two clock pins over the clock limit (see `Clock
+transition`_). The ECO stage added one clock buffer and two repair buffers
+(``u_strobe/wire17228`` and ``u_frame_sync/load_slew17227``) and rerouted
+six nets without a routing violation, and its second round found nothing
+more to repair. Each figure that the views give is printed again by ``make
+views-check`` (see `Views read back`_), so you can take the same figures
+from a later build with that one command.
 
 Placement
 ---------
@@ -29,7 +32,7 @@ Outline
 ~~~~~~~
 
 ================================ ============================================
-item                             run R8
+item                             run R10
 ================================ ============================================
 die                              313.200 x 78.300 um, aspect 4.0000
 core                             304.560 x 76.140 um, from (4.320, 1.080) um
@@ -68,7 +71,7 @@ MY, R180    west and east pins change sides, against the data flow, and the
 =========== ==================================================================
 
 The core has an even number of rows (282), so the same rail runs along
-both long edges of the core. In run R8 that rail is VSS at the south and
+both long edges of the core. In run R10 that rail is VSS at the south and
 at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
 VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
 abutment.
@@ -77,8 +80,8 @@ Edges
 ~~~~~
 
 The LEF blocks every layer from M1 to M9 over the full width from
-y = 0.913 to 77.504 um. Between two abutted lanes this leaves a band of
-1.709 um (0.796 um of the lower lane and 0.913 um of the upper one) with
+y = 0.877 to 77.351 um. Between two lanes abutted in R0 this leaves a band
+of 1.826 um (0.949 um of the lower lane and 0.877 um of the upper one) with
 no lane geometry in it.
 
 ====== ====================================== =====================================
@@ -86,9 +89,9 @@ edge   what is on it                          what may sit next to it
 ====== ====================================== =====================================
 north  no pins, VSS rail inside the margin    another lane, abutted, or any block
                                               that keeps its own spacing to the
-                                              obstruction at y = 77.504 um
+                                              obstruction at y = 77.351 um
 south  no pins, VSS rail inside the margin    as north, with the obstruction from
-                                              y = 0.913 um
+                                              y = 0.877 um
 west   sample input, ``core_clk``,            the channelizer, abutted, with its
        ``cfg_clk``, ``core_rst_n``,           outputs on the lane's pin tracks
        ``scan_en``, ``scan_in``
@@ -115,15 +118,15 @@ stripes of two abutted lanes end 2.142 um apart, and your strap bridges
 that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
 only way in.
 
-The static drop of run R8 was computed by sign-off at TT (0.7 V) with the
+The static drop of run R10 was computed by sign-off at TT (0.7 V) with the
 workload run's activity and ideal supplies at the 28 stripes. It is 1.27%
-on VDD (8.88 mV) and 1.25% on VSS (8.77 mV), both at the power-term
-register file ``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
-specification's 2% per rail. The lane's drop adds to the drop in your
-mesh, so the lane uses 63% of the 2% on each rail. Your mesh may drop at
-most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps and
-the lane's stripes. The lane draws 92.11 mW at TT on the workload run,
-about 132 mA.
+on VDD (8.89 mV), at the power-term register file ``u_phase/u_power_ram``
+at (147.604, 63.072) um, and 1.28% on VSS (8.97 mV), at its clock buffer
+``clkbuf_regfile_0`` at (157.356, 75.060) um, against the specification's
+2% per rail. The lane's drop adds to the drop in your mesh, so the lane
+uses 63% of the 2% on VDD and 64% on VSS. Your mesh may drop at most 0.73%
+(5.1 mV) on VDD and 0.72% (5.0 mV) on VSS between the bumps and the lane's
+stripes. The lane draws 92.09 mW at TT on the workload run, about 132 mA.
 
 The drop counts each register file at the power of its Liberty plus the
 specification's 3 mW, so the drop and the power are estimates. The grid
@@ -138,15 +141,14 @@ Clocks
 divided by two outside the lane. Your divider must deliver it at the lane's
 pin 0 to 50 ps after ``core_clk``, because every constraint mode of the
 lane times the transfers between the two clocks across exactly that
-window. In run R8 the two trees then reach their crossing registers with
-``cfg_clk`` -14.3 to 35.7 ps after ``core_clk`` at SS, -10.5 to 39.5 ps at
-TT and -10.3 to 39.7 ps at FF.
+window. In run R10 the two trees then reach their crossing registers with
+``cfg_clk`` 12.6 to 62.6 ps after ``core_clk`` at SS, 10.0 to 60.0 ps at
+TT and 6.7 to 56.7 ps at FF.
 
-The ``core_clk`` pin loads its driver with 1.6 fF, and ``cfg_clk`` with
-1.2 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
-at the pin, the driver added 3.8 to 5.1 ps on ``core_clk`` at SS in run
-R5, which has the same buffer beside the pin. This figure was not read
-again on run R8.
+The ``core_clk`` pin loads its driver with 1.7 fF, and ``cfg_clk`` with
+1.0 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
+at the pin, the driver adds 4.1 to 5.5 ps on ``core_clk`` at SS, early
+and late (flat timing of the views read-back).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -161,20 +163,20 @@ included.
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   403.8          434.0          496.2        8,723
-SS     cfg_clk    422.3          423.5          425.2        87
-TT     core_clk   306.1          328.0          374.2        8,723
-TT     cfg_clk    320.5          321.6          323.3        87
-FF     core_clk   250.3          267.6          305.0        8,723
-FF     cfg_clk    260.6          261.8          263.5        87
+SS     core_clk   394.6          419.2          494.0        8,723
+SS     cfg_clk    430.1          431.2          432.4        87
+TT     core_clk   297.0          316.9          376.7        8,723
+TT     cfg_clk    325.1          326.1          327.3        87
+FF     core_clk   240.9          258.7          310.2        8,723
+FF     cfg_clk    263.6          264.6          265.8        87
 ====== ========== ============== ============== ============ ==============
 
-With the early and late arrivals kept apart, the spread at SS is 372.5 to
-523.3 ps on ``core_clk`` and 393.2 to 447.9 ps on ``cfg_clk``, counted
+With the early and late arrivals kept apart, the spread at SS is 363.7 to
+519.8 ps on ``core_clk`` and 400.9 to 456.1 ps on ``cfg_clk``, counted
 after the driver (flat timing of the views read-back). The Liberty views
 carry each tree as clock tree path arcs with the same derates, counted
-from the pin after the driver (SS: 371.8 to 523.5 ps on ``core_clk``,
-393.0 to 448.0 ps on ``cfg_clk``).
+from the pin after the driver (SS: 363.0 to 520.0 ps on ``core_clk``,
+400.6 to 456.2 ps on ``cfg_clk``).
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -186,9 +188,14 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-No pin of either tree was over the limit in run R8, at any corner in
-either mode (76.0 ps at worst, at SS). The worst pins lie inside the lane and are given with the
-tree figures in the same section of the specification.
+After routing in run R10, two ``core_clk`` pins were over the limit
+(108.6 ps at ``clkbuf_leaf_56_core_clk_regs/A`` and 100.3 ps at
+``clkbuf_leaf_16_core_clk_regs/A``). The ECO stage added the clock buffer
+``clkbuf_eco17226`` (``BUFx12_ASAP7_75t_L``), which takes two loads of
+``clknet_3_3_0_core_clk_regs``. In the final layout no pin of either tree
+is over the limit, at any corner in either mode (75.6 ps at worst, at
+SS). The worst pins lie inside the lane and are given with the tree
+figures in the same section of the specification.
 
 Scan shift
 ~~~~~~~~~~
@@ -240,7 +247,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion 434.0 ps on ``core_clk`` at SS).
+registers (mean insertion 419.2 ps on ``core_clk`` at SS).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -292,20 +299,20 @@ group:
 ======= ================ ========== ========== ==========
 arc     ports            SS (ps)    TT (ps)    FF (ps)
 ======= ================ ========== ========== ==========
-setup   ``s_axis_*``     -144.5     -126.6     -111.3
-setup   ``s_axil_*``     286.6      163.6      97.9
-setup   resets           -33.2      -52.3      -58.5
-setup   ``scan_in``      -151.8     -106.1     -78.6
-hold    ``s_axis_*``     327.6      260.6      224.4
-hold    ``s_axil_*``     225.8      190.7      168.0
-hold    resets           271.8      232.3      208.6
-hold    ``scan_in``      326.2      261.6      223.5
-late    ``m_axis_*``     705.6      510.2      399.8
-late    ``s_axil_*``     704.9      514.4      405.0
-late    ``scan_out``     742.4      554.1      446.5
-early   ``m_axis_*``     516.3      383.9      308.1
-early   ``s_axil_*``     567.8      418.2      331.4
-early   ``scan_out``     516.0      384.1      308.9
+setup   ``s_axis_*``     -145.1     -124.6     -107.9
+setup   ``s_axil_*``     279.0      163.4      102.2
+setup   resets           -41.6      -57.4      -61.9
+setup   ``scan_in``      -163.7     -118.0     -88.2
+hold    ``s_axis_*``     319.0      252.2      217.8
+hold    ``s_axil_*``     216.3      185.8      167.1
+hold    resets           271.4      227.7      201.6
+hold    ``scan_in``      324.3      259.5      219.1
+late    ``m_axis_*``     657.0      471.6      366.7
+late    ``s_axil_*``     734.6      528.8      411.3
+late    ``scan_out``     688.5      511.0      409.7
+early   ``m_axis_*``     465.0      345.3      276.9
+early   ``s_axil_*``     573.8      421.0      332.3
+early   ``scan_out``     472.5      350.1      280.3
 ======= ================ ========== ========== ==========
 
 Setup and hold are the largest of the group and the output delays the
@@ -337,20 +344,20 @@ to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
 27.984 um). Every ``scan_out`` is known from the first cycle after the
 minimum resets (see `Gate-level simulation`_), and each has its
 own buffer. The kit's scan flop has only an inverted output, and every
-chain of run R8 inverts from ``scan_in`` to ``scan_out``, so your patterns
+chain of run R10 inverts from ``scan_in`` to ``scan_out``, so your patterns
 must allow for it.
 
 ``scan_en`` is held at 0 in function mode. In scan shift it is timed as
 an input against both clocks, with 40% of the 10 ns period (4.0 ns)
 outside the lane, counted from the mean clock arrival at the lane's
 registers. Drive it from a register of your test controller so that it
-changes between 0 and 4.0 ns after that clock edge. A buffer tree of 342
+changes between 0 and 4.0 ns after that clock edge. A buffer tree of 340
 cells from the pin takes it to the 8,802 scan flops and the SE pins of the
 12 clock gates (*Gossan-DEMOD lane specification*, section "Floorplan and
-clocking"). It reaches them 258.0 to 382.6 ps after the pin at SS, 200.1
-to 298.8 ps at TT and 165.8 to 252.2 ps at FF, with at most 110.8 ps of
-transition at SS. Within that budget the lane leaves 5,299 ps of setup
-slack at SS and 87.8 ps of hold slack at FF (104.3 ps at TT, 134.2 ps at
+clocking"). It reaches them 260.3 to 374.4 ps after the pin at SS, 201.3
+to 291.2 ps at TT and 167.2 to 245.6 ps at FF, with at most 109.1 ps of
+transition at SS. Within that budget the lane leaves 5,263 ps of setup
+slack at SS and 77.8 ps of hold slack at FF (95.6 ps at TT, 125.7 ps at
 SS).
 
 Gate-level simulation
@@ -371,7 +378,7 @@ Simulate the netlist ``6_final.v`` with these models:
 netlist:
 
 ====================================== ===================================================
-check                                  result on run R8
+check                                  result on run R10
 ====================================== ===================================================
 ``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (741
                                        shifts of 10 ns), every compared bit right and none
@@ -384,12 +391,13 @@ check                                  result on run R8
 ====================================== ===================================================
 
 The four-state check runs Icarus from an unknown start with both resets
-at their minimum lengths. It passes on run R8's synthesized netlist as
+at their minimum lengths. It passes on run R10's synthesized netlist as
 well. On the final netlist of run R4 it failed: from cycle 624,
 ``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
-turned unknown, and the run delivered 57 output beats. Runs R5 to R8 were
-built from the RTL in which the timing estimator's block sums and serial arg
-clear on reset (*Gossan-DEMOD lane specification*, section "RTL freeze").
+turned unknown, and the run delivered 57 output beats. Runs R5 to R8 and
+R10 were built from the RTL in which the timing estimator's block sums and
+serial arg clear on reset (*Gossan-DEMOD lane specification*, section "RTL
+freeze").
 
 Views
 -----
@@ -455,11 +463,11 @@ Views read back
 ``scripts/views_check/run.sh FLOW_FOLDER`` (``make views-check`` for the
 current build) reads each view of a build in a fresh tool session and
 prints what it finds. It fails on any finding, and on a session that
-stops early. It was run on the build folder of run R8, in ``make
+stops early. It was run on the build folder of run R10, in ``make
 signoff``.
 
 ============== ==========================================================================
-view           what was read and what it showed (run R8)
+view           what was read and what it showed (run R10)
 ============== ==========================================================================
 LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
                die. 101 signal pins on the west edge and 154 on the east edge, each on the
@@ -475,11 +483,11 @@ GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die e
                The only empty cells are the two register-file masters, with four
                instances.
 netlist        read and linked by OpenSTA with the SS cell libraries and the register
-               files' Liberty, with no message. 100,682 instances, 100,990 nets, 255
-               ports. No input floats. The 17,719 open pins are all of the listed kinds:
+               files' Liberty, with no message. 100,450 instances, 100,751 nets, 255
+               ports. No input floats. The 17,726 open pins are all of the listed kinds:
                17,616 internal pins of scan flops and clock gates, and the outputs of the
-               103 dummy loads (``clkload*``) that the clock tree adds.
-SPEF           read by OpenSTA on that netlist with no message. It holds 100,865 nets.
+               110 dummy loads (``clkload*``) that the clock tree adds.
+SPEF           read by OpenSTA on that netlist with no message. It holds 100,626 nets.
                Every netlist net is in it except 125 nets with a single connection (unread
                inputs, unused register-file read bits and cell outputs that drive nothing),
                which need no wire. No SPEF net is missing from the netlist.
@@ -513,27 +521,27 @@ eight stacked lanes).
 What is not signed off
 ----------------------
 
-The lane is signed off. Run R8, a clean checkout of commit b96cd8a
+The lane is signed off. Run R10, a clean checkout of commit 354b26f
 rebuilt with ``make signoff RECORD=1``, ends in SIGNOFF PASS with nothing
 pending, and the project's own checks (floorplan, slices, SLVT share,
 clock report, worst paths, four-state runs, scan shift and the views
-read-back) pass in it. Setup slack is 18.6 ps at SS. Hold slack is 15.7
-ps at FF (41.4 ps at SS, 27.6 ps at TT), which leaves room for the 4 to 6
+read-back) pass in it. Setup slack is 23.6 ps at SS. Hold slack is 9.7
+ps at FF (39.3 ps at SS, 24.4 ps at TT), which leaves room for the 4 to 6
 ps that flat timing inside the receiver can take from a block's hold.
 
 These points are weaker than the checks that passed:
 
-- The DRC deck ran on 52 of the die's 256 windows. Markers in the 18 rules
-  that stock blocks also break (49,121 in run R8) are not judged.
+- The DRC deck ran on 52 of the die's 256 windows. Markers in the 19 rules
+  that stock blocks also break (49,421 in run R10) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the RTL with ``scan_en`` at 0 only,
-  and 17 of its 26,749 compare points rest on 20,000 random cycles instead
+  and 13 of its 26,749 compare points rest on 20,000 random cycles instead
   of a proof. The scan path is checked by the scan shift simulation.
 - Sign-off runs one draw of mutants, 30 over all modules and 20 in
-  control logic. In run R8 it catches 96.7% and 90% of them, and three
+  control logic. In run R10 it catches 96.7% and 90% of them, and three
   survivors stay listed (*Gossan-DEMOD lane verification*, section
-  "Coverage and mutants"). Other draws were not run on run R8.
+  "Coverage and mutants"). Other draws were not run on run R10.
 - The Liberty views are exact at the specification's driver and loads
   only (see `Port timing`_), and they model the functional mode only.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level

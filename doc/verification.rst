@@ -54,7 +54,7 @@ run            what it shows
 
 Run with ``signoff run signoff/demod_lane.toml --only lock,design,bench``.
 All twelve runs pass on the RTL, and on the synthesized and final
-netlists of run R8 (sign-off's ``bench`` and ``gatesim`` checks). The RTL
+netlists of run R10 (sign-off's ``bench`` and ``gatesim`` checks). The RTL
 runs take about 23 s including the build.
 
 Coverage and mutants
@@ -259,27 +259,27 @@ Own checks
   their unknown bits through where the RTL masks them (see the
   specification, RTL freeze). With those registers cleared, the run passes
   on the synthesized netlist of the current RTL: 1,363 cycles checked, no
-  unknown sample, 402 output beats. On the final netlist of run R8 it passes
-  with the same figures.
+  unknown sample, 402 output beats. On the final netlist of run R10 it
+  passes with the same figures.
 - ``scripts/scan_shift/run.sh``: traces and shifts all 16 chains of a
-  stitched netlist (in run R8, chains 0 to 14 of 581 flops and chain 15 of
-  87, 741 shifts). It passes on the final netlists of runs R2 to R6 and
-  R8. On run R7 it could not compile the netlist, which held a wire and a
-  cell of one name. On the
+  stitched netlist (in run R10, chains 0 to 14 of 581 flops and chain 15
+  of 87, 741 shifts). It passes on the final netlists of runs R2 to R6, R8
+  and R10. On run R7 it could not compile the netlist, which held a wire
+  and a cell of one name. On the
   placed trial netlist it failed while the stitch left each ``scan_out`` port with a
   second driver from its old tie-off.
 - ``scripts/flow_checks/check_vt.tcl``: SLVT share of the standard cells
-  at most 28% (19.91% in run R8).
+  at most 28% (19.90% in run R10).
 - ``scripts/clock_report``: insertion and skew at the port and crossing
   registers at SS, TT and FF, failing above 5% of the period within a
-  port-register group or beyond +/-15 ps of crossing offset (R8: 25.4 ps
-  and -14.3 ps at worst). It lists the cells on each clock's root path and
+  port-register group or beyond +/-15 ps of crossing offset (R10: 8.5 ps
+  and +12.6 ps at worst). It lists the cells on each clock's root path and
   fails on any tree buffer that the tree stage did not build, named by the
   prefixes that stage uses. It reads the slew at every clock tree pin
-  (2,190 buffer and inverter pins, 24 clock gates, 8,715 register and 8
+  (2,203 buffer and inverter pins, 24 clock gates, 8,715 register and 8
   register file clock pins on ``core_clk``, 136 pins on ``cfg_clk`` in
-  R8) at the three corners in both modes, and fails where one is over the
-  SDC's clock-path limit or where the SDC sets none (R8: worst 76.0 ps at
+  R10) at the three corners in both modes, and fails where one is over the
+  SDC's clock-path limit or where the SDC sets none (R10: worst 75.6 ps at
   SS against 90 ps). In shift mode it walks the ``scan_en`` tree from
   the pin and holds it to the specification's targets: minimum insertion
   170, 150 and 130 ps at SS, TT and FF, at most 1,000 ps, and 120 ps of
@@ -290,19 +290,28 @@ Own checks
   whose last flop is reached 3,924 ps after the pin.
 - ``make check-broken-final`` feeds the SLVT check, the clock report and
   the slice check broken copies of the final database (33% SLVT, buffers
-  at the ``cfg_clk`` root, buffers ahead of one ``m_axis`` register, a
-  leaf clock buffer downsized to BUFx2, a sliced register off its site, a
-  resizer-named buffer after ``core_clk_root``, and one SE pin moved onto
-  the ``scan_en`` port net), and expects each to fail. On run R8's final
-  database all seven were caught. The SLVT case skips the dont_touch
-  ``scan_en`` tree, which the database refuses to resize.
+  at the ``cfg_clk`` root, buffers ahead of one ``m_axis`` register, the
+  ``core_clk`` tree buffer with the widest output net downsized to BUFx2,
+  a sliced register off its site, a resizer-named buffer after
+  ``core_clk_root``, and one SE pin moved onto the ``scan_en`` port net),
+  and expects each to fail. ``make signoff`` does not run it. On run R8's
+  final database all seven were caught. On run R10's, six were caught and
+  the clock slew case missed, because its break no longer broke the
+  limit. It downsized the leaf buffer with the most register clock pins,
+  which was a ``cfg_clk`` leaf of 18 pins, and the worst slew stayed at
+  71.1 ps. Restricted to ``core_clk``, the leaf that it took (10 pins)
+  stayed under 90 ps as well. The case now takes the ``core_clk`` tree
+  buffer whose net spans the most die (``clkbuf_3_2_0_core_clk_regs``,
+  148.1 um), and on run R10's database the clock report then failed with
+  11 pins over the limit (228.8 ps at SS). The SLVT case skips the
+  dont_touch ``scan_en`` tree, which the database refuses to resize.
 - ``scripts/worst_paths``: the five worst setup paths at SS and hold paths
   at FF in function mode on the final layout, with start and end, logic
   depth, the three slowest stages and the x span of each path
   (``make worst-paths``, in ``make signoff``). It fails when the SPEF
   reads with a warning, since the file then belongs to another layout.
 - ``scripts/views_check``: reads every hand-off view back in fresh
-  sessions (``make views-check``, in ``make signoff``). On run R8 the LEF,
+  sessions (``make views-check``, in ``make signoff``). On run R10 the LEF,
   GDS, netlist, SPEF and SDC read back clean, four stacked LEFs abut with
   their supply pins in line, ``check_setup`` is clean in both modes, and
   every Liberty arc at SS, TT and FF agrees with the flat lane within

@@ -67,28 +67,32 @@ switch $case {
     puts "break: 5 BUFx4_ASAP7_75t_L added ahead of [$register getName]/CLK"
   }
   clock_slew {
-    # Find the leaf buffer with the most register clock pins
+    # Find the core_clk tree buffer with the widest output net
+    # A leaf of 10 register pins still met the 90 ps limit with BUFx2 on run R10's layout, and a
+    # cfg_clk leaf of 18 pins did too, so the break takes the net that spans the most die.
     set leaf ""
-    set most 0
+    set most -1
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || ![string match *core_clk* [$inst getName]]} continue
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set sinks 0
+      set xs {}
+      set ys {}
       foreach iterm [[$output getNet] getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
-          incr sinks
-        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
       }
-      if {$sinks > $most} {
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $most} {
         set leaf $inst
-        set most $sinks
+        set most $span
       }
     }
     if {$leaf eq ""} {
-      error "no buffer drives register clock pins"
+      error "no core_clk tree buffer found"
     }
+    set most [format "%.1f um of span," [ord::dbu_to_microns $most]]
 
     # Swap it to BUFx2 of the same threshold voltage
     set strong [[$leaf getMaster] getName]
@@ -97,7 +101,7 @@ switch $case {
     if {$weak eq "NULL" || ![$leaf swapMaster $weak]} {
       error "[$leaf getName] could not be swapped to BUFx2$flavor"
     }
-    puts "break: [$leaf getName] downsized from $strong to [$weak getName], $most register clock pins on its net"
+    puts "break: [$leaf getName] downsized from $strong to [$weak getName], $most [llength [[[$leaf findITerm Y] getNet] getITerms]] pins on its net"
     puts "break: target [$leaf getName]"
   }
   slices {
