@@ -209,6 +209,9 @@ Not checked
 
 The DRC deck ran on the default draw of 52 of the 256 windows only, and
 the 49,421 markers in rules that stock blocks also break are not judged.
-``make check-broken-final`` was not run on R10's database; its last run
-was on R8's. The mutants ran on the default draw only. The trim's step
+``make check-broken-final`` caught six of its seven cases on R10's final
+database. Its clock slew break no longer broke the limit there, and a
+later commit changed the break to the widest ``core_clk`` tree net, which
+was then caught (*Gossan-DEMOD lane verification*, "Own checks"). The
+mutants ran on the default draw only. The trim's step
 figures come from R8's lane and were not measured again on R10's.

@@ -17,7 +17,9 @@ NUM_CORES=8` (run R10, 134 minutes) ends in SIGNOFF PASS, with every
 check passed in both modes at every corner, the lock compared (2 of 2),
 nothing pending, and every project check passing, the views read-back
 included. Commit 354b26f holds the release's RTL, flow, constraints and
-checks. The commits after it change documents and run records only. The
+checks. The commits after it change documents and run records, and the
+clock slew case of `make check-broken-final`, which `make signoff` does
+not run. The
 figures below come from run R10 (`runs/r9_r10_release_1_2.rst`). The RTL
 is that of release 1.0.
 
