@@ -9,7 +9,9 @@ findings from R17 on. The review of the rewritten section "Floorplan and
 clocking" of the specification, with the timed scan enable and its tree and
 the rebuilt clock roots, added the findings from R32 on. The review of the
 offset trim by delay buffer flavour in the tree stage added the findings
-from R37 on. The table gives each finding, its severity, the fix
+from R37 on. The review of the spectrum inversion setting of release 1.3,
+against the requirements and the changed specification, added the findings
+from R42 on. The table gives each finding, its severity, the fix
 or the reason for none, and the test or run that covers it. Where the
 covering test has not run yet, the table says so.
 
@@ -421,3 +423,83 @@ Findings of the review of the floorplan and clocking section
      - The specification gives both steps at SS, TT and FF from run R8's
        routed lane, and the delay buffer step from run R8's tree stage.
      - none needed
+
+Findings of the spectrum inversion review
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R42
+     - The specification said that the timing estimates of a signal and
+       its conjugate are the same and that only symbols with a saturated
+       tap can differ. The estimator reads the received word, so a sample
+       with Q = -512 is -512 there and +511 at the interpolator. In 8PSK
+       at 3 dB above nominal (roll-off 0.35), one such sample in block 2
+       moved ``d_2`` from 1434 to 1433, and 66 of the block's 128 symbols
+       differed. Q reaches -512 from about 3.6 dB above nominal in QPSK
+       and 1.4 dB in 8PSK, inside the allowed range, so "only in
+       overdriven input" was wrong too. The same fault was found while
+       the model was written (block 0 of ``invert_saturate`` at offset
+       787 against 786).
+     - serious
+     - The specification states the result from the received input: for
+       an input with no Q of -512 the lane at 1 delivers exactly the lane
+       at 0 for the input with Q negated, and otherwise any later output
+       of the run can differ. Such input is compared with the model only.
+       No RTL change.
+     - model test of the saturation rule; bench case ``invert_saturate``
+       against the model
+   * - R43
+     - The specification said that the lane never locks on a conjugated
+       signal without the setting. The marker uses only points 0 and M/2,
+       and their conjugate is the same pair in another rotation (QPSK 0
+       and 2 become 3 and 1, 8PSK 0 and 4 stay), so the lane locks at
+       either setting, and a wrong setting mirrors every data symbol
+       while LOCKED and MARKERS look normal. A bench case written from
+       the old text would fail on correct RTL.
+     - serious
+     - The specification says that the lane locks at either setting and
+       that software must write the setting from the lane's position. The
+       integration notes say the same. A driver can tell the releases
+       apart by the response at 0x30 (SLVERR in 1.2, OKAY in 1.3).
+     - bench cases ``invert_pending`` (conjugated input at 0, checked
+       bit-exact against the model) and ``invert_qpsk`` (the same input
+       at 1)
+   * - R44
+     - The new flops change the scan chains and the register counts that
+       the documents give (87 ``cfg_clk`` registers, chains of 581), so
+       patterns made for release 1.2 no longer fit.
+     - minor
+     - Each new flop joins its sibling's chain just ahead of it, no chain
+       is cut again, and the ECO writes the new chain report. The
+       specification gives release 1.3's chain lengths and counts. The
+       ``u_timing`` stage of the new bit is kept, like that unit's other
+       34 unread stages, because the settings word is one width in every
+       unit.
+     - scan shift simulation on the ECO'd netlist
+   * - R45
+     - The trim of the crossing offset on the routed lane, the fix of
+       R37, was not in the specification: no order of the stages, no
+       target and no figures.
+     - minor
+     - The specification's section on the ECO gives the trim's place
+       (after the repair rounds, on the lane extracted again), its target
+       and its figures at SS, TT and FF. R37 closes with the ECO run's
+       clock report.
+     - ECO run, trim stage log and clock report at SS, TT and FF
+   * - R46
+     - The steps of the ECO as first written had no setup, hold or slew
+       repair, so the new nets (the select of 40 conjugation muxes, the
+       bit-34 stages, the new crossing bit) rested on sign-off alone.
+     - minor
+     - The release's repair stage runs on the changed lane before the
+       trim, in rounds, with its hold margin.
+     - ECO run, repair stage log
+

@@ -84,6 +84,8 @@ address name               access bits       reset   meaning
                                                      buffer, modulo 65536
 0x2C    MARKERS            RO     [15:0]     0       marker hits (in search, and at the expected
                                                      end in lock), modulo 65536
+0x30    SPECTRUM_INVERT    RW     [0]        0       1: conjugate every sample before the
+                                                     interpolator (ECO'd lane, release 1.3)
 ======= ================== ====== ========== ======= ===============================================
 
 A write outside a setting's range is clamped to the nearest end, and the
@@ -94,8 +96,8 @@ value, so a write of 0x80 to WINDOW gives a field of 0 and reads back 16.
 Write a multi-byte setting in one access with all its strobes set: a
 byte-wise write is clamped at each step.
 
-The settings MODULATION, WINDOW, MARKER_THRESHOLD, FRAME_LENGTH and
-LOCK_MISSES take effect at the next start. They are copied once, at the
+The settings MODULATION, WINDOW, MARKER_THRESHOLD, FRAME_LENGTH,
+LOCK_MISSES and SPECTRUM_INVERT take effect at the next start. They are copied once, at the
 ``core_clk`` edge that takes ENABLE = 1 into the core, and travel to the
 units with the enable stages, so every unit uses the same copy. A write
 completed after that edge misses the copy: it changes the register at once
@@ -107,7 +109,8 @@ cleared by a core reset and at every start, and read across as levels.
 Access responses
 ~~~~~~~~~~~~~~~~
 
-A read or write of an address in the table gives OKAY. A write to a
+A read or write of an address in the table gives OKAY. In release 1.2,
+which has no SPECTRUM_INVERT, 0x30 is outside the table. A write to a
 read-only register is ignored and gives OKAY. An address outside the table
 gives SLVERR; a read of it returns zero and a write changes nothing.
 

@@ -149,6 +149,80 @@ The read address always trails the write address by ``D`` (modulo 128),
 so a read never targets the word written in the same cycle. Until ``D``
 words have been written after a start, no word is read.
 
+Spectrum inversion
+------------------
+
+In two of the four lane positions the receiver's second carrier is
+downconverted with a high-side local oscillator, so those lanes receive the
+conjugate of the transmitted signal (Q negated). Set SPECTRUM_INVERT
+(*Gossan-DEMOD lane interface*, section Registers) in those positions, and
+the lane conjugates every sample back before it is interpolated. The
+setting is part of the ECO'd lane, release 1.3. Release 1.2 has no such
+register and behaves as the ECO'd lane with the setting at 0.
+
+Note that a wrong setting is not seen by the lane. The marker uses only
+points 0 and M/2, and the conjugate of that pair is the same pair in
+another rotation (QPSK points 0 and 2 become 3 and 1, 8PSK points 0 and 4
+stay). The lane therefore locks on a conjugated signal at either setting,
+sets LOCKED and counts markers, but with the wrong setting every data
+symbol reaches the decoder mirrored (QPSK point ``s`` as ``-s mod 4``,
+8PSK as ``-s mod 8``). Software must write the setting from the lane's
+position.
+
+The sample delay writes each accepted word through the conjugation. With
+the unit's copy of the setting at 1, the Q of each of the four samples is
+negated and saturated, and I is left as it is::
+
+    Q' = sat_10(-Q)        (-512 becomes +511, every other value is negated exactly)
+
+The timing estimator reads the word before this step and needs no
+conjugation of its own, because negating Q in every sample leaves ``p[n]``
+and ``r[n]`` unchanged. Only a sample with ``Q = -512`` breaks this,
+because it is conjugated to +511 and not to +512.
+
+The step sits here for three reasons.
+
+- It is ahead of every requantization, so the lane at 1 delivers exactly
+  what the lane at 0 delivers for the conjugated input. Rounding half up
+  is not symmetric under negation, so a conjugation after the interpolator
+  would change the rounding of many symbols.
+- It is one register stage of 40 bits in one unit. The path from the
+  timing estimator's output word register to the sample delay's input
+  register had 590 ps of setup slack at SS and 53 ps of hold slack at FF
+  in release 1.2 (run R10), so the negation (a 10-bit increment and a
+  select, about 150 ps at SS) fits without a new pipeline stage and the
+  latency is unchanged.
+- Its cells land in the band of the sample-delay macros (8% to 22% of the
+  length), between the timing estimator's output registers and the input
+  registers beside the macros, where the rows have free sites.
+
+The result is defined from the input that the lane receives. For an input
+``y`` with no Q of -512, the lane at 1 delivers exactly what the lane at 0
+delivers for ``x = (y.I, -y.Q)``: the same frame starts, keeps, soft
+symbols, counters and STATUS. A sample with ``y.Q = -512`` reaches the
+interpolator as +511 and the timing estimator as -512, so it can change the
+timing estimate of its block and of the next block, the slip decisions, and
+from there any later output of the run, the counters and STATUS included.
+The model gives the exact result for such input. Such samples are not rare
+inside the allowed input range: the samples between symbols overshoot the
+symbol level, and Q reaches -512 from about 3.6 dB above nominal in QPSK
+and from about 1.4 dB in 8PSK. For a signal conjugated before the lane
+with saturation, ``y.Q = sat_10(-x.Q)`` never is -512, and the lane at 1
+delivers what the lane at 0 delivers for ``x`` with -511 in place of -512.
+
+The setting is bit 34 of the settings word that the core copies at a start
+(`Starting, stopping and resets`_), and it travels with the enable stages
+like the other settings, one register per unit. The sample delay uses its
+own stage's copy, so the conjugation changes only at a start, at the same
+cycle as the unit's enable. A write while the lane runs is held until the
+next start. A configuration reset returns the register to 0, which the lane
+uses from its next start. A core reset leaves the register as it is. Words
+already in the delay at a start are never read, because the delay reads
+nothing until ``D`` new words have been written.
+
+The throughput is unchanged at two symbols per cycle, because the
+conjugation adds no cycle and no stall.
+
 Strobe control and elastic buffer
 ---------------------------------
 
@@ -477,8 +551,9 @@ Settings and registers
 
 The register map, reset values and access rules are in *Gossan-DEMOD lane
 interface*, section Registers. Settings that change the meaning of a
-running sum or a stream position (M, N, T, F, L) are copied into the core
-only when the lane starts. A write while the lane runs is held in the
+running sum or a stream position (M, N, T, F, L), and the spectrum
+inversion of the ECO'd lane, are copied into the core only when the lane
+starts. A write while the lane runs is held in the
 register file until the next start.
 
 Starting, stopping and resets

@@ -13,6 +13,7 @@ FARROW_MATRIX = (
     (-171, 512, -512, 171),
 )
 SAMPLE_DELAY = 100
+SAMPLE_WIDTH = 10
 BLOCK_SAMPLES = 256
 BLOCK_WORDS = 64
 WORD_SAMPLES = 4
@@ -31,7 +32,11 @@ SETTING_RANGES = {
     "frame_length": (64, 65535),
     "lock_misses": (1, 15),
     "phase_estimates": (1, 2),
+    "spectrum_invert": (0, 1),
 }
+
+# One-bit fields are masked by the register file, never clamped
+UNCLAMPED = ("phase_estimates", "spectrum_invert")
 
 
 # Number formats
@@ -69,9 +74,11 @@ class LaneConfig:
     frame_length: int = 1024
     lock_misses: int = 3
     phase_estimates: int = 2
+    spectrum_invert: int = 0
 
     def __post_init__(self):
         self.psk8 = bool(self.psk8)
+        self.spectrum_invert = int(self.spectrum_invert)
         for name, (low, high) in SETTING_RANGES.items():
             value = getattr(self, name)
             if not low <= value <= high:
@@ -81,7 +88,7 @@ class LaneConfig:
     def clamped(cls, **settings):
         # Clamp the way the register file does, so a case can be written with raw register values
         for name, (low, high) in SETTING_RANGES.items():
-            if name in settings and name != "phase_estimates":
+            if name in settings and name not in UNCLAMPED:
                 settings[name] = max(low, min(high, settings[name]))
         return cls(**settings)
 
@@ -94,7 +101,8 @@ class LaneConfig:
                 | self.window << 1
                 | self.threshold << 8
                 | self.frame_length << 14
-                | self.lock_misses << 30)
+                | self.lock_misses << 30
+                | self.spectrum_invert << 34)
 
 
 # Arg (vectoring CORDIC)
@@ -176,6 +184,20 @@ def timing_estimates(samples, blocks):
         estimates.append(estimate)
         previous_offset = estimate.offset
     return estimates, slips
+
+
+# Sample delay
+
+def conjugate(sample):
+    i, q = sample
+    return i, sat(-q, SAMPLE_WIDTH)
+
+
+def sample_delay_input(samples, spectrum_invert):
+    # Conjugate behind the timing estimator's tap, so the estimates see the samples as received
+    if not spectrum_invert:
+        return samples
+    return [conjugate(sample) for sample in samples]
 
 
 # Farrow interpolator
@@ -542,7 +564,8 @@ def run_lane(config, words):
     # Sample delay and strobe control
     delayed_words = max(0, len(words) - SAMPLE_DELAY)
     cycles = max(0, delayed_words - 2)
-    delayed = samples[:WORD_SAMPLES * delayed_words]
+    delayed = sample_delay_input(samples[:WORD_SAMPLES * delayed_words], config.spectrum_invert)
+    trace["delayed"] = delayed
     symbols, counters, level, cycle_trace = run_strobe(delayed, estimates, slips, cycles)
     trace["cycles"] = cycle_trace
     trace["symbols"] = symbols

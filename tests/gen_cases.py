@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Lane testbench vectors
 
+import dataclasses
 import os
 import random
 import re
@@ -10,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.demod_model import (LaneConfig, run_lane, pack_word, marker_counts, marker_hit, marker_point,  # noqa: E402
-                               BLOCK_WORDS, SAMPLE_DELAY, MARKER_LENGTH)
+                               conjugate, BLOCK_WORDS, SAMPLE_DELAY, MARKER_LENGTH)
 from model import signal as synthesizer  # noqa: E402
 from model.signal import make_stream  # noqa: E402
 
@@ -123,6 +124,18 @@ def plain(words):
     return [(1, word) for word in words]
 
 
+def conjugated(words):
+    return [[conjugate(sample) for sample in word] for word in words]
+
+
+def count_lowest_q(words):
+    return sum(1 for word in words for _, q in word if q == -512)
+
+
+def differing(first, second):
+    return sum(1 for a, b in zip(first, second) if a != b) + abs(len(first) - len(second))
+
+
 def input_word_of_pair(pair, window):
     # A pair reaches the frame sync about when input word pair + N/4 + D + 2 arrives
     return pair + window // 4 + SAMPLE_DELAY + 2
@@ -148,7 +161,8 @@ class Case:
                                   threshold=self.raw["threshold"] & 0x3F,
                                   frame_length=self.raw["frame_length"] & 0xFFFF,
                                   lock_misses=self.raw["lock_misses"] & 0xF,
-                                  phase_estimates=phase_estimates)
+                                  phase_estimates=phase_estimates,
+                                  spectrum_invert=self.raw.get("spectrum_invert", 0) & 1)
 
 
 def unwrap_steps(trace):
@@ -197,6 +211,13 @@ def write_case(case, result, config):
         (case.gap_percent, "random gap percent"),
         (config.phase_estimates, "PHASE_ESTIMATES"),
     ]
+
+    # Append the ECO setting only to the cases that set it, so the older headers stay as they are
+    if "spectrum_invert" in case.raw:
+        fields += [
+            (case.raw["spectrum_invert"], "SPECTRUM_INVERT written"),
+            (config.spectrum_invert, "SPECTRUM_INVERT read"),
+        ]
     base = os.path.join(CASE_DIR, case.name)
     with open(base + ".hdr.hex", "w") as out:
         out.write(BANNER + "\n// " + case.purpose + "\n")
@@ -544,6 +565,56 @@ def build_cases(phase_estimates):
     require(case, counters["empty_drops"] == 0 and counters["full_drops"] == 0, "no drops")
     first_start = result.trace["frame_start"].index(True)
     require(case, all(result.trace["keep"][first_start:]), "lock held after the first frame")
+
+    # Spectrum inversion. Each conjugated stream at SPECTRUM_INVERT = 1 must give exactly the output of
+    # its plain stream at 0, because the plain streams hold no Q = -512.
+    qpsk_words = stream(False, 400, 170, 128, timing_offset=0.7, carrier_phase=0.05, snr_db=25)
+    psk8_settings = dict(window=24, threshold=30, lock_misses=2)
+    psk8_words = stream(True, 450, 171, 128, timing_offset=1.3, carrier_phase=0.3, snr_db=28)
+    inverted = {}
+    for name, psk8, settings, words, written in (
+            ("invert_qpsk", False, {}, qpsk_words, 1),
+            ("invert_psk8", True, psk8_settings, psk8_words, 0xFFFFFFFF)):
+        label = "8PSK, N = 24, T = 30, L = 2" if psk8 else "QPSK"
+        case = Case(name + "_plain", "%s at SPECTRUM_INVERT = 0, plain form of %s" % (label, name), psk8,
+                    dict(settings, spectrum_invert=0))
+        plain_result = add(case, plain(words))
+        require(case, count_lowest_q(words) == 0, "no sample with Q = -512")
+        require(case, plain_result.status["locked"] and plain_result.counters["markers"] >= 2, "marker lock")
+        case = Case(name, "conjugate of %s at SPECTRUM_INVERT = 1, written as 0x%x" % (label, written), psk8,
+                    dict(settings, spectrum_invert=written))
+        result = add(case, plain(conjugated(words)))
+        require(case, result.pairs == plain_result.pairs, "output equal to %s_plain, %d transfers differ"
+                % (name, differing(result.pairs, plain_result.pairs)))
+        require(case, (result.counters, result.status) == (plain_result.counters, plain_result.status),
+                "counters and status equal to %s_plain" % name)
+        inverted[name] = result
+
+    # QPSK 5.5 dB above nominal with the points on the axes, so the peaks clip at Q = -512. The
+    # conjugate holds +511 there, and the lane at 1 turns it into -511.
+    overdriven = stream(False, 400, 172, 128, amplitude=480, timing_offset=0.7, carrier_phase=0.125, snr_db=25)
+    case = Case("invert_saturate", "conjugate of QPSK 5.5 dB above nominal on the axes at SPECTRUM_INVERT = 1", False,
+                dict(spectrum_invert=1))
+    plain_result = run_lane(dataclasses.replace(case.config(phase_estimates), spectrum_invert=0), overdriven)
+    result = add(case, plain(conjugated(overdriven)))
+    clipped = count_lowest_q(overdriven)
+    changed = differing(result.pairs, plain_result.pairs)
+    offsets = sum(1 for a, b in zip(result.trace["blocks"], plain_result.trace["blocks"])
+                  if a["offset"] != b["offset"])
+    case.purpose += ", %d samples at Q = -512, %d of %d transfers and %d of %d block offsets differ from the " \
+                    "plain stream at 0" % (clipped, changed, len(result.pairs), offsets, len(result.trace["blocks"]))
+    require(case, clipped > 0, "samples with Q = -512")
+    require(case, changed > 0, "a transfer that differs from the plain stream at 0")
+    require(case, result.status["locked"] and result.counters["markers"] >= 2, "marker lock")
+
+    # A write while the lane runs is held until the next start, so the conjugate still meets 0
+    case = Case("invert_pending", "conjugate of the invert_qpsk stream at SPECTRUM_INVERT = 0, as delivered while "
+                "a write of 1 waits for the next start", False, dict(spectrum_invert=0))
+    result = add(case, plain(conjugated(qpsk_words)))
+    changed = differing(result.pairs, inverted["invert_qpsk"].pairs)
+    case.purpose += ", %d of %d transfers differ from invert_qpsk, marker lock in rotation %d" % (
+        changed, len(result.pairs), result.trace["hits"][0][1])
+    require(case, changed > 0, "output that differs from invert_qpsk")
     return cases
 
 
@@ -568,7 +639,9 @@ def main():
         out.write("Run it again after a change of the model or of PHASE_ESTIMATES (now %d).\n\n" % phase_estimates)
         out.write("NAME.hdr.hex holds the settings and the expected counters, NAME.in.hex one input cycle a line\n")
         out.write("(bit 80 valid, a gap line is an idle cycle) and NAME.out.hex one expected transfer a line\n")
-        out.write("(tuser in bits 37:36, tkeep in 35:32, tdata in 31:0).\n\n")
+        out.write("(tuser in bits 37:36, tkeep in 35:32, tdata in 31:0).\n")
+        out.write("The invert_ cases end their header with SPECTRUM_INVERT written and read. A header without\n")
+        out.write("these two lines means SPECTRUM_INVERT = 0.\n\n")
         out.write("%-18s %5s %5s %4s %4s %4s %4s %4s  %s\n" % ("case", "lines", "pairs", "fwd", "bwd", "empt",
                                                             "full", "mark", "stream"))
         out.write("\n".join(rows) + "\n")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Reference model tests
 
+import dataclasses
 import math
 import os
 import random
@@ -466,7 +467,112 @@ class EndToEnd(unittest.TestCase):
             self.assertEqual(result.counters["empty_drops"] + result.counters["full_drops"], 0)
 
 
-TEST_CLASSES = (Units, Timing, Strobe, Phase, FrameSync, EndToEnd)
+class SpectrumInversion(unittest.TestCase):
+    def conjugated(self, words):
+        return [[reference.conjugate(sample) for sample in word] for word in words]
+
+    def pair(self, psk8, words, **settings):
+        # Run the plain stream at 0 and its conjugate at 1
+        config = LaneConfig(psk8=psk8, frame_length=128, phase_estimates=1, **settings)
+        inverted = dataclasses.replace(config, spectrum_invert=1)
+        return config, inverted, run_lane(config, words), run_lane(inverted, self.conjugated(words))
+
+    def overdriven(self):
+        # Put the QPSK points on the axes 5.5 dB above nominal, so the peaks clip at Q = -512
+        words, _ = make_stream(False, 900, 128, 172, amplitude=480, timing_offset=0.7, carrier_phase=0.125,
+                               snr_db=25)
+        return words
+
+    def test_settings_word(self):
+        layouts = (LaneConfig(), LaneConfig(psk8=True, window=24, threshold=30, frame_length=128, lock_misses=2))
+        for config in layouts:
+            word = config.settings_word()
+            inverted = dataclasses.replace(config, spectrum_invert=1).settings_word()
+            self.assertEqual(word >> 34, 0)
+            self.assertEqual(inverted ^ word, 1 << 34)
+            self.assertEqual(word, int(config.psk8) | config.window << 1 | config.threshold << 8
+                             | config.frame_length << 14 | config.lock_misses << 30)
+        self.assertEqual(LaneConfig().settings_word(), 0xC1001C40)
+        self.assertEqual(dataclasses.replace(layouts[1], spectrum_invert=1).settings_word(), 0x480201E31)
+        self.assertEqual(LaneConfig.clamped(spectrum_invert=1).spectrum_invert, 1)
+        with self.assertRaises(ValueError):
+            LaneConfig(spectrum_invert=2)
+        say("settings word: SPECTRUM_INVERT in bit 34, release 1.2 layout below it")
+
+    def test_conjugate_gives_plain_output(self):
+        for psk8, seed in ((False, 21), (True, 22)):
+            words, _ = make_stream(psk8, 1200, 128, seed, timing_offset=0.9, carrier_phase=0.17, snr_db=22)
+            self.assertNotIn(-512, [q for word in words for _, q in word])
+            _, _, plain, inverted = self.pair(psk8, words)
+            self.assertEqual(inverted.trace["delayed"], plain.trace["delayed"])
+            self.assertEqual(inverted.pairs, plain.pairs)
+            self.assertEqual(inverted.counters, plain.counters)
+            self.assertEqual(inverted.status, plain.status)
+            self.assertEqual(plain.status["locked"], 1)
+            say("M = %d: conjugate at 1 gives the %d transfers of the plain stream at 0"
+                % (8 if psk8 else 4, len(plain.pairs)))
+
+    def test_saturation(self):
+        words = self.overdriven()
+        samples = [sample for word in words for sample in word]
+        conjugate = [sample for word in self.conjugated(words) for sample in word]
+        lowest = [n for n, (_, q) in enumerate(samples) if q == -512]
+        self.assertGreater(len(lowest), 20)
+
+        # Negate Q exactly, except -512, which becomes +511
+        for (i, q), (i_conj, q_conj) in zip(samples, conjugate):
+            self.assertEqual(i_conj, i)
+            self.assertEqual(q_conj, 511 if q == -512 else -q)
+
+        # The lane at 1 fed with the conjugate is the lane at 0 fed with -511 in place of -512
+        config, inverted_config, plain, inverted = self.pair(False, words)
+        raised = [[(i, -511 if q == -512 else q) for i, q in word] for word in words]
+        expected = run_lane(config, raised)
+        delayed = inverted.trace["delayed"]
+        inside = [n for n in lowest if n < len(delayed)]
+        self.assertGreater(len(inside), 20)
+        self.assertTrue(all(delayed[n] == (samples[n][0], -511) for n in inside))
+        self.assertEqual(delayed, expected.trace["delayed"])
+        self.assertEqual(inverted.trace["blocks"], expected.trace["blocks"])
+        self.assertEqual(inverted.pairs, expected.pairs)
+        self.assertEqual((inverted.counters, inverted.status), (expected.counters, expected.status))
+        self.assertEqual(inverted.status["locked"], 1)
+
+        # The received -512 itself is conjugated to +511
+        direct = run_lane(inverted_config, words).trace["delayed"]
+        self.assertTrue(all(direct[n] == (samples[n][0], 511) for n in inside))
+        changed = sum(1 for a, b in zip(plain.pairs, inverted.pairs) if a != b)
+        self.assertGreater(changed, 0)
+        say("%d samples at Q = -512: conjugated to +511, interpolated as -511, %d of %d transfers changed"
+            % (len(lowest), changed, len(plain.pairs)))
+
+    def test_timing_reads_received_samples(self):
+        # Compare the estimates of a drifting stream and its conjugate, slips included
+        words, _ = make_stream(False, 6000, 128, 23, timing_offset=0.2, timing_drift=0.004, snr_db=20)
+        blocks = len(words) // reference.BLOCK_WORDS
+        samples = [sample for word in words for sample in word]
+        conjugate = [sample for word in self.conjugated(words) for sample in word]
+        self.assertNotIn(-512, [q for _, q in samples])
+        estimates, slips = reference.timing_estimates(samples, blocks)
+        self.assertEqual(reference.timing_estimates(conjugate, blocks), (estimates, slips))
+        self.assertGreater(sum(1 for slip in slips if slip), 3)
+        _, _, plain, inverted = self.pair(False, words[:800])
+        self.assertEqual(inverted.trace["blocks"], plain.trace["blocks"])
+
+        # Feed a stream with Q = -512 at 1, where a conjugation ahead of the estimator would show
+        words = self.overdriven()
+        config = LaneConfig(frame_length=128, phase_estimates=1)
+        received = run_lane(config, words).trace["blocks"]
+        inverted = run_lane(dataclasses.replace(config, spectrum_invert=1), words).trace["blocks"]
+        self.assertEqual(inverted, received)
+        conjugate = [sample for word in self.conjugated(words) for sample in word]
+        moved, _ = reference.timing_estimates(conjugate, len(received))
+        self.assertNotEqual([estimate.c_sum for estimate in moved], [block["c_sum"] for block in received])
+        say("timing estimates: %d blocks and %d slips equal for the conjugate, taken from the received "
+            "samples at 1" % (blocks, sum(1 for slip in slips if slip)))
+
+
+TEST_CLASSES = (Units, Timing, Strobe, Phase, FrameSync, EndToEnd, SpectrumInversion)
 
 
 def closing_line(result):
