@@ -117,15 +117,37 @@ place: $(REPORTS)/3_4_timing_func.rpt $(REPORTS)/3_4_timing_shift.rpt $(REPORTS)
 # Clock tree, routing, final layout and hand-off views
 include flow/backend.mk
 
+# Release 1.3, the ECO on the routed lane
+include eco/eco.mk
+
 # Full sign-off from a clean checkout
-# The project's own checks run after the command, so that each of their failures is seen too.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# Release 1.2 is rebuilt and signed off, and so is the ECO'd lane of release 1.3 that starts from
+# it. The two runs of the command go side by side on half the cores each. RECORD=1 writes their
+# figures to runs/signoff.csv, and then they run one after the other, so that neither overwrites
+# the other's rows. The project's own checks run after the command, so that each of their failures
+# is seen too.
+SIGNOFF_JOBS = $(if $(RECORD),$(NUM_CORES),$(shell echo $$(( ($(NUM_CORES) + 1) / 2 ))))
 .PHONY: signoff
-signoff: final views
-	signoff run signoff/demod_lane.toml -j $(NUM_CORES) $(if $(RECORD),--record) || status=$$?; \
+signoff: final views eco-views
+	@mkdir -p $(BUILD_DIR)/signoff_logs
+	@status=0; \
+	for name in demod_lane demod_lane_invert; do \
+	  echo "== signoff run signoff/$$name.toml, log in $(BUILD_DIR)/signoff_logs/$$name.log"; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > $(BUILD_DIR)/signoff_logs/$$name.log 2>&1 \
+	    $(if $(RECORD),,&) \
+	  $(if $(RECORD),|| status=1,pids="$$pids $$!"); \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in demod_lane demod_lane_invert; do \
+	  echo "== signoff/$$name.toml"; \
+	  cat $(BUILD_DIR)/signoff_logs/$$name.log; \
+	done; \
+	echo "== project checks of release 1.2"; \
 	$(MAKE) -k --no-print-directory check-floorplan check-slices-final check-vt clock-report worst-paths four-state \
 	  four-state-synth four-state-final scan-shift views-check || status=1; \
-	exit $${status:-0}
+	echo "== project checks of the ECO'd lane, release 1.3"; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
 
 # Floorplan and scan check
 PLACED := $(STAGES)/3_2_scan_stitch.odb
@@ -209,6 +231,8 @@ ci:
 	{ \
 	  status=0; \
 	  signoff run signoff/demod_lane.toml --only lock,design,bench,coverage,mutants -j $$check_jobs || status=1; \
+	  $(MAKE) --no-print-directory eco-src || status=1; \
+	  signoff run signoff/demod_lane_invert.toml --only design,bench,mutants -j $$check_jobs || status=1; \
 	  python3 tests/test_model.py || status=1; \
 	  $(MAKE) --no-print-directory four-state || status=1; \
 	  echo "checks: finished after $$(( $$(date +%s) - start )) s"; \

@@ -12,6 +12,7 @@ sys.path.insert(0, ROOT)
 
 from model.demod_model import (LaneConfig, run_lane, pack_word, marker_counts, marker_hit, marker_point,  # noqa: E402
                                conjugate, BLOCK_WORDS, SAMPLE_DELAY, MARKER_LENGTH)
+from model import demod_model  # noqa: E402
 from model import signal as synthesizer  # noqa: E402
 from model.signal import make_stream  # noqa: E402
 
@@ -606,6 +607,36 @@ def build_cases(phase_estimates):
     require(case, clipped > 0, "samples with Q = -512")
     require(case, changed > 0, "a transfer that differs from the plain stream at 0")
     require(case, result.status["locked"] and result.counters["markers"] >= 2, "marker lock")
+
+    # The same overdriven stream as received at 1, as from a channelizer that clips after the inversion.
+    # Its Q = -512 reaches the interpolator as +511 and the timing estimator as -512.
+    case = Case("invert_clipped", "overdriven QPSK of invert_saturate as received at SPECTRUM_INVERT = 1", False,
+                dict(spectrum_invert=1))
+    result = add(case, plain(overdriven))
+    clipped = count_lowest_q(overdriven)
+    print("invert_clipped: %d samples at Q = -512 in the input" % clipped)
+    require(case, clipped > 0, "samples with Q = -512")
+    require(case, result.status["locked"] and result.counters["markers"] >= 2, "marker lock")
+
+    # Compare with the saturated conjugate at 0, which differs only at the timing estimator
+    conjugate_result = run_lane(dataclasses.replace(case.config_used, spectrum_invert=0), conjugated(overdriven))
+    changed = differing(result.pairs, conjugate_result.pairs)
+    offsets = sum(1 for a, b in zip(result.trace["blocks"], conjugate_result.trace["blocks"])
+                  if a["offset"] != b["offset"])
+    require(case, offsets > 0, "a block offset that differs from the saturated conjugate at 0")
+
+    # Rerun with a negation that wraps -512 onto itself, to show that the case sees the saturation
+    saturating = demod_model.conjugate
+    demod_model.conjugate = lambda sample: (sample[0], (-sample[1] + 512) % 1024 - 512)
+    try:
+        wrapped = run_lane(case.config_used, overdriven)
+    finally:
+        demod_model.conjugate = saturating
+    wrapped_changed = differing(result.pairs, wrapped.pairs)
+    require(case, wrapped_changed > 0, "a transfer that differs with a wrapping negation")
+    case.purpose += ", %d samples at Q = -512, %d of %d transfers and %d of %d block offsets differ from the " \
+                    "saturated conjugate at 0, %d transfers with a wrapping negation" % (
+                        clipped, changed, len(result.pairs), offsets, len(result.trace["blocks"]), wrapped_changed)
 
     # A write while the lane runs is held until the next start, so the conjugate still meets 0
     case = Case("invert_pending", "conjugate of the invert_qpsk stream at SPECTRUM_INVERT = 0, as delivered while "
