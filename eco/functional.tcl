@@ -130,7 +130,21 @@ proc reference_net {reference} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "no port $name with a net"
       }
-      return [$bterm getNet]
+
+      # Take the net behind the port's buffer
+      # Every input port meets a buffer of its own, and a gate on the port net itself would
+      # load the port with logic.
+      set net [$bterm getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            return [$output getNet]
+          }
+        }
+      }
+      return $net
     }
     net {
       if {![dict exists $::patch_nets $name]} {

@@ -85,7 +85,7 @@ odb = "$build/eco/flow/6_final.odb"
 gds = "$build/eco/flow/6_final.gds"
 
 # Start of the ECO
-# Fill is taken out around the new cells and put back. The 43 inverters drove nothing: they
+# The 43 inverters drove nothing: they
 # invert settings bits that u_timing, u_frame_sync and u_symbol_delay do not read. The other 30
 # cells, gates and hold buffers, fed only bit 0 of the read data and the write and read responses
 # of u_control, whose logic the patch replaces.
@@ -93,7 +93,6 @@ gds = "$build/eco/flow/6_final.gds"
 start = "$build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "FILLER_*",
   "u_frame_sync/_14611_", "u_frame_sync/_14612_", "u_frame_sync/_14623_", "u_frame_sync/_14624_",
   "u_frame_sync/_14635_", "u_frame_sync/_14636_", "u_frame_sync/_14647_", "u_frame_sync/_14648_",
   "u_symbol_delay/_207_", "u_timing/u_unit_control/_39_", "u_timing/u_unit_control/_40_",
@@ -116,7 +115,7 @@ except = [
   "u_control/_1770_", "u_control/_1773_", "u_control/_1759_", "u_control/_1761_",
   "u_control/_1766_", "u_control/_1769_", "u_control/_1771_", "u_control/_1772_"
 ]
-reason = "fill moves around the ECO's cells; 43 inverters drove nothing; 30 cells fed only logic that the patch replaces"
+reason = "43 inverters drove nothing; 30 cells fed only logic that the patch replaces"
 
 # ECO targets, derived in the specification's section on release 1.3
 [[goal]]
