@@ -131,6 +131,7 @@ SIGNOFF_JOBS = $(if $(RECORD),$(NUM_CORES),$(shell echo $$(( ($(NUM_CORES) + 1) 
 signoff: final views eco-views
 	@mkdir -p $(BUILD_DIR)/signoff_logs
 	@status=0; \
+	pids=""; \
 	for name in demod_lane demod_lane_invert; do \
 	  echo "== signoff run signoff/$$name.toml, log in $(BUILD_DIR)/signoff_logs/$$name.log"; \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > $(BUILD_DIR)/signoff_logs/$$name.log 2>&1 \

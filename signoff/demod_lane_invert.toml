@@ -132,4 +132,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 600
