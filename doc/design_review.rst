@@ -385,8 +385,13 @@ Findings of the review of the floorplan and clocking section
        worst of them. Since a flavour change keeps the footprint and every
        net, it needs no routing. With the steps measured on run R8, the
        RVT buffer of run R10 back to LVT and one more buffer to SLVT would
-       give about +1.5, +4.0 and +3.7 ps. It stays open.
-     - clock report crossing offset at SS, TT and FF on every routed lane
+       give about +1.5, +4.0 and +3.7 ps. Release 1.2 keeps it open.
+       Release 1.3 trims on the routed lane at all three corners (the
+       specification's section on the release 1.3 ECO): in run E2 five
+       delay buffers went to SLVT and the offset moved from +14.8, +11.7
+       and +8.1 ps to -3.7, +1.4 and +3.7 ps at SS, TT and FF.
+     - clock report crossing offset at SS, TT and FF on every routed lane;
+       the ECO's trim stage and clock report (runs E2 and E3)
    * - R38
      - A delay buffer step of up to 25.3 ps is wider than the 24 ps window
        of the delay loop, so an offset of -12.4 ps becomes about +12.4 ps

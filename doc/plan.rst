@@ -999,7 +999,9 @@ to +2.5 ps.
 The trim is steered at SS on the placement estimate. A step moves the
 offset about half as much at TT and a third or less at FF, and routing
 still shifts it, so the routed offset at each corner is what the clock
-report holds to 15 ps (*Design review*, findings R37 to R41).
+report holds to 15 ps (*Design review*, findings R37 to R41). Release 1.3
+trims the offset again on the routed lane at all three corners
+(`Crossing offset trim`_).
 
 The results below are from the routed lane of run R10, and the delays,
 skews and transitions are those of the project's clock report at SS in
@@ -1312,3 +1314,132 @@ clock gate opens for it.                  that mask ahead of the unknown bits, w
 The outline is unchanged by these clears: the synthesized count rose from
 91,687 to 91,787 cells, utilization at the floorplan from 54.11% to
 54.14%, and the die stays 313.200 x 78.300 um.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is release 1.2's routed lane with the spectrum inversion of
+`Spectrum inversion`_, made as an ECO on release 1.2's final database.
+Release 1.2's RTL, bench and flow scripts stay as they are, so ``make``
+still rebuilds release 1.2 and signs it off. The RTL and bench changes are
+the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
+copy in the build folder, and the ECO'd lane has its own sign-off
+configuration, ``signoff/demod_lane_invert.toml``, with the same limits, a
+``[frozen]`` table on release 1.2's final database and the goals below.
+
+The RTL change widens the settings word to 35 bits in every unit, adds the
+register at 0x30 to ``u_control`` (its write, read and responses) and adds
+the conjugation in front of the sample delay's input register. Nothing
+else changes.
+
+Stages
+~~~~~~
+
+================== ==============================================================================
+stage              action
+================== ==============================================================================
+resynthesis        the patched copy, with release 1.2's synthesis settings
+``eco_0_patch``    compares the two synthesized netlists at every endpoint (each input of a
+                   register, clock gate and macro, and each output port); a cone that differs
+                   in structure is proved against the release's by z3, and only the endpoints
+                   whose function changed are kept, with the new registers
+``eco_1_functional`` adds the new registers as scan flops and copies the gates of the changed
+                   cones into release 1.2's final database, reconnects the changed endpoints,
+                   removes every gate left driving nothing, places the new cells, stitches the
+                   new flops and routes the changed nets
+``eco_2_repair``   release 1.2's repair stage, in rounds on the extracted lane
+``eco_3_trim``     trims the crossing offset at SS, TT and FF by delay buffer flavour
+``6_final``        release 1.2's final stage, then the views and the project's checks
+================== ==============================================================================
+
+Synthesis restructures a module whose ports change even where its logic
+does not, so the structural comparison alone would copy most of
+``u_timing``. In run E2, 688 endpoints differed in structure and z3 proved
+645 of them equal, which left the 40 Q bits of the sample delay's input
+register and, in ``u_control``, bit 0 of the read data and the write and
+read responses. The 11 new registers are SPECTRUM_INVERT and its stage in
+each of the 10 units. A gate of a changed cone whose function and inputs
+the release netlist already has is taken from there (59 in run E2), and the
+rest is copied, 253 gates.
+
+Each new flop takes the tree net, the scan enable net and the place of the
+register of its unit and clock with the nearest name (bit 30 of the same
+settings stage, ``s_axil_arready`` for the register file), and joins that
+register's chain just ahead of it. A copied gate is placed at the mean of
+its driver and its loads and then legalized with every other cell locked,
+so no cell of release 1.2 moves. The sweep removes, besides the cells
+that fed only the replaced cones, the 43 inverters that drove nothing in
+release 1.2: settings bits that ``u_timing``, ``u_frame_sync`` and
+``u_symbol_delay`` do not read. The routed nets of every new, removed or
+reconnected pin lose their wires and are routed again incrementally, and
+the fill is taken out around the new cells and put back.
+
+Targets
+~~~~~~~
+
+The goals of the ECO's sign-off configuration follow from the patch.
+
+=============== ====== ==========================================================================
+figure          goal   derivation
+=============== ====== ==========================================================================
+cells added     300    the patch's 264 cells (11 flops, 253 gates), and the repair's buffers: a
+                       tree for the select net of the 40 conjugation muxes, buffers on the long
+                       bit-34 hops, and hold buffers in place of the 7 that the sweep removes
+                       with the replaced cones. The goal allows 36 of them, one for every seven
+                       cells of the patch.
+cells removed   73     the 43 inverters that drive nothing, and the 30 gates and hold buffers
+                       that fed only bit 0 of the read data and the two responses
+cells moved     0      no cell of release 1.2 moves
+nets rerouted   600    every net of a new, removed or reconnected pin (447 in run E2's
+                       functional stage), the nets that the repair splits (40), and the
+                       neighbours that the detailed router rips up and routes again around
+                       them. The flow cannot list the last, and run E2 gave 580 in all
+                       against a first goal of 500 that had left them out.
+=============== ====== ==========================================================================
+
+Every other limit is release 1.2's. The 73 removed cells are listed under
+``except`` in the ``[frozen]`` table, with the reason. Fill that is taken
+out and put back does not count as a change there.
+
+Crossing offset trim
+~~~~~~~~~~~~~~~~~~~~
+
+The trim of the tree stage steers the offset at SS on the placement
+estimate (`Clock trees`_), and routing then moved it by about 10 ps in run
+R10 (*Design review*, finding R37). The ECO trims it again on the routed,
+extracted lane, after the repair rounds, so that no later stage moves a
+clock wire. It measures the offset and, for each of the 7 ``cfg_clk``
+delay buffers, the step of each BUFx4 flavour (LVT, RVT, SLVT, one
+footprint) at SS, TT and FF, each corner in a session of its own. It then
+chooses the flavours one buffer at a time, each time the one that lowers
+the worst corner most, and measures all three corners again. The stage
+fails if the offset is then beyond 5 ps at any corner, or if setup or
+hold slack is negative, because an earlier ``cfg_clk`` takes setup slack
+from paths into ``cfg_clk`` registers and hold slack from paths out of
+them.
+
+The target of 5 ps is the finest step at SS (LVT to SLVT, about 3.7 ps)
+with the typical and fast corners, which move about half and a quarter as
+much, reached together. No wire moves after the trim, so the clock report
+reads the same wires, and the 10 ps left to its 15 ps limit covers the
+difference between the stage's extraction and the sign-off parasitics.
+
+Scan chains of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has 8,813 flops: 8,725 on ``core_clk`` and 88 on ``cfg_clk``.
+The new flops of run E2 joined these chains, and no chain was cut again.
+
+====== ========= ====== ==========================================================
+chain  clock     flops  new flops
+====== ========= ====== ==========================================================
+9      core_clk  588    the bit-34 stages of ``u_timing``, ``u_sample_delay``,
+                        ``u_strobe``, ``u_farrow``, ``u_phase``, ``u_symbol_delay``
+                        and ``u_derotator``
+10     core_clk  584    the bit-34 stages of ``u_frame_sync``, ``u_output`` and
+                        ``u_control``
+15     cfg_clk   88     SPECTRUM_INVERT
+====== ========= ====== ==========================================================
+
+Every other chain keeps release 1.2's 581 flops, and its first and last
+flops. Test patterns made for release 1.2 do not fit release 1.3.

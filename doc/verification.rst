@@ -240,6 +240,56 @@ seed 3  ``SE`` stuck at 1 on the clock gate of       As for the first ``u_farrow
 The reasons are argued from the RTL and the port comparison, not proved,
 so the mutants stay listed as survivors.
 
+Release 1.3
+-----------
+
+The ECO'd lane of release 1.3 is verified with the patched bench
+(``eco/tb.patch``) on the patched RTL, through
+``signoff/demod_lane_invert.toml``. The bench's runs are grouped so that
+the design file keeps to the command's twelve runs: ``+test`` takes a
+comma-separated list, and every test after the first starts from both
+resets at their minimum lengths and checks that every setting and counter
+reads its reset value. Each test keeps its own checks.
+
+==================== =======================================================================
+test                 what it shows
+==================== =======================================================================
+``invert_qpsk``,     the conjugated stream at SPECTRUM_INVERT = 1 and the plain stream at 0
+``invert_psk8``      give the same transfers, counters and STATUS (the 8PSK case with
+                     N = 24, T = 30 and L = 2, and the setting written as 0xFFFFFFFF)
+``invert_running``   a write of 1 or 0 while the lane runs changes nothing until the next
+                     start (``invert_pending``), including a write right after ENABLE
+``invert_reset``     a core reset alone keeps the setting, a configuration reset alone and
+                     both together return it to 0, read back in the first cycle after
+``invert_register``  reset value, bit [0] only, byte strobes, OKAY at 0x30, SLVERR at 0x31
+                     to 0x34, no effect on the other registers
+``invert_saturate``  the overdriven conjugated stream (161 samples at Q = +511) and the same
+                     stream as received (``invert_clipped``, 161 samples at Q = -512); with
+                     a negation that wraps -512, the model changes 288 of 290 transfers of
+                     the second, and the run failed on a copy of the patched RTL with such
+                     a negation
+==================== =======================================================================
+
+The existing ``axil`` test took 0x30 as an unmapped address; in the
+patched bench it takes 0x34, the nearest address still outside the table.
+Every run of the patched bench fails on release 1.2's RTL, which has no
+register at 0x30. The grouped runs of the eleven entries take 1.5 s of
+simulation (34 s with the build).
+
+Mutants were drawn from the patched RTL as from the release's. The default
+draw, which CI runs, caught 96.7% over all modules and 90% in control
+logic, with the release's three survivors in ``unit_control``. ``--seed 1``
+caught 93.3% and 75% (28 of 30 and 15 of 20), with seven survivors, none in
+the new logic (run of commit c97bd46's bench on the working tree). Coverage
+of the patched RTL in that run passed its 90% bars.
+
+The netlist patch of the ECO compares the release and patched synthesized
+netlists at every endpoint and proves each cone that differs in structure
+with z3 over the shared leaves: in run E2, 645 of 688 were proved equal
+and 43 changed. The sign-off's ``equiv`` check then compares the ECO'd
+final netlist with the patched RTL's synthesis, and ``rtl`` with the
+patched RTL.
+
 Own checks
 ----------
 

@@ -235,12 +235,13 @@ def prove_equal(functions, pairs):
         differences.append(f"(not (= {define(old, old_signatures, old_net, 'old')} {define(new, new_signatures, new_net, 'new')}))")
     lines.append(f"(assert (or {' '.join(differences)}))" if len(differences) > 1 else f"(assert {differences[0]})")
     lines.append("(check-sat)")
-    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as problem:
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2") as problem:
         problem.write("\n".join(lines) + "\n")
-    result = subprocess.run(["z3", "-T:600", problem.name], capture_output=True, text=True)
+        problem.flush()
+        result = subprocess.run(["z3", "-T:600", problem.name], capture_output=True, text=True)
     answer = result.stdout.strip()
     if answer not in ("sat", "unsat"):
-        fail(f"z3 gave no answer for {problem.name}: {answer} {result.stderr.strip()}")
+        fail(f"z3 gave no answer: {answer} {result.stderr.strip()}")
     return answer == "unsat"
 
 

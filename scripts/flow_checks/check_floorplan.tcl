@@ -320,10 +320,12 @@ proc source_port {iterm} {
 }
 
 # Find the scan inputs and scan outputs that a net reaches, through buffers and inverters
+# Hold repair on a routed lane strings up to eight buffers into one scan path, so the walk goes
+# deeper than any placed chain needs.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
