@@ -487,8 +487,13 @@ Findings of the spectrum inversion review
        specification gives release 1.3's chain lengths and counts. The
        ``u_timing`` stage of the new bit is kept, like that unit's other
        34 unread stages, because the settings word is one width in every
-       unit.
-     - scan shift simulation on the ECO'd netlist
+       unit. The floorplan check's rule of equal chains then fails (581 to
+       588 flops in run E3), because all ten new ``core_clk`` flops sit
+       in the bands of chains 9 and 10. Joining each new flop to the
+       shortest chain among the registers near it would meet both, and is
+       open.
+     - scan shift simulation on the ECO'd netlist (passes in run E3);
+       floorplan check on the ECO's final database (fails on the balance)
    * - R45
      - The trim of the crossing offset on the routed lane, the fix of
        R37, was not in the specification: no order of the stages, no

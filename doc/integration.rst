@@ -25,6 +25,36 @@ more to repair. Each figure that the views give is printed again by ``make
 views-check`` (see `Views read back`_), so you can take the same figures
 from a later build with that one command.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's lane with the SPECTRUM_INVERT register, made
+as an ECO on release 1.2's routed database (run E3), and its views are in
+``build/eco/flow/``. Its outline, pins, supply stripes, macros and every
+cell of release 1.2 stay where they were, so the placement, edges and power
+sections below hold for both releases. These figures change:
+
+================================ ===================== =====================
+item                             release 1.2 (R10)     release 1.3 (E3)
+================================ ===================== =====================
+registers (``core_clk``,         8,715 and 87          8,725 and 88
+``cfg_clk``)
+scan chains                      15 of 581, 1 of 87    581 to 588, 1 of 88
+                                                       (chains 9, 10, 15
+                                                       longer)
+crossing offset at SS, TT, FF    +12.6, +10.0, +6.7 ps -1.6, +2.2, +3.5 ps
+``cfg_clk`` insertion at SS,     431.2, 326.1,         418.1, 319.2,
+TT, FF (mean)                    264.6 ps              262.1 ps
+``core_clk`` insertion at SS,    419.2, 316.9,         420.0, 317.5,
+TT, FF (mean)                    258.7 ps              259.1 ps
+routed cells                     100,437               100,650
+power at TT, workload            92.09 mW              92.20 mW
+static drop                      1.27% VDD, 1.28% VSS  1.27% VDD, 1.28% VSS
+================================ ===================== =====================
+
+The other clock and insertion figures below are release 1.2's. For release
+1.3, ``make eco-checks`` prints them again from its own layout.
+
 Placement
 ---------
 
@@ -49,7 +79,14 @@ Positions and orientation
 
 The four lanes (two carriers, two polarizations) are identical, so the
 chip decides which lane takes which position through the channelizer's
-and the decoder's wiring. Place them in one column, north to south, each
+and the decoder's wiring. The two positions of the second carrier receive
+the spectrum inverted, and in release 1.3 your software must write
+SPECTRUM_INVERT = 1 in those two lanes and 0 in the other two before each
+start. The lane cannot tell: with the wrong setting it still locks and
+counts markers, but every data symbol reaches the decoder mirrored
+(*Gossan-DEMOD lane specification*, section "Spectrum inversion"). A
+driver that serves both releases can read 0x30 first, which gives SLVERR
+on release 1.2 and OKAY on release 1.3. Place them in one column, north to south, each
 lane's south edge on the north edge of the lane below. The column is
 313.200 x 313.200 um.
 

@@ -192,9 +192,10 @@ The step sits here for three reasons.
   in release 1.2 (run R10), so the negation (a 10-bit increment and a
   select, about 150 ps at SS) fits without a new pipeline stage and the
   latency is unchanged.
-- Its cells land in the band of the sample-delay macros (8% to 22% of the
-  length), between the timing estimator's output registers and the input
-  registers beside the macros, where the rows have free sites.
+- Its cells land between the timing estimator's output registers and the
+  sample delay's input registers, at the west end of the sample-delay
+  band, where the rows have free sites. In run E3 the 182 cells of
+  ``u_sample_delay`` lay at x = 10.4 to 31.3 um (3% to 10% of the length).
 
 The result is defined from the input that the lane receives. For an input
 ``y`` with no Q of -512, the lane at 1 delivers exactly what the lane at 0

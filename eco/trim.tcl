@@ -2,7 +2,8 @@
 source flow/scripts/common.tcl
 
 # Offset target at every corner, in ps
-set target 5.0
+# TRIM_TARGET overrides it only to see the stage fail.
+set target [expr {[info exists ::env(TRIM_TARGET)] ? $::env(TRIM_TARGET) : 5.0}]
 
 # Delay buffer flavours
 # BUFx4 comes in LVT, RVT and SLVT on one footprint, so a swap needs no new placement or wire.

@@ -157,3 +157,23 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's
      - 100,437 (19.9% SLVT)
      - 13,000 (sign-off cell area)
+   * - E2
+     - `Release 1.3, the spectrum inversion ECO <e2_e3_release_1_3.rst>`_ (first run)
+     - c97bd46, ``make signoff RECORD=1`` on R10's release database: release 1.2 SIGNOFF PASS again; ECO'd lane to GDS and views, SIGNOFF FAIL on port_buffers, a frozen exception and the nets-rerouted goal (26 checks passed); project checks not run (recipe fault)
+     - +19.5 (sign-off)
+     - 0.0
+     - +10.6 FF (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's (49,447 stock markers)
+     - 100,654 (19.9% SLVT); 290 added, 73 removed, 0 moved
+     - 13,026 (sign-off cell area)
+   * - E3
+     - `Release 1.3, the spectrum inversion ECO <e2_e3_release_1_3.rst>`_ (ECO run)
+     - 6daac11 in a clone, ``make eco-views``, ``signoff run signoff/demod_lane_invert.toml --record`` and ``make eco-checks`` on R10's release database: SIGNOFF PASS (29 checks); every project check passes but the floorplan check's chain balance (581 to 588 flops)
+     - +12.4 (sign-off)
+     - 0.0
+     - +10.6 FF (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's (49,446 stock markers)
+     - 100,650 (19.9% SLVT); 286 added, 73 removed, 0 moved
+     - 13,026 (sign-off cell area)
