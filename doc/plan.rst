@@ -1336,22 +1336,22 @@ else changes.
 Stages
 ~~~~~~
 
-================== ==============================================================================
-stage              action
-================== ==============================================================================
-resynthesis        the patched copy, with release 1.2's synthesis settings
-``eco_0_patch``    compares the two synthesized netlists at every endpoint (each input of a
-                   register, clock gate and macro, and each output port); a cone that differs
-                   in structure is proved against the release's by z3, and only the endpoints
-                   whose function changed are kept, with the new registers
+==================== ==============================================================================
+stage                action
+==================== ==============================================================================
+resynthesis          the patched copy, with release 1.2's synthesis settings
+``eco_0_patch``      compares the two synthesized netlists at every endpoint (each input of a
+                     register, clock gate and macro, and each output port); a cone that differs
+                     in structure is proved against the release's by z3, and only the endpoints
+                     whose function changed are kept, with the new registers
 ``eco_1_functional`` adds the new registers as scan flops and copies the gates of the changed
-                   cones into release 1.2's final database, reconnects the changed endpoints,
-                   removes every gate left driving nothing, places the new cells, stitches the
-                   new flops and routes the changed nets
-``eco_2_repair``   release 1.2's repair stage, in rounds on the extracted lane
-``eco_3_trim``     trims the crossing offset at SS, TT and FF by delay buffer flavour
-``6_final``        release 1.2's final stage, then the views and the project's checks
-================== ==============================================================================
+                     cones into release 1.2's final database, reconnects the changed endpoints,
+                     removes every gate left driving nothing, places the new cells, stitches the
+                     new flops and routes the changed nets
+``eco_2_repair``     release 1.2's repair stage, in rounds on the extracted lane
+``eco_3_trim``       trims the crossing offset at SS, TT and FF by delay buffer flavour
+``6_final``          release 1.2's final stage, then the views and the project's checks
+==================== ==============================================================================
 
 Synthesis restructures a module whose ports change even where its logic
 does not, so the structural comparison alone would copy most of
