@@ -22,7 +22,8 @@ that database, with its own sign-off configuration,
 configuration (29 checks, the frozen start and the ECO's goals among
 them), and release 1.2 passes again on its own (run E2). One project
 check misses on the ECO'd lane: `make check-floorplan` finds the
-`core_clk` scan chains unequal (581 to 588 flops). Release 1.3 is
+`core_clk` scan chains unequal (581 to 588 flops), which stands in
+`signoff/pending`. Release 1.3 is
 therefore **not yet signed off** as a whole, and no single clean-checkout
 run has built both releases (see Open items).
 
