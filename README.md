@@ -60,7 +60,7 @@ commit 354b26f built with the same release sources.
 | outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | E3 | met |
 | scan chains | equal lengths (specification, Scan chains) | 581 to 588 flops on `core_clk`: the ECO put its new flops into two chains | E3 (`make check-floorplan` on the final database) | not met |
 | no unknown control output after reset | four-state simulation | passes on the patched RTL, its synthesized netlist and the ECO's final netlist | E3 | met |
-| CI time | aim of 20 minutes | CI_TIME | CI_RUN | met |
+| CI time | aim of 20 minutes | 976 s (16.3 minutes) on a clean clone of commit 3e641b5 with an empty HOME, the patched bench and its mutants included | CI run of 3e641b5 | met |
 
 ## Release 1.3
 
