@@ -1365,8 +1365,19 @@ rest is copied, 253 gates.
 
 Each new flop takes the tree net, the scan enable net and the place of the
 register of its unit and clock with the nearest name (bit 30 of the same
-settings stage, ``s_axil_arready`` for the register file), and joins that
-register's chain just ahead of it. A copied gate is placed at the mean of
+settings stage, ``s_axil_arready`` for the register file). The stage walks
+every chain from its ``scan_in`` port and stops if a chain differs from
+release 1.2's chain report. It then joins the new flops to chains in name
+order. Each one goes to a chain of its sibling's clock that is shortest at
+that moment, into the link between two consecutive flops where it adds the
+least scan wire, counted as the Manhattan distance between cell centres
+(d(a, new) + d(new, b) - d(a, b)). Because release 1.2's ``core_clk``
+chains all hold 581 flops, the ten new ``core_clk`` flops go to ten
+different chains, and the ``cfg_clk`` flop joins the single ``cfg_clk``
+chain. A flop is never put ahead of a chain's first flop or after its
+last, so the chain ends stay as they are. The stage walks the chains again
+afterwards, and fails if a new flop is in no chain, if an end moved, or if
+two chains of one clock differ by more than one flop. A copied gate is placed at the mean of
 its driver and its loads and then legalized with every other cell locked,
 so no cell of release 1.2 moves. The sweep removes, besides the cells
 that fed only the replaced cones, the 43 inverters that drove nothing in

@@ -319,27 +319,9 @@ foreach inst $gates {
   }
 }
 
-# Stitch each new flop into its sibling's chain, just ahead of it
-# The chain then has one more inverting stage, which the shift test reads from the netlist.
-set stitched 0
-foreach name [dict keys $flop_siblings] {
-  set inst [$block findInst $name]
-  set sibling [dict get $flop_siblings $name]
-  set scan_in [find_iterm $sibling SI]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    error "[$sibling getName] is in no chain"
-  }
-  disconnect_pin $scan_in
-  connect_pin [find_iterm $inst SI] $previous
-  connect_pin $scan_in [[find_iterm $inst QN] getNet]
-  incr stitched
-}
-puts "eco: $stitched flops stitched into their siblings' chains"
-
-# Find the chain of a flop by following its scan output to a scan_out port
-# Hold repair put buffers on some scan paths, and the last flop of a chain reaches its port
-# through a buffer of its own, so the walk passes through buffers.
+# Find the next flop of a chain from a scan output net
+# Hold repair put buffers on some scan paths, and the first and last flops of a chain reach their
+# ports through buffers of their own, so the walk passes through buffers.
 proc next_in_chain {net} {
   set nets [list $net]
   set seen {}
@@ -370,46 +352,174 @@ proc next_in_chain {net} {
   }
   return {}
 }
-proc chain_of {inst} {
-  set start [$inst getName]
+
+# Walk one chain from its scan_in port to its scan_out port
+proc walk_chain {index} {
+  set bterm [$::block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no port scan_in\[$index\] with a net"
+  }
+  set net [$bterm getNet]
+  set flops {}
   for {set step 0} {$step < 5000} {incr step} {
-    set next [next_in_chain [[find_iterm $inst QN] getNet]]
+    set next [next_in_chain $net]
     switch [lindex $next 0] {
-      port {return [lindex $next 1]}
-      flop {set inst [lindex $next 1]}
-      default {error "the chain through $start ends at [$inst getName], short of a scan_out port"}
+      port {
+        if {[lindex $next 1] != $index} {
+          error "chain $index from scan_in\[$index\] ends at scan_out\[[lindex $next 1]\]"
+        }
+        return $flops
+      }
+      flop {
+        set inst [lindex $next 1]
+        lappend flops $inst
+        set net [[find_iterm $inst QN] getNet]
+        if {$net eq "NULL"} {
+          error "chain $index stops at [$inst getName], whose QN has no net"
+        }
+      }
+      default {
+        error "chain $index stops after [llength $flops] flops, short of scan_out\[$index\]"
+      }
     }
   }
-  error "the chain through $start does not end"
+  error "chain $index does not end"
 }
 
-# Write the chain report with the new lengths
-# The release's report gives each chain's clock, length and ends. A new flop ahead of a chain's
-# first flop becomes its first.
+# Read the release's chains and walk each one
+# The release's report gives each chain's clock, length and ends, and the walk must agree with it.
 set source [open $::env(CHAINS_IN)]
 set lines [split [read -nonewline $source] \n]
 close $source
 set chains {}
+set chain_flops {}
+set flop_chain {}
 foreach line [lrange $lines 1 end] {
   if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+) \.\.\. (\S+)$} $line -> index clock count first last]} {
     error "$::env(CHAINS_IN): line not read: $line"
   }
-  dict set chains $index [list $clock $count $first $last]
-}
-dict for {name sibling} $flop_siblings {
-  set index [chain_of [$block findInst $name]]
-  lassign [dict get $chains $index] clock count first last
-  if {$first eq [$sibling getName]} {
-    set first $name
+  dict set chains $index [list $clock $first $last]
+  set flops [walk_chain $index]
+  if {[llength $flops] != $count || [[lindex $flops 0] getName] ne $first || [[lindex $flops end] getName] ne $last} {
+    error "chain $index holds [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName],\
+      and $::env(CHAINS_IN) gives $count from $first to $last"
   }
-  dict set chains $index [list $clock [incr count] $first $last]
-  puts "eco: $name joins chain $index ahead of [$sibling getName]"
+  dict set chain_flops $index $flops
+  foreach inst $flops {
+    dict set flop_chain [$inst getName] $index
+  }
 }
+puts "eco: [dict size $chains] chains of the release walked from their ports"
+
+# Centre of a cell in microns
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {($::box_unit * ([$box xMin] + [$box xMax])) / 2}] [expr {($::box_unit * ([$box yMin] + [$box yMax])) / 2}]]
+}
+set box_unit [expr {1.0 / $units}]
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Join each new flop to the shortest chain of its clock
+# A new flop takes its sibling's clock. Among that clock's chains that are shortest at the time,
+# it goes into the link between two flops where it adds the least scan wire, counted as Manhattan
+# distance between cell centres. The flops are taken in name order. The chains of one clock then
+# end within one flop of each other, and no chain's first or last flop changes.
+set added_wire 0.0
+foreach name [lsort [dict keys $flop_siblings]] {
+  set inst [$block findInst $name]
+  set sibling [dict get $flop_siblings $name]
+  if {![dict exists $flop_chain [$sibling getName]]} {
+    error "new flop $name is left out of every chain, because its sibling [$sibling getName] is in no chain"
+  }
+  set clock [lindex [dict get $chains [dict get $flop_chain [$sibling getName]]] 0]
+  set shortest {}
+  dict for {index entry} $chains {
+    if {[lindex $entry 0] ne $clock} continue
+    set length [llength [dict get $chain_flops $index]]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+  }
+  set here [centre $inst]
+  set best {}
+  dict for {index entry} $chains {
+    if {[lindex $entry 0] ne $clock} continue
+    set flops [dict get $chain_flops $index]
+    if {[llength $flops] != $shortest} continue
+    set previous [centre [lindex $flops 0]]
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+      set next [centre [lindex $flops $position]]
+      set cost [expr {[distance $previous $here] + [distance $here $next] - [distance $previous $next]}]
+      if {![llength $best] || $cost < [lindex $best 2]} {
+        set best [list $index $position $cost]
+      }
+      set previous $next
+    }
+  }
+  if {![llength $best]} {
+    error "new flop $name is left out of every chain, because no $clock chain has two flops"
+  }
+
+  # Stitch the flop ahead of the later flop of the link
+  # The chain then has one more inverting stage, which the shift test reads from the netlist.
+  lassign $best index position cost
+  set flops [dict get $chain_flops $index]
+  set later [lindex $flops $position]
+  set scan_in [find_iterm $later SI]
+  set previous_net [$scan_in getNet]
+  disconnect_pin $scan_in
+  connect_pin [find_iterm $inst SI] $previous_net
+  connect_pin $scan_in [[find_iterm $inst QN] getNet]
+  dict set chain_flops $index [linsert $flops $position $inst]
+  set added_wire [expr {$added_wire + $cost}]
+  puts [format "eco: %s joins chain %d between %s and %s, %.2f um of scan wire added" \
+    $name $index [[lindex $flops [expr {$position - 1}]] getName] [$later getName] $cost]
+}
+puts [format "eco: %d flops stitched, %.2f um of scan wire added in all" [dict size $flop_siblings] $added_wire]
+
+# Check the chains again from their ports
+# Every new flop must lie on a chain, the ends must stay, and the chains of one clock must differ
+# by at most one flop.
+set on_chain {}
+set lengths {}
+dict for {index entry} $chains {
+  lassign $entry clock first last
+  set flops [walk_chain $index]
+  if {[lmap inst $flops {$inst getName}] ne [lmap inst [dict get $chain_flops $index] {$inst getName}]} {
+    error "chain $index as walked from its port is not the chain that was stitched"
+  }
+  if {[[lindex $flops 0] getName] ne $first || [[lindex $flops end] getName] ne $last} {
+    error "chain $index now runs from [[lindex $flops 0] getName] to [[lindex $flops end] getName], not from $first to $last"
+  }
+  foreach inst $flops {
+    dict set on_chain [$inst getName] $index
+  }
+  dict lappend lengths $clock [llength $flops]
+}
+foreach name [dict keys $flop_siblings] {
+  if {![dict exists $on_chain $name]} {
+    error "new flop $name is in no chain"
+  }
+}
+dict for {clock counts} $lengths {
+  set low [tcl::mathfunc::min {*}$counts]
+  set high [tcl::mathfunc::max {*}$counts]
+  if {$high - $low > 1} {
+    error "the $clock chains hold $low to $high flops, more than one flop apart"
+  }
+  puts "eco: [llength $counts] $clock chains of $low to $high flops"
+}
+
+# Write the chain report with the new lengths
 set report [open $::env(REPORTS)/3_2_scan_chains.rpt w]
 puts $report [lindex $lines 0]
 dict for {index entry} $chains {
-  lassign $entry clock count first last
-  puts $report [format "%-6s %-9s %7s  %s ... %s" $index $clock $count $first $last]
+  lassign $entry clock first last
+  puts $report [format "%-6s %-9s %7s  %s ... %s" $index $clock [llength [dict get $chain_flops $index]] $first $last]
 }
 close $report
 
