@@ -1439,19 +1439,36 @@ difference between the stage's extraction and the sign-off parasitics.
 Scan chains of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 has 8,813 flops: 8,725 on ``core_clk`` and 88 on ``cfg_clk``.
-The new flops of run E2 joined these chains, and no chain was cut again.
+Release 1.3 has 8,813 flops: 8,725 on ``core_clk`` in ten chains of 582
+and five of 581, and 88 on ``cfg_clk``. The new flops of run E4 joined
+these chains, each between the two flops named, and added 146.7 um of
+scan wire in all (Manhattan, between cell centres).
 
-====== ========= ====== ==========================================================
-chain  clock     flops  new flops
-====== ========= ====== ==========================================================
-9      core_clk  588    the bit-34 stages of ``u_timing``, ``u_sample_delay``,
-                        ``u_strobe``, ``u_farrow``, ``u_phase``, ``u_symbol_delay``
-                        and ``u_derotator``
-10     core_clk  584    the bit-34 stages of ``u_frame_sync``, ``u_output`` and
-                        ``u_control``
-15     cfg_clk   88     SPECTRUM_INVERT
-====== ========= ====== ==========================================================
+====== ========= ====== ======================================== ===================================================== ========
+chain  clock     flops  new flop                                 between                                               wire
+====== ========= ====== ======================================== ===================================================== ========
+4      core_clk  582    ``u_timing`` bit-34 stage                ``u_frame_sync/tilt_data_q[42]`` and ``[44]``         33.5 um
+5      core_clk  582    ``u_strobe`` bit-34 stage                ``u_frame_sync/tilt_data_q[41]`` and ``[25]``         24.3 um
+6      core_clk  582    ``u_sample_delay`` bit-34 stage          ``u_frame_sync/tilt_data_q[26]`` and                  16.7 um
+                                                                 ``tilt_lower_q[1][21]``
+7      core_clk  582    ``u_phase`` bit-34 stage                 ``u_frame_sync/frame_rotation_q[0][1]`` and           10.8 um
+                                                                 ``rotation_q[1]``
+8      core_clk  582    ``u_farrow`` bit-34 stage                ``u_symbol_delay`` settings bit 11 and                3.4 um
+                                                                 ``u_frame_sync`` settings bit 13
+9      core_clk  582    ``u_derotator`` bit-34 stage             ``u_frame_sync/count_data_q[44]`` and                 0.0 um
+                                                                 ``u_derotator`` settings bit 30
+10     core_clk  582    ``u_control`` bit-34 stage               ``u_output`` settings bit 31 and ``u_control``        0.0 um
+                                                                 settings bit 30
+11     core_clk  582    ``u_frame_sync`` bit-34 stage            ``u_output`` settings bits 15 and 16                  6.9 um
+12     core_clk  582    ``u_output`` bit-34 stage                ``u_frame_sync/until_end_q[10]`` and ``[15]``         17.6 um
+13     core_clk  582    ``u_symbol_delay`` bit-34 stage          ``u_timing`` settings bit 22 and                      33.5 um
+                                                                 ``u_frame_sync/history_q[29][7]``
+15     cfg_clk   88     SPECTRUM_INVERT                          ``u_control/write_data_q[7]`` and                     0.0 um
+                                                                 ``s_axil_rdata[14]``
+====== ========= ====== ======================================== ===================================================== ========
 
-Every other chain keeps release 1.2's 581 flops, and its first and last
-flops. Test patterns made for release 1.2 do not fit release 1.3.
+Chains 0 to 3 and 14 keep release 1.2's 581 flops. Every chain keeps its
+first and last flop, so the ports' first and last flops given above stay.
+Chain 13's new flop sits just ahead of its last flop. A wire of 0.0 um
+means the new flop lies inside the box spanned by its two neighbours.
+Test patterns made for release 1.2 do not fit release 1.3.

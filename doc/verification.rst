@@ -355,6 +355,29 @@ Own checks
   148.1 um), and on run R10's database the clock report then failed with
   11 pins over the limit (228.8 ps at SS). The SLVT case skips the
   dont_touch ``scan_en`` tree, which the database refuses to resize.
+- ``make eco-broken`` runs the ECO's functional stage
+  (``eco/functional.tcl``) on five broken inputs, each made from release
+  1.2's final database, the netlist patch or the chain report by
+  ``eco/break_functional.tcl``, and expects the stage to stop with its
+  own message. ``make signoff`` does not run it. On run R10's final
+  database with the netlist patch of run E4 all five stopped the stage:
+
+  ===================== ===================================================== =====================================================
+  case                  broken input                                          message
+  ===================== ===================================================== =====================================================
+  ``kept_moved``        an end cap placed 7 nm off its site and left movable  ``1 kept cells moved, first
+                                                                              PHY_EDGE_ROW_170_2_east_Right_0``
+  ``gate_unplaced``     two copied inverters that drive only each other       ``u_control/broken_0 is connected to no placed
+                                                                              cell``
+  ``flop_unchained``    the chain report without the ``cfg_clk`` chain        ``new flop u_control/spectrum_invert_q$_SDFFE_PP0P_
+                                                                              is left out of every chain, because its sibling
+                                                                              u_control/s_axil_arready$_SDFF_PP0_ is in no chain``
+  ``pattern_unmatched`` a patch pin on ``u_control/no_such_register``         ``no instance u_control/no_such_register in the
+                                                                              database``
+  ``chain_unbalanced``  20 flops cut out of chain 0, with its report length    ``the core_clk chains hold 571 to 581 flops, more
+                        set to 561                                            than one flop apart``
+  ===================== ===================================================== =====================================================
+
 - ``scripts/worst_paths``: the five worst setup paths at SS and hold paths
   at FF in function mode on the final layout, with start and end, logic
   depth, the three slowest stages and the x span of each path

@@ -120,3 +120,10 @@ eco-checks: eco-views
 	  scan-shift views-check PLACED=$(ECO_FINAL).odb || status=1; \
 	tests/four_state/run.sh $(addprefix --replace ,$(wildcard $(ECO_SRC)/rtl/*.sv)) --build $(ECO_DIR)/four_state || status=1; \
 	exit $$status
+
+# Broken inputs of the functional stage
+# Each case breaks one input of the stage and must make it stop with its own message.
+.PHONY: eco-broken
+eco-broken: $(STAGES)/6_final.odb $(REPORTS)/3_2_scan_chains.rpt $(ECO_STAGES)/eco_0_patch.tcl
+	@RELEASE_DB=$(STAGES)/6_final.odb ECO_PATCH=$(ECO_STAGES)/eco_0_patch.tcl CHAINS_IN=$(REPORTS)/3_2_scan_chains.rpt \
+	  ECO_PREFIX=$(ECO_PREFIX) WORK_ROOT=$(ECO_DIR) OPENROAD="$(OPENROAD)" eco/break_functional.sh

@@ -179,7 +179,8 @@ bench), `make eco` (the ECO'd lane to GDS), `make eco-views`, `make
 eco-checks`, `make views-check` (read
 every view back), `make worst-paths`, `make check-broken` and `make
 check-broken-final` (feed each project check a broken input and expect
-it to fail). The vectors are
+it to fail), and `make eco-broken` (feed the ECO's functional stage five
+broken inputs and expect it to stop). The vectors are
 regenerated with `python3 tests/gen_cases.py`.
 
 ## Tools
