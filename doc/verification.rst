@@ -157,85 +157,135 @@ The interface leaves ``m_axis_tdata`` free while ``m_axis_tvalid`` is low,
 and ``m_axis_tkeep`` carries meaning only with ``m_axis_tvalid`` high, so no
 run checks them there.
 
-======= ============================================ =============================================
-draw    survivor                                     why no run catches it
-======= ============================================ =============================================
-default ``active | active_q`` stuck at 1 in the      The gate stays open while the unit is stopped.
-        clock-gate enable of ``u_farrow``            ``clear`` still holds every valid bit at 0, so
-                                                     only ``m_axis_tdata`` differs, in 36 cycles
-                                                     with ``m_axis_tvalid`` low.
-default ``active_q`` stuck at 0 in the clock-gate    The gate closes one edge early at a stop. The
-        enable of ``u_symbol_delay``                 next edge that opens it has ``run`` low and
-                                                     clears the same state, and the register file
-                                                     rewrites the same word meanwhile. No port
-                                                     differs.
-default ``~rst_q`` stuck at 1 in ``active`` of       The unit ignores its own reset stage.
-        ``u_symbol_delay``                           ``u_phase`` and ``u_farrow`` take the reset
-                                                     earlier, and the lane enable drops in every
-                                                     core reset and clears the unit before any
-                                                     valid can arrive. No port differs.
-seed 1  ``ENA`` stuck at 1 on the clock gate of      The output registers keep loading while the
-        ``u_output``                                 lane is stopped. ``m_axis_tdata`` differs in
-                                                     4006 cycles with ``m_axis_tvalid`` low, and
-                                                     ``m_axis_tkeep`` in cycle 1 of the random
-                                                     start, inside the core reset.
-seed 1  bit 4 of ``OUT_MIN`` inverted in             Unreachable. The first square takes parts of
-        ``rounded < OUT_MIN`` of ``u_square2_1``     -512 to 511, so its rounded terms never fall
-        (-8176 for -8192)                            below -8176. No port differs.
-seed 1  ``u_timing.est_valid_q`` inverted            The strobe control then loads the estimate
-                                                     registers in almost every cycle. They hold the
-                                                     latest estimate, which is block b's whenever
-                                                     block b starts there, since block b + 1 ends at
-                                                     least 25 words later. The queue flag that
-                                                     changes feeds only an assertion. No port
-                                                     differs.
-seed 1  ``ren_in`` stuck at 1 on the power-term      The memory reads in every cycle, but the
-        memory                                       leaving terms are taken only in the cycle
-                                                     after a read. Only ``m_axis_tdata`` differs,
-                                                     in 5942 cycles with ``m_axis_tvalid`` low.
-seed 1  bit 14 of the FORWARD_SLIPS sum stuck at 0   It needs 16,384 forward slips. A slip takes at
-                                                     least two blocks, so a run would need over two
-                                                     million input words.
-seed 1  ``arg_valid`` inverted as the load enable    The register loads the offset in every cycle
-        of ``u_timing.last_offset_q``                without a new estimate. The offset changes
-                                                     only with a new estimate, so at each estimate
-                                                     the register still holds the previous block's
-                                                     offset. No port differs.
-seed 1  ``select_valid_q`` stuck at 1 as the load    The window samples load in every cycle, but
-        enable of ``u_strobe.fx_samples_q``          the interpolator takes them only with the valid
-                                                     of the same edge. Only ``m_axis_tdata``
-                                                     differs, in 240 cycles with ``m_axis_tvalid``
-                                                     low.
-seed 2  ``SE`` stuck at 1 on the clock gate of       The gate stays open. ``clear`` holds the valid
-        ``u_sample_delay``                           bits while the unit is stopped, as before. No
-                                                     port differs.
-seed 2  ``x_shifted[27]`` stuck at 0 in the upper    Unreachable. C_b lies within 2^26 of zero and
-        adder of ``y_if_negative`` in                S_b within 2^27, so X is at most 2^26 at the
-        ``timing_arg``                               first step and below 2^28 after it, and the
-                                                     shifted X never sets bit 27. No port differs.
-seed 2  ``rst_q`` inverted in the clock-gate enable  The gate stays open out of reset, and in a
-        of ``u_strobe``                              reset it closes once the unit has stopped. The
-                                                     state kept through the reset is cleared at the
-                                                     first edge after it, before the lane can
-                                                     start. No port differs.
-seed 2  bit 2 of a low product in                    Equivalent. The other addends of the Horner
-        ``u_farrow.product2_q`` stuck at 0           sum have their low five bits at zero, so bits
-                                                     0 to 4 of the low product never carry into bit
-                                                     10. No port differs.
-seed 2  ``~rst_q`` stuck at 1 in ``active`` of       The unit runs through its reset stage until the
-        ``u_farrow``                                 lane enable drops. ``u_strobe`` is cleared
-                                                     first, so no window arrives, and ``u_phase``,
-                                                     in reset, drops what leaves the pipeline. Only
-                                                     ``m_axis_tdata`` differs, in 9 cycles with
-                                                     ``m_axis_tvalid`` low.
-seed 3  ``word_valid_q`` stuck at 1 as the load      The newest word loads in every cycle. Between
-        enable of ``u_strobe.word_2_q``              words the sample delay's output holds the last
-                                                     word read, so it loads the same value. No port
-                                                     differs.
-seed 3  ``SE`` stuck at 1 on the clock gate of       As for the first ``u_farrow`` survivor,
-        ``u_farrow``                                 ``m_axis_tdata`` differs in 36 cycles with
-                                                     ``m_axis_tvalid`` low.
-======= ============================================ =============================================
+=========== ============================================ =============================================
+draw        survivor                                     why no run catches it
+=========== ============================================ =============================================
+default     ``active | active_q`` stuck at 1 in the      The gate stays open while the unit is stopped.
+            clock-gate enable of ``u_farrow``            ``clear`` still holds every valid bit at 0, so
+                                                         only ``m_axis_tdata`` differs, in 36 cycles
+                                                         with ``m_axis_tvalid`` low.
+default     ``active_q`` stuck at 0 in the clock-gate    The gate closes one edge early at a stop. The
+            enable of ``u_symbol_delay``                 next edge that opens it has ``run`` low and
+                                                         clears the same state, and the register file
+                                                         rewrites the same word meanwhile. No port
+                                                         differs.
+default     ``~rst_q`` stuck at 1 in ``active`` of       The unit ignores its own reset stage.
+            ``u_symbol_delay``                           ``u_phase`` and ``u_farrow`` take the reset
+                                                         earlier, and the lane enable drops in every
+                                                         core reset and clears the unit before any
+                                                         valid can arrive. No port differs.
+seed 1      ``ENA`` stuck at 1 on the clock gate of      The output registers keep loading while the
+            ``u_output``                                 lane is stopped. ``m_axis_tdata`` differs in
+                                                         4006 cycles with ``m_axis_tvalid`` low, and
+                                                         ``m_axis_tkeep`` in cycle 1 of the random
+                                                         start, inside the core reset.
+seed 1      bit 4 of ``OUT_MIN`` inverted in             Unreachable. The first square takes parts of
+            ``rounded < OUT_MIN`` of ``u_square2_1``     -512 to 511, so its rounded terms never fall
+            (-8176 for -8192)                            below -8176. No port differs.
+seed 1      ``u_timing.est_valid_q`` inverted            The strobe control then loads the estimate
+                                                         registers in almost every cycle. They hold the
+                                                         latest estimate, which is block b's whenever
+                                                         block b starts there, since block b + 1 ends at
+                                                         least 25 words later. The queue flag that
+                                                         changes feeds only an assertion. No port
+                                                         differs.
+seed 1      ``ren_in`` stuck at 1 on the power-term      The memory reads in every cycle, but the
+            memory                                       leaving terms are taken only in the cycle
+                                                         after a read. Only ``m_axis_tdata`` differs,
+                                                         in 5942 cycles with ``m_axis_tvalid`` low.
+seed 1      bit 14 of the FORWARD_SLIPS sum stuck at 0   It needs 16,384 forward slips. A slip takes at
+                                                         least two blocks, so a run would need over two
+                                                         million input words.
+seed 1      ``arg_valid`` inverted as the load enable    The register loads the offset in every cycle
+            of ``u_timing.last_offset_q``                without a new estimate. The offset changes
+                                                         only with a new estimate, so at each estimate
+                                                         the register still holds the previous block's
+                                                         offset. No port differs.
+seed 1      ``select_valid_q`` stuck at 1 as the load    The window samples load in every cycle, but
+            enable of ``u_strobe.fx_samples_q``          the interpolator takes them only with the valid
+                                                         of the same edge. Only ``m_axis_tdata``
+                                                         differs, in 240 cycles with ``m_axis_tvalid``
+                                                         low.
+seed 2      ``SE`` stuck at 1 on the clock gate of       The gate stays open. ``clear`` holds the valid
+            ``u_sample_delay``                           bits while the unit is stopped, as before. No
+                                                         port differs.
+seed 2      ``x_shifted[27]`` stuck at 0 in the upper    Unreachable. C_b lies within 2^26 of zero and
+            adder of ``y_if_negative`` in                S_b within 2^27, so X is at most 2^26 at the
+            ``timing_arg``                               first step and below 2^28 after it, and the
+                                                         shifted X never sets bit 27. No port differs.
+seed 2      ``rst_q`` inverted in the clock-gate enable  The gate stays open out of reset, and in a
+            of ``u_strobe``                              reset it closes once the unit has stopped. The
+                                                         state kept through the reset is cleared at the
+                                                         first edge after it, before the lane can
+                                                         start. No port differs.
+seed 2      bit 2 of a low product in                    Equivalent. The other addends of the Horner
+            ``u_farrow.product2_q`` stuck at 0           sum have their low five bits at zero, so bits
+                                                         0 to 4 of the low product never carry into bit
+                                                         10. No port differs.
+seed 2      ``~rst_q`` stuck at 1 in ``active`` of       The unit runs through its reset stage until the
+            ``u_farrow``                                 lane enable drops. ``u_strobe`` is cleared
+                                                         first, so no window arrives, and ``u_phase``,
+                                                         in reset, drops what leaves the pipeline. Only
+                                                         ``m_axis_tdata`` differs, in 9 cycles with
+                                                         ``m_axis_tvalid`` low.
+seed 3      ``word_valid_q`` stuck at 1 as the load      The newest word loads in every cycle. Between
+            enable of ``u_strobe.word_2_q``              words the sample delay's output holds the last
+                                                         word read, so it loads the same value. No port
+                                                         differs.
+seed 3      ``SE`` stuck at 1 on the clock gate of       As for the first ``u_farrow`` survivor,
+            ``u_farrow``                                 ``m_axis_tdata`` differs in 36 cycles with
+                                                         ``m_axis_tvalid`` low.
+1.3 seed 2  ``SE`` stuck at 1 on the clock gate of       The gate stays open while the unit is stopped.
+            ``u_sample_delay``                           The only register that it then loads is the
+                                                         input word register, which has no clear and
+                                                         no load enable. The memories take that word
+                                                         only with ``in_valid_q``, which is set only
+                                                         at an edge that the gate passes in both
+                                                         designs, so every write stores the same word.
+                                                         No port differs.
+1.3 seed 2  ``x_shifted[27]`` stuck at 0 in the upper    Unreachable. For any 10-bit input,
+            adder of ``y_if_negative`` in                ``|C_b|`` is at most 2^26 (128 samples of
+            ``timing_arg``                               ``p = 2^19``) and ``|S_b|`` at most
+                                                         134,086,656, below 2^27. X is at most 2^26 at
+                                                         the first step and below 1.5 x 2^27 after
+                                                         it, so the shifted X stays below
+                                                         0.75 x 2^27 at every step (216,650 vectors
+                                                         over that range in a bit-exact copy of the
+                                                         iteration). No port differs.
+1.3 seed 2  ``rst_q`` inverted in the clock-gate enable  The gate stays open out of reset and closes
+            of ``u_strobe``                              in a reset once the unit has stopped. Every
+                                                         register either clears with ``clear`` or
+                                                         loads only behind a valid bit, and the gate
+                                                         passes a clearing edge after every stop and
+                                                         at the start of a reset of a running unit.
+                                                         State held from a random start is cleared at
+                                                         the first edge after the reset, seven edges
+                                                         before ``u_control`` leaves its own, so the
+                                                         counters still read zero. Only
+                                                         ``m_axis_tdata`` differs, in 6 cycles with
+                                                         ``m_axis_tvalid`` low (random starts 71 and
+                                                         89).
+1.3 seed 2  bit 2 of a low product in                    Equivalent. The Horner sum adds the low
+            ``u_farrow.product2_q`` stuck at 0           product to terms whose bits 0 to 4 are zero
+                                                         (the high product shifted by 5, the
+                                                         coefficient shifted by 10 and the rounding
+                                                         constant 512), so bits 0 to 4 of the low
+                                                         product never carry into bit 10. No port
+                                                         differs.
+1.3 seed 2  ``~rst_q`` stuck at 1 in ``active`` of       The unit runs through its reset stage until
+            ``u_farrow``                                 the lane enable drops, 13 edges later.
+                                                         ``u_strobe`` is cleared one edge earlier, so
+                                                         no window arrives. What leaves the pipeline
+                                                         is cleared by ``u_phase`` and
+                                                         ``u_symbol_delay``, whose reset stages
+                                                         follow, and the enable drop then clears the
+                                                         unit as a stop does. After a reset shorter
+                                                         than the minimum those symbols can reach the
+                                                         short first run, which the lane discards.
+                                                         Only ``m_axis_tdata`` differs, in 6 cycles
+                                                         with ``m_axis_tvalid`` low (random start
+                                                         71).
+=========== ============================================ =============================================
 
 The reasons are argued from the RTL and the port comparison, not proved,
 so the mutants stay listed as survivors.
@@ -282,6 +332,42 @@ logic, with the release's three survivors in ``unit_control``. ``--seed 1``
 caught 93.3% and 75% (28 of 30 and 15 of 20), with seven survivors, none in
 the new logic (run of commit c97bd46's bench on the working tree). Coverage
 of the patched RTL in that run passed its 90% bars.
+
+``--seed 2`` caught 86.7% over all modules and 95% in control logic (26
+of 30 and 19 of 20, with two more mutants proved equivalent). It was run
+on the patched RTL and bench of commit 481c253 with::
+
+    signoff run signoff/demod_lane_invert.toml --only mutants --seed 2 -j 3
+
+None of its five survivors is in the new logic. Each was simulated with and
+without the mutant from the draw's own mutated netlist, and every output
+port was compared in every ``core_clk`` cycle, in two sets of runs:
+
+- the eleven runs of the patched bench, 170,201 cycles for each mutant
+- 28 further runs, 528,732 cycles for each mutant, with conditions that
+  the bench does not reach: core resets of 1 to 17 cycles in mid-traffic
+  and of a stopped lane, a core reset of a stopped lane whose counters
+  are set, with the counters and STATUS read inside it, ENABLE cleared and
+  set again in mid-traffic at 12 offsets, full-scale QPSK and 8PSK
+  patterns that take ``|C_b|`` to 2^26 and ``|S_b|`` to 0.998 x 2^27, and
+  eight random starts through ``resets``, ``R6`` and a read of every
+  counter and STATUS inside a core reset
+
+In the bench runs no port differed for any of the five. In the further
+runs only ``m_axis_tdata`` differed, with ``m_axis_tvalid`` low, for two
+of them. No test can check a port there, so the bench was left as it is
+and the draw's figures stand:
+
+======== ============= ============= ============= =============
+draw     all modules,  all modules,  control,      control,
+         before        after         before        after
+======== ============= ============= ============= =============
+seed 2   86.7% (26)    86.7% (26)    95% (19)      95% (19)
+======== ============= ============= ============= =============
+
+The same command on commit debada9, whose RTL, bench and configuration
+equal those of 481c253, gave the same result and survivors. The rows for
+the five survivors are in `Survivors`_.
 
 The netlist patch of the ECO compares the release and patched synthesized
 netlists at every endpoint and proves each cone that differs in structure

@@ -87,7 +87,10 @@ $(ECO_STAGES)/eco_3_trim.odb: $(ECO_STAGES)/eco_3_trim.sha
 $(ECO_STAGES)/6_final.sha: $(ECO_STAGES)/eco_3_trim.odb flow/scripts/final.tcl $(COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 
+# The release's rules count the final database as old in the ECO's folder (ECO_MAKE below), so
+# the GDS and picture of an earlier ECO run are removed here, or they would be kept.
 $(ECO_FINAL).odb: $(ECO_STAGES)/6_final.sha
+	@rm -f $(ECO_FINAL).gds $(ECO_REPORTS)/6_final_layout.png
 	$(call eco_stage,6_final,$(ECO_STAGES)/eco_3_trim.odb,$@,flow/scripts/final.tcl,MODE=func SDC=$(FUNC_SDC))
 	@ln -sfn $(abspath $(STAGES))/2_1_floorplan.odb $(ECO_STAGES)/2_1_floorplan.odb
 
