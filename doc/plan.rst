@@ -1363,9 +1363,16 @@ each of the 10 units. A gate of a changed cone whose function and inputs
 the release netlist already has is taken from there (59 in run E2), and the
 rest is copied, 253 gates.
 
-Each new flop takes the tree net, the scan enable net and the place of the
-register of its unit and clock with the nearest name (bit 30 of the same
-settings stage, ``s_axil_arready`` for the register file). The stage walks
+Each new flop takes the tree net and the place of the register of its
+unit and clock with the nearest name (bit 30 of the same settings stage,
+``s_axil_arready`` for the register file). After legalization its SE pin
+moves to the nearest leaf buffer of the ``scan_en`` tree (Manhattan
+distance between cell centres). The siblings' leaf would otherwise take
+all ten new settings flops, which legalization spreads over 35 um of the
+east end, and in a trial of run E4's stages its transition at SS reached
+120.5 ps at the farthest new SE pin, against the tree's target of 120 ps.
+Each of the 11 new flops is within 8 um of its leaf, and no leaf takes
+more than two of them. The stage walks
 every chain from its ``scan_in`` port and stops if a chain differs from
 release 1.2's chain report. It then joins the new flops to chains in name
 order. Each one goes to a chain of its sibling's clock that is shortest at

@@ -549,6 +549,46 @@ if {[llength $moved]} {
   error "[llength $moved] kept cells moved, first [lindex $moved 0]"
 }
 
+# Move each new flop's SE pin to the nearest leaf of the scan enable tree
+# The siblings' leaf would otherwise take all ten new settings flops, which legalization spreads
+# over 35 um of the east end, and the transition at its far SE pins would pass the tree's 120 ps
+# target at SS. A leaf is a scan enable buffer whose net reaches SE pins. The nearest leaf driver
+# (Manhattan, centres) takes the flop, so each leaf gains about one load and one short wire.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match scan_en_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sinks 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend leaves [list $inst [centre $inst] $sinks]
+  }
+}
+if {![llength $leaves]} {
+  error "no scan enable buffer drives an SE pin"
+}
+foreach name [lsort [dict keys $flop_siblings]] {
+  set inst [$block findInst $name]
+  set here [centre $inst]
+  set best {}
+  foreach leaf $leaves {
+    set distance [distance $here [lindex $leaf 1]]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list [lindex $leaf 0] $distance [lindex $leaf 2]]
+    }
+  }
+  lassign $best driver length sinks
+  set scan_enable [find_iterm $inst SE]
+  disconnect_pin $scan_enable
+  connect_pin $scan_enable [[$driver findITerm Y] getNet]
+  puts [format "eco: %s takes scan enable from %s, %.1f um away, which drove %d SE pins" $name [$driver getName] $length $sinks]
+}
+
 # Remove the wires of changed nets
 set nets_after [net_table]
 set reroute {}
