@@ -258,7 +258,12 @@ ci:
 	exit $$(( flow_status | checks_status ))
 
 # Hand-off views read back
-.PHONY: views-check
+# The sessions run on one thread each, VIEWS_JOBS of them side by side.
+.PHONY: views-check views-check-broken
 views-check: views
-	@OPENROAD="$(OPENROAD)" STA="sta -no_init -no_splash -exit -threads $(NUM_CORES)" \
-	  scripts/views_check/run.sh $(STAGES) --out $(BUILD_DIR)/views_check
+	@VIEWS_JOBS=$(VIEWS_JOBS) scripts/views_check/run.sh $(STAGES) --out $(BUILD_DIR)/views_check
+
+# A view with one table point moved must fail the read-back
+# It reuses the flat figures of the last views-check.
+views-check-broken: views
+	@VIEWS_JOBS=$(VIEWS_JOBS) scripts/views_check/break_view.sh $(STAGES) --out $(BUILD_DIR)/views_check

@@ -55,18 +55,46 @@ $(FINAL).gds: $(FINAL).odb $(KIT_VARS)
 	@grep -E '^\[(ERROR|WARNING)\]' $(LOGS)/6_gds.log || true
 	@echo "gds: $@, $$(stat -c %s $@) bytes"
 
-# Liberty views, one session per corner
-# The first session measures the lane's derated port timing and writes the timing model. The second
-# wraps the model in the netlist's ports, in OpenSTA because OpenROAD links no netlist without a
-# technology, and gives every arc the lane's figure.
-$(STAGES)/demod_lane_%.lib: $(FINAL).odb $(FINAL).sdc $(FINAL).spef $(FINAL).v flow/scripts/views.tcl \
-  flow/scripts/views_liberty.tcl
-	$(call run_stage,6_views_$*,$(FINAL).odb,,flow/scripts/views.tcl,VIEW_CORNER=$*)
-	@echo "== 6_views_$*_liberty"
-	@DB_IN=$(FINAL).odb VIEW_CORNER=$* VIEW_OUT=$@ sta -no_init -no_splash -exit -threads $(NUM_CORES) \
-	  flow/scripts/views_liberty.tcl > $(LOGS)/6_views_$*_liberty.log 2>&1 \
-	  || { tail -n 40 $(LOGS)/6_views_$*_liberty.log; echo "6_views_$*_liberty failed, log in $(LOGS)/6_views_$*_liberty.log"; exit 1; }
-	@grep -E '^[a-z ]+: ' $(LOGS)/6_views_$*_liberty.log || true
+# Liberty views, one session per corner and mode
+# The drivers session of a corner derives the index points from the kit's buffers. Each table
+# session then times the lane at every point with its mode's constraints, as sign-off reads them,
+# and writes the timing model that gives the view its ports. The view is
+# written from both in OpenSTA, which also reads it back. Every session runs on one thread, and the
+# views target runs VIEWS_JOBS of them side by side.
+VIEWS_JOBS ?= 3
+VIEW_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+VIEW_STA := sta -no_init -no_splash -exit -threads 1
+VIEW_CORNERS := ss tt ff
+FUNC_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(STAGES)/demod_lane_$(corner).lib)
+SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(STAGES)/demod_lane_shift_$(corner).lib)
+
+# Run one view session: name, script, extra environment
+define view_session
+	@mkdir -p $(LOGS) $(REPORTS) && date +%s > $(LOGS)/$(1).start
+	@echo "== $(1)"
+	@$(3) DB_IN=$(FINAL).odb $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+	@grep -E '^views: ' $(LOGS)/$(1).log || true
+	@echo "runtime: $(1) took $$(( $$(date +%s) - $$(cat $(LOGS)/$(1).start) )) s"
+endef
+
+$(STAGES)/views.sha: $(FINAL).odb $(FINAL).sdc $(FINAL).spef $(FINAL).v flow/scripts/views.tcl \
+  flow/scripts/views_liberty.tcl flow/backend.mk $(COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(REPORTS)/6_views_%_drivers.tsv: $(STAGES)/views.sha
+	$(call view_session,6_views_$*_drivers,$(VIEW_OPENROAD) flow/scripts/views.tcl,VIEW_CORNER=$* VIEW_MODE=drivers)
+
+$(FUNC_VIEWS): $(STAGES)/demod_lane_%.lib: $(STAGES)/views.sha $(REPORTS)/6_views_%_drivers.tsv
+	$(call view_session,6_views_func_$*,$(VIEW_OPENROAD) flow/scripts/views.tcl,VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(FUNC_SDC))
+	$(call view_session,6_views_func_$*_liberty,$(VIEW_STA) flow/scripts/views_liberty.tcl,VIEW_CORNER=$* VIEW_MODE=func VIEW_OUT=$@)
+
+$(SHIFT_VIEWS): $(STAGES)/demod_lane_shift_%.lib: $(STAGES)/views.sha $(REPORTS)/6_views_%_drivers.tsv
+	$(call view_session,6_views_shift_$*,$(VIEW_OPENROAD) flow/scripts/views.tcl,VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC))
+	$(call view_session,6_views_shift_$*_liberty,$(VIEW_STA) flow/scripts/views_liberty.tcl,VIEW_CORNER=$* VIEW_MODE=shift VIEW_OUT=$@)
+
+.PHONY: view-libs
+view-libs: $(FUNC_VIEWS) $(SHIFT_VIEWS)
 
 # Picture of the routed lane
 $(REPORTS)/6_final_layout.png: $(FINAL).odb flow/scripts/views_image.tcl
@@ -81,5 +109,8 @@ clock-report: $(FINAL).odb $(FINAL).spef
 route: $(STAGES)/5_3_detail_route.odb
 eco: $(STAGES)/5_4_eco.odb
 final: $(FINAL).gds $(REPORTS)/6_final_shift.rpt $(REPORTS)/6_final_layout.png
-views: $(FINAL).gds $(FINAL).lef $(FINAL).v $(FINAL).spef $(FINAL).sdc \
-  $(STAGES)/demod_lane_ss.lib $(STAGES)/demod_lane_tt.lib $(STAGES)/demod_lane_ff.lib
+# The final database is made by then, so the inner make takes it as it is.
+views: $(FINAL).gds $(FINAL).lef $(FINAL).v $(FINAL).spef $(FINAL).sdc
+	@date +%s > $(BUILD_DIR)/views.start
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -o $(FINAL).odb view-libs
+	@echo "runtime: views took $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/views.start) )) s at $(VIEWS_JOBS) sessions"

@@ -3,7 +3,11 @@ source $::env(SYNTH_VARS)
 source scripts/views_check/ports.tcl
 set folder $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set points_file $::env(VIEWS_POINTS)
 set out $::env(VIEWS_OUT)
+set drivers [expr {$points_file eq ""}]
+set label "flat $mode $corner [expr {$drivers ? "drivers" : "table"}]"
 
 # Read the routed lane at one corner
 read_db $folder/6_final.odb
@@ -11,58 +15,64 @@ set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LI
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-set ::clock_tree_built 1
-read_sdc flow/sdc/func.sdc
+read_mode $mode $drivers
 read_spef $folder/6_final.spef
 
 # Count from each clock at its own pin
 # The chip's own timing supplies the arrival of cfg_clk at the pin, so the 0 to 50 ps window
 # that the lane's constraints apply is left out here.
 set_clock_latency -source 0 [get_clocks cfg_clk]
-puts "views: flat $corner: 6_final.odb, 6_final.spef and func.sdc read"
+puts "views: $label: 6_final.odb, 6_final.spef and $mode.sdc read"
+sort_inputs
+sort_outputs
+puts "views: $label: [dict size $::pin_inputs] inputs read at the pin, [llength $::path_inputs] searched by path,\
+  [dict size $::launched] outputs"
 
-# Find where each clock leaves its pin driver
-# The constraints put the specification's driver at every input, clock pins included. Insertion
-# delays count from the first load on the clock net, as the view's clock tree arcs do.
-set offsets {}
-foreach clock {core_clk cfg_clk} {
-  set early ""
-  set late ""
-  foreach load [get_pins -of_objects [get_nets $clock]] {
-    set value [get_property $load arrival_min_rise]
-    set early [expr {$early eq "" ? $value : min($early, $value)}]
-    set value [get_property $load arrival_max_rise]
-    set late [expr {$late eq "" ? $value : max($late, $value)}]
+# Measure every point of the view
+# The insertion delay of each tree counts from the clock pin to every register and register-file
+# clock pin, early and late, at each clock point.
+if {!$drivers} {
+  set points [read_points $points_file]
+  set start [clock seconds]
+  set output_spef $out/flat_${mode}_${corner}_outputs.spef
+  write_output_parasitics $folder/6_final.spef $output_spef
+  set sink [open $out/flat_${mode}_${corner}_table.tsv w]
+  lassign [measure_points $sink $points $output_spef] measured clock_points data_points
+  close $sink
+  puts "views: $label: $measured figures at $clock_points x $data_points points in [expr {[clock seconds] - $start}] s"
+  set sink [open $out/flat_${mode}_${corner}_trees.tsv w]
+  for {set clock_point 0} {$clock_point < $clock_points} {incr clock_point} {
+    set_clock_point $points $clock_point
+    foreach clock [all_clocks] {
+      set source [get_property $clock sources]
+      set pins [all_registers -clock $clock -clock_pins]
+      foreach edge {rise fall} {
+        set origin [get_property [lindex $source 0] arrival_max_$edge]
+        set early [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_min_$edge}]]
+        set late [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_$edge}]]
+        puts $sink [join [list [get_name $clock] $edge min $clock_point [expr {$early - $origin}]] \t]
+        puts $sink [join [list [get_name $clock] $edge max $clock_point [expr {$late - $origin}]] \t]
+      }
+    }
   }
-  dict set offsets $clock [list $early $late]
-  puts [format "views: flat %s: %s driver at the pin %.1f ps early, %.1f ps late" $corner $clock $early $late]
+  close $sink
+  puts "views: $label done"
+  exit
 }
 
-# Measure each port
-set measured [measure_ports $out/flat_$corner.tsv]
-puts "views: flat $corner: $measured ports measured"
-
-# Measure the insertion delay of each tree
-# Insertion counts from the clock pin, after the driver, to every register and register-file
-# clock pin, early and late.
-set sink [open $out/clock_tree_$corner.tsv w]
-puts $sink "clock\tearly\tlate"
-foreach clock {core_clk cfg_clk} {
-  lassign [dict get $offsets $clock] early late
-  set values {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    lappend values [expr {[get_property $pin arrival_min_rise] - $early}] [expr {[get_property $pin arrival_max_rise] - $late}]
-  }
-  set count [expr {[llength $values] / 2}]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "views: flat %s: %s insertion %.1f / %.1f / %.1f ps (min / mean / max) over %d clock pins" \
-    $corner $clock [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $count]
-  puts $sink "$clock\t[tcl::mathfunc::min {*}$values]\t[tcl::mathfunc::max {*}$values]"
-}
+# Measure the specification's drivers and loads
+set sink [open $out/flat_${mode}_${corner}_drivers.tsv w]
+set measured [expr {[measure_inputs $sink drivers] + [measure_outputs $sink drivers]}]
 close $sink
+puts "views: $label: $measured figures"
+if {$mode ne "func"} {
+  puts "views: $label done"
+  exit
+}
 
 # Time scan_en as a plain input
-# Both modes hold scan_en by case analysis, so it is released here and given the core clock.
+# The functional constraints hold scan_en by case analysis, so it is released here and given the core
+# clock.
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock core_clk [get_ports scan_en]
 set setup ""
@@ -82,10 +92,10 @@ foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -g
   set hold [expr {$start - $slack}]
 }
 if {$setup eq "" || $hold eq ""} {
-  puts "views: FAIL, flat $corner: scan_en reaches no timed endpoint"
+  puts "views: FAIL, $label: scan_en reaches no timed endpoint"
 } else {
-  puts [format "views: flat %s: scan_en setup %.1f ps, hold %.1f ps at the core_clk pin, latest arrival %.1f ps after the pin at %s" \
-    $corner $setup $hold $late $latest]
+  puts [format "views: %s: scan_en setup %.1f ps, hold %.1f ps at the core_clk pin, latest arrival %.1f ps after the pin at %s" \
+    $label $setup $hold $late $latest]
 }
 
 # List the supply pins
@@ -101,9 +111,9 @@ foreach bterm [$block getBTerms] {
 }
 close $sink
 if {![llength $supplies]} {
-  puts "views: FAIL, flat $corner: 6_final.odb has no supply pins"
+  puts "views: FAIL, $label: 6_final.odb has no supply pins"
 }
-puts "views: flat $corner: supply pins [join $supplies {, }]"
+puts "views: $label: supply pins [join $supplies {, }]"
 
 # Name the rails along the long edges
 set core [$block getCoreArea]
@@ -123,9 +133,9 @@ foreach net {VDD VSS} {
 }
 foreach edge {south north} {
   if {![dict exists $rails $edge]} {
-    puts "views: FAIL, flat $corner: no M1 rail along the $edge core edge"
+    puts "views: FAIL, $label: no M1 rail along the $edge core edge"
     continue
   }
-  puts "views: flat $corner: $edge core edge rail [join [dict keys [dict get $rails $edge]] {, }]"
+  puts "views: $label: $edge core edge rail [join [dict keys [dict get $rails $edge]] {, }]"
 }
-puts "views: flat $corner done"
+puts "views: $label done"

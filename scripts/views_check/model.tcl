@@ -2,8 +2,14 @@
 source $::env(SYNTH_VARS)
 source scripts/views_check/ports.tcl
 set folder $::env(VIEWS_DIR)
+set views $::env(VIEWS_LIBS)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set points_file $::env(VIEWS_POINTS)
 set out $::env(VIEWS_OUT)
+set drivers [expr {$points_file eq ""}]
+set library [expr {$mode eq "func" ? "demod_lane_$corner" : "demod_lane_${mode}_$corner"}]
+set label "model $mode $corner [expr {$drivers ? "drivers" : "table"}]"
 
 # Read the corner's kit and the view
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
@@ -11,11 +17,11 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 sta::redirect_string_begin
-set status [catch {read_liberty $folder/demod_lane_$corner.lib} error]
+set status [catch {read_liberty $views/$library.lib} error]
 set messages [sta::redirect_string_end]
 puts $messages
 if {$status || [regexp {Warning|Error} $messages]} {
-  puts "views: FAIL, model $corner: demod_lane_$corner.lib does not read cleanly: $error"
+  puts "views: FAIL, $label: $library.lib does not read cleanly: $error"
 }
 
 # Take the ports from the netlist's module header
@@ -31,7 +37,7 @@ while {[gets $source line] >= 0} {
 }
 close $source
 if {![llength $names]} {
-  puts "views: FAIL, model $corner: no port declarations in 6_final.v"
+  puts "views: FAIL, $label: no port declarations in 6_final.v"
 }
 
 # Wrap the view
@@ -41,7 +47,7 @@ set connections {}
 foreach name $names {
   lappend connections "    .$name\($name\)"
 }
-set wrapper $out/model_$corner.v
+set wrapper $out/model_${mode}_${corner}_[expr {$drivers ? "drivers" : "table"}].v
 set sink [open $wrapper w]
 puts $sink "module lane_top ([join $names {, }]);"
 puts $sink [join $declarations \n]
@@ -54,20 +60,21 @@ set linked [link_design lane_top]
 set messages [sta::redirect_string_end]
 puts $messages
 if {!$linked || [regexp {Warning|Error} $messages]} {
-  puts "views: FAIL, model $corner: the view does not link to the netlist's ports"
+  puts "views: FAIL, $label: the view does not link to the netlist's ports"
 }
 
 # Constrain the wrapper as the lane
 # The view carries the lane's derates in its arcs, so the derates stay off its own cell.
-set ::clock_tree_built 1
-read_sdc flow/sdc/func.sdc
+read_mode $mode $drivers
 set_clock_latency -source 0 [get_clocks cfg_clk]
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells demod_lane_$corner/demod_lane]
-set_timing_derate -cell_delay -late 1.0 [get_lib_cells demod_lane_$corner/demod_lane]
-puts "views: model $corner: demod_lane_$corner.lib wrapped in [llength $names] ports, func.sdc read"
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells $library/demod_lane]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells $library/demod_lane]
+puts "views: $label: $library.lib wrapped in [llength $names] ports, $mode.sdc read"
+sort_inputs
+sort_outputs
 
 # Read the supply voltages of the corner's kit
-set sink [open $out/voltages_$corner.tsv w]
+set sink [open $out/voltages_${mode}_${corner}_[expr {$drivers ? "drivers" : "table"}].tsv w]
 set voltages {}
 foreach lib $::env($libraries) {
   set source [open $lib rb]
@@ -80,18 +87,27 @@ foreach lib $::env($libraries) {
     if {![dict exists $voltages $name]} {
       puts $sink "$name\t$value"
     } elseif {[dict get $voltages $name] != $value} {
-      puts "views: FAIL, model $corner: the kit libraries give $name both [dict get $voltages $name] and $value V"
+      puts "views: FAIL, $label: the kit libraries give $name both [dict get $voltages $name] and $value V"
     }
     dict set voltages $name $value
   }
 }
 close $sink
 if {![dict size $voltages]} {
-  puts "views: FAIL, model $corner: no kit library of the corner has a voltage_map"
+  puts "views: FAIL, $label: no kit library of the corner has a voltage_map"
 }
-puts "views: model $corner: kit voltage_map [join [lmap {name value} $voltages {format "%s %s V" $name $value}] {, }]"
+puts "views: $label: kit voltage_map [join [lmap {name value} $voltages {format "%s %s V" $name $value}] {, }]"
 
-# Measure each port
-set measured [measure_ports $out/model_$corner.tsv]
-puts "views: model $corner: $measured ports measured"
-puts "views: model $corner done"
+# Measure the specification's drivers and loads, or every point of the view
+if {$drivers} {
+  set sink [open $out/model_${mode}_${corner}_drivers.tsv w]
+  set measured [expr {[measure_inputs $sink drivers] + [measure_outputs $sink drivers]}]
+  close $sink
+  puts "views: $label: $measured figures"
+} else {
+  set sink [open $out/model_${mode}_${corner}_table.tsv w]
+  lassign [measure_points $sink [read_points $points_file]] measured clock_points data_points
+  close $sink
+  puts "views: $label: $measured figures at $clock_points x $data_points points"
+}
+puts "views: $label done"
