@@ -489,11 +489,14 @@ Findings of the spectrum inversion review
        34 unread stages, because the settings word is one width in every
        unit. The floorplan check's rule of equal chains then fails (581 to
        588 flops in run E3), because all ten new ``core_clk`` flops sit
-       in the bands of chains 9 and 10. Joining each new flop to the
-       shortest chain among the registers near it would meet both, and is
-       open.
-     - scan shift simulation on the ECO'd netlist (passes in run E3);
-       floorplan check on the ECO's final database (fails on the balance)
+       in the bands of chains 9 and 10. The stage now joins each new flop
+       to the shortest chain of its clock, at the link where it adds the
+       least scan wire, so the ten new ``core_clk`` flops go to ten chains
+       (582 and 581 flops) and no chain's ends change.
+     - scan shift simulation on the ECO'd netlist and floorplan check on
+       the ECO's final database (both pass in runs E5 and E6; the check
+       failed in run E3); ``make eco-broken`` (a stage left with chains
+       more than one flop apart stops)
    * - R45
      - The trim of the crossing offset on the routed lane, the fix of
        R37, was not in the specification: no order of the stages, no

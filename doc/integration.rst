@@ -14,46 +14,27 @@ and scan chains inside the lane are derived in *Gossan-DEMOD lane
 specification*, section "Floorplan and clocking", and these notes do not
 repeat them.
 
-Every figure here comes from run R10 unless another run is named. Run R10
-is the release 1.2 run, built from a clean checkout of commit 354b26f by
-``make signoff RECORD=1 NUM_CORES=8``. After routing, 69 pins were over
-their transition limit and two clock pins over the clock limit (see `Clock
-transition`_). The ECO stage added one clock buffer and two repair buffers
-(``u_strobe/wire17228`` and ``u_frame_sync/load_slew17227``) and rerouted
-six nets without a routing violation, and its second round found nothing
-more to repair. Each figure that the views give is printed again by ``make
-views-check`` (see `Views read back`_), so you can take the same figures
-from a later build with that one command.
+These notes describe release 1.3, the lane that you integrate. Every
+figure comes from run E6 unless another run is named. Run E6 rebuilt
+release 1.2 from a clean checkout of commit 978d4af with ``make signoff
+RECORD=1 NUM_CORES=8``, applied the ECO of release 1.3 to its final
+database, and signed off both (``runs/`` holds its record). Release 1.2's
+own figures are those of run R10, which E6 rebuilt byte for byte. Each
+figure that the views give is printed again by ``make views-check`` (see
+`Views read back`_), so you can take the same figures from a later build
+with that one command.
 
 Release 1.3
 -----------
 
 Release 1.3 is release 1.2's lane with the SPECTRUM_INVERT register, made
-as an ECO on release 1.2's routed database (run E3), and its views are in
+as an ECO on release 1.2's routed database, and its views are in
 ``build/eco/flow/``. Its outline, pins, supply stripes, macros and every
-cell of release 1.2 stay where they were, so the placement, edges and power
-sections below hold for both releases. These figures change:
-
-================================ ===================== =====================
-item                             release 1.2 (R10)     release 1.3 (E3)
-================================ ===================== =====================
-registers (``core_clk``,         8,715 and 87          8,725 and 88
-``cfg_clk``)
-scan chains                      15 of 581, 1 of 87    581 to 588, 1 of 88
-                                                       (chains 9, 10, 15
-                                                       longer)
-crossing offset at SS, TT, FF    +12.6, +10.0, +6.7 ps -1.6, +2.2, +3.5 ps
-``cfg_clk`` insertion at SS,     431.2, 326.1,         418.1, 319.2,
-TT, FF (mean)                    264.6 ps              262.1 ps
-``core_clk`` insertion at SS,    419.2, 316.9,         420.0, 317.5,
-TT, FF (mean)                    258.7 ps              259.1 ps
-routed cells                     100,437               100,650
-power at TT, workload            92.09 mW              92.20 mW
-static drop                      1.27% VDD, 1.28% VSS  1.27% VDD, 1.28% VSS
-================================ ===================== =====================
-
-The other clock and insertion figures below are release 1.2's. For release
-1.3, ``make eco-checks`` prints them again from its own layout.
+cell of release 1.2 stay where they were. The ECO adds 11 registers and
+their logic at the east end and in front of the sample delay, removes 73
+cells that then drove nothing, and changes four ``cfg_clk`` delay buffers
+between threshold flavours to trim the crossing offset. Release 1.2's
+views are in ``build/flow/`` and describe release 1.2 only.
 
 Placement
 ---------
@@ -62,7 +43,7 @@ Outline
 ~~~~~~~
 
 ================================ ============================================
-item                             run R10
+item                             run E6
 ================================ ============================================
 die                              313.200 x 78.300 um, aspect 4.0000
 core                             304.560 x 76.140 um, from (4.320, 1.080) um
@@ -108,7 +89,7 @@ MY, R180    west and east pins change sides, against the data flow, and the
 =========== ==================================================================
 
 The core has an even number of rows (282), so the same rail runs along
-both long edges of the core. In run R10 that rail is VSS at the south and
+both long edges of the core. In run E6 that rail is VSS at the south and
 at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
 VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
 abutment.
@@ -155,15 +136,15 @@ stripes of two abutted lanes end 2.142 um apart, and your strap bridges
 that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
 only way in.
 
-The static drop of run R10 was computed by sign-off at TT (0.7 V) with the
+The static drop of run E6 was computed by sign-off at TT (0.7 V) with the
 workload run's activity and ideal supplies at the 28 stripes. It is 1.27%
 on VDD (8.89 mV), at the power-term register file ``u_phase/u_power_ram``
-at (147.604, 63.072) um, and 1.28% on VSS (8.97 mV), at its clock buffer
+at (147.604, 63.072) um, and 1.28% on VSS (8.98 mV), at its clock buffer
 ``clkbuf_regfile_0`` at (157.356, 75.060) um, against the specification's
 2% per rail. The lane's drop adds to the drop in your mesh, so the lane
 uses 63% of the 2% on VDD and 64% on VSS. Your mesh may drop at most 0.73%
 (5.1 mV) on VDD and 0.72% (5.0 mV) on VSS between the bumps and the lane's
-stripes. The lane draws 92.09 mW at TT on the workload run, about 132 mA.
+stripes. The lane draws 92.20 mW at TT on the workload run, about 132 mA.
 
 The drop counts each register file at the power of its Liberty plus the
 specification's 3 mW, so the drop and the power are estimates. The grid
@@ -178,9 +159,10 @@ Clocks
 divided by two outside the lane. Your divider must deliver it at the lane's
 pin 0 to 50 ps after ``core_clk``, because every constraint mode of the
 lane times the transfers between the two clocks across exactly that
-window. In run R10 the two trees then reach their crossing registers with
-``cfg_clk`` 12.6 to 62.6 ps after ``core_clk`` at SS, 10.0 to 60.0 ps at
-TT and 6.7 to 56.7 ps at FF.
+window. In run E6 the two trees then reach their crossing registers with
+``cfg_clk`` -0.8 to 49.2 ps after ``core_clk`` at SS, 2.8 to 52.8 ps at TT
+and 4.0 to 54.0 ps at FF, after the ECO's trim of the ``cfg_clk`` delay
+buffers (release 1.2: 12.6 to 62.6, 10.0 to 60.0 and 6.7 to 56.7 ps).
 
 The ``core_clk`` pin loads its driver with 1.7 fF, and ``cfg_clk`` with
 1.0 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
@@ -200,20 +182,20 @@ included.
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   394.6          419.2          494.0        8,723
-SS     cfg_clk    430.1          431.2          432.4        87
-TT     core_clk   297.0          316.9          376.7        8,723
-TT     cfg_clk    325.1          326.1          327.3        87
-FF     core_clk   240.9          258.7          310.2        8,723
-FF     cfg_clk    263.6          264.6          265.8        87
+SS     core_clk   395.2          420.0          494.7        8,733
+SS     cfg_clk    417.6          419.0          421.3        88
+TT     core_clk   297.5          317.5          377.2        8,733
+TT     cfg_clk    318.6          319.9          321.7        88
+FF     core_clk   241.3          259.1          310.6        8,733
+FF     cfg_clk    261.6          262.8          264.2        88
 ====== ========== ============== ============== ============ ==============
 
-With the early and late arrivals kept apart, the spread at SS is 363.7 to
-519.8 ps on ``core_clk`` and 400.9 to 456.1 ps on ``cfg_clk``, counted
-after the driver (flat timing of the views read-back). The Liberty views
-carry each tree as clock tree path arcs with the same derates, counted
-from the pin after the driver (SS: 363.0 to 520.0 ps on ``core_clk``,
-400.6 to 456.2 ps on ``cfg_clk``).
+With the early and late arrivals kept apart, the rising edge reaches the
+registers 365.0 to 520.9 ps after the pin on ``core_clk`` and 389.7 to
+444.3 ps on ``cfg_clk`` at SS, with the specification's driver's
+transition at the pin (flat timing of the views read-back). The Liberty
+views carry each tree as clock tree path arcs indexed by the transition at
+the clock pin, within 0.01 ps of these figures.
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -225,7 +207,7 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-After routing in run R10, two ``core_clk`` pins were over the limit
+After routing in run R10 (release 1.2), two ``core_clk`` pins were over the limit
 (108.6 ps at ``clkbuf_leaf_56_core_clk_regs/A`` and 100.3 ps at
 ``clkbuf_leaf_16_core_clk_regs/A``). The ECO stage added the clock buffer
 ``clkbuf_eco17226`` (``BUFx12_ASAP7_75t_L``), which takes two loads of
@@ -284,7 +266,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion 419.2 ps on ``core_clk`` at SS).
+registers (mean insertion 420.0 ps on ``core_clk`` at SS).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -305,8 +287,10 @@ interface          clock     budget       what the neighbour must meet
                                           against each clock, held at 0 in function
 ================== ========= ============ ================================================
 
-The lane assumes ``BUFx2_ASAP7_75t_L`` driving every input, 4 fF on every
-output and 8 fF on the AXI4-Lite outputs, which go further.
+The lane's own budgets assume ``BUFx2_ASAP7_75t_L`` driving every input,
+4 fF on every output and 8 fF on the AXI4-Lite outputs, which go further.
+The Liberty views do not depend on these assumptions. You can time the
+lane with any driver and load in the ranges below.
 
 Every input goes first to a flip-flop, through hold buffers where the lane
 needs them. Every output comes straight from a flip-flop through one
@@ -314,88 +298,218 @@ inverter or buffer, because the kit's scan flop has only an inverted
 output. This holds for ``m_axis_*``, every ``s_axil_*`` output and
 ``scan_out``, so no path runs from an input port to an output port.
 
-The Liberty views give setup and hold at the inputs and clock-to-output
-delay at the outputs, counted from the clock at the lane's pin, for you to
-time the lane at the chip level. Every arc already carries the lane's 5%
-on-chip variation (10% on the register files), so your derates must not
-be applied to it again: set ``set_timing_derate -cell_delay -early 1.0``
-and ``-late 1.0`` on the ``demod_lane`` library cell. Each output has a
-late clock-to-output arc and an early arc for each edge, and your timer
-takes the late one for setup and the early one for hold. Clock
-uncertainty and the arrival of your clocks at the pins are not in the
-arcs.
+The Liberty views give setup and hold at the inputs, and clock-to-output
+delay and output transition at the outputs, counted from the clock at the
+lane's pin. Every arc already carries the lane's 5% on-chip variation (10%
+on the register files), so your derates must not be applied to it again:
+set ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the
+``demod_lane`` library cell. Each output has a late clock-to-output arc and
+an early arc for each edge, and your timer takes the late one for setup
+and the early one for hold. Clock uncertainty and the arrival of your
+clocks at the pins are not in the arcs.
 
-The arcs are written for the drivers and loads above. With
-``BUFx2_ASAP7_75t_L`` at every input and 4 fF or 8 fF on the outputs, a
-timer that reads the views gives the lane's own flat setup, hold and
-output delays (``6_final.odb`` with ``6_final.spef``, that corner's
-libraries and the functional constraints), as the views read-back
-measures at every arc (see `Views read back`_). The worst arc of each
-group:
+Every arc is a table, and each of its points is the lane's own flat
+figure (``6_final.odb`` with ``6_final.spef``, that corner's libraries,
+the mode's constraints as sign-off reads them with their derates, source
+latency 0 and no clock uncertainty) with that transition set at the port by
+``set_input_transition``, or that load set by ``set_load``, and every
+other port at the specification's driver or load. Your timer therefore
+reads the lane's own figure at every point and interpolates between
+points.
+
+================== =============================== ===============================
+arc                first index                     second index
+================== =============================== ===============================
+setup, hold        transition at the clock pin     transition at the data pin
+clock-to-output    transition at the clock pin     load on the output
+output transition  transition at the clock pin     load on the output
+clock tree         transition at the clock pin
+================== =============================== ===============================
+
+The clock pin's transition is an index because it moves the arcs far more
+than the 1% or 0.5 ps that the read-back allows. Over the range below, it
+moves them by up to the following figures against their value at the
+specification's driver (release 1.2 database of run R10, both modes):
+
+====== ========== ========== ========== ========== ================================
+corner setup (ps) hold (ps)  late (ps)  early (ps) largest move
+====== ========== ========== ========== ========== ================================
+SS     25.8       28.5       28.5       25.8       ``s_axil_awaddr[0]`` hold, fall
+TT     22.3       24.6       24.6       22.3       ``s_axil_awaddr[0]`` hold, fall
+FF     17.4       19.2       19.2       17.4       ``scan_en`` hold, fall (shift)
+====== ========== ========== ========== ========== ================================
+
+The move comes from the clock trees' first stages, whose delay follows the
+transition at the pin, and it reaches every register of that clock.
+
+Index ranges
+~~~~~~~~~~~~
+
+The ranges are derived per corner from the kit's own buffers, the 36
+``BUFx*`` cells of the corner's LVT, RVT and SLVT libraries, each timed
+by the flat lane at every input pin with its real pin wire. The wires
+outside the lane are taken at the kit's signal wire capacitance,
+0.1733 fF/um:
+
+* The channelizer abuts the west edge, so a sample input (``s_axis_*``)
+  gets a driver 10 um away (1.73 fF).
+* Every other input comes from the chip: the AXI4-Lite fabric, the reset
+  controller and the test controller. Its driver is taken at the far end
+  of the four-lane stack, 4 x 78.3 = 313.2 um away (54.28 fF).
+* Each range runs from the fastest buffer at the pin alone to the slowest
+  buffer with the interface's wire. The far range ends at the kit's
+  ``default_max_transition`` of 320 ps, because a slower input breaks
+  the limit of the lane's own input cells and your chip must buffer the
+  wire.
+* The clock range runs from the fastest buffer at the pin alone to the
+  lane's clock transition limit of 90 ps (see `Clock transition`_), at
+  every corner, so that any tree that meets the limit is inside it.
+* The load range runs from the smallest buffer input alone to the far
+  wire with the largest buffer input, and holds 4 fF and 8 fF.
+
+====== ============== ================ ================= ============= =============
+corner edge           ``s_axis_*``     other inputs      clock pins    loads
+                      (ps)             (ps)              (ps)          (fF)
+====== ============== ================ ================= ============= =============
+SS     rise           6.4 to 22.2      5.2 to 320.0      6.6 to 90.0   0.51 to 56.63
+SS     fall           7.1 to 19.0      6.1 to 285.2      7.2 to 90.0
+TT     rise           4.7 to 14.1      3.7 to 251.5      4.8 to 90.0   0.53 to 56.83
+TT     fall           4.8 to 12.4      4.1 to 193.9      4.9 to 90.0
+FF     rise           3.8 to 10.1      3.0 to 172.6      3.9 to 90.0   0.58 to 57.12
+FF     fall           3.7 to 9.0       3.0 to 143.5      3.8 to 90.0
+====== ============== ================ ================= ============= =============
+
+The fastest buffer at the pin alone is ``BUFx12f_ASAP7_75t_SL`` at SS
+and TT and ``BUFx12f_ASAP7_75t_L`` at FF. The slowest with the wire is
+``BUFx2_ASAP7_75t_R`` at every corner, which at SS gives 405.3 ps on
+the slowest far input before the range is cut at 320 ps.
+
+Each input has an index of its own with 6 points for each edge: the low
+end, its own transition under the specification's driver, and four
+geometric steps up to the high end of its interface. Under the
+specification's driver the inputs see 10.3 to 15.7 ps (``s_axis_*``) and
+6.0 to 60.2 ps (the others, ``scan_in[15]`` slowest, with its long pin
+wire) rising at SS. Each clock pin has 5 points in the same way (11.3 ps
+on ``cfg_clk`` and 15.4 ps on ``core_clk`` rising at SS). Every output
+shares one load index of 6 points, 0.51, 4, 8, 15.36, 29.49 and 56.63 fF
+at SS. Outside a range your timer extrapolates, so keep your drivers,
+loads and clock tree inside it.
+
+The worst arc of each group at the specification's transitions and loads,
+in release 1.3 (run E6):
 
 ======= ================ ========== ========== ==========
 arc     ports            SS (ps)    TT (ps)    FF (ps)
 ======= ================ ========== ========== ==========
-setup   ``s_axis_*``     -145.1     -124.6     -107.9
-setup   ``s_axil_*``     279.0      163.4      102.2
-setup   resets           -41.6      -57.4      -61.9
-setup   ``scan_in``      -163.7     -118.0     -88.2
-hold    ``s_axis_*``     319.0      252.2      217.8
-hold    ``s_axil_*``     216.3      185.8      167.1
-hold    resets           271.4      227.7      201.6
-hold    ``scan_in``      324.3      259.5      219.1
-late    ``m_axis_*``     657.0      471.6      366.7
-late    ``s_axil_*``     734.6      528.8      411.3
-late    ``scan_out``     688.5      511.0      409.7
-early   ``m_axis_*``     465.0      345.3      276.9
-early   ``s_axil_*``     573.8      421.0      332.3
-early   ``scan_out``     472.5      350.1      280.3
+setup   ``s_axis_*``     -172.6     -151.9     -135.1
+setup   ``s_axil_*``     286.7      156.3      84.1
+setup   resets           -57.4      -78.7      -87.4
+setup   ``scan_in``      -193.7     -145.5     -118.1
+setup   ``scan_en``      200.3      153.6      129.4
+hold    ``s_axis_*``     308.3      242.2      208.4
+hold    ``s_axil_*``     234.8      198.2      178.6
+hold    resets           262.2      218.8      193.0
+hold    ``scan_in``      314.7      250.3      210.3
+hold    ``scan_en``      248.7      191.7      154.5
+late    ``m_axis_*``     652.3      468.3      364.2
+late    ``s_axil_*``     722.3      522.6      409.5
+late    ``scan_out``     683.8      507.6      407.2
+early   ``m_axis_*``     462.0      343.1      275.2
+early   ``s_axil_*``     559.6      413.2      329.2
+early   ``scan_out``     469.7      348.0      278.7
 ======= ================ ========== ========== ==========
 
 Setup and hold are the largest of the group and the output delays the
-largest late and smallest early delay, read at the specification's load.
-The output pins have no capacitance, so your timer reads each load table
-at your own load. With another driver or load the views are no longer
-exact: the setup and hold arcs do not follow the input slew inside the
-lane, and the output tables change with load as the model does, without
-the 5% derate.
+largest late and smallest early delay. The ``scan_en`` rows come from the
+scan shift views and hold against either clock. The other rows are the
+same in both modes, because every arc counts from the clock edge at the
+pin. The clock driver is not in these figures, so they are 4 to 6 ps
+below those of a timer that puts ``BUFx2_ASAP7_75t_L`` on the clock pins.
 
-The Liberty views delivered with release 1.0 (run R6) were written
-without the derates and with a single clock-to-output arc. Timed in the
-same way they are optimistic by up to 69.6 ps at SS, 46.1 ps at TT and
-33.9 ps at FF, so replace them with views that the current flow writes.
+The output pins have no capacitance, so your timer reads each load table
+at your own load. The input pins carry the capacitance of their net inside
+the lane. A timer loads your driver with all of it, while in the flat lane
+the pin wire shields part of it from the driver, so at a pin with a long
+wire your timer gives a slightly slower transition and a different driver
+delay. With ``BUFx2_ASAP7_75t_L`` on every input, this makes the views
+optimistic against the flat lane by up to 5.3 ps, on the hold of
+``scan_in[15]`` at SS, and by up to 0.6 ps elsewhere (see `Views read
+back`_).
+
+A few gates of the read decode also read an output's port net, and the
+lane's flat timing takes the worst slew at a gate over all its inputs, so
+the setup of an AXI4-Lite input moves a little with the loads on the
+AXI4-Lite outputs. The tables hold the outputs at the specification's
+loads. In a flat timing of release 1.2 at SS, the setup of
+``s_axil_arvalid`` fell by 4.5 ps at its fastest transition when every
+output went from the specification's loads to 0.51 fF, and rose by
+17.4 ps at 320 ps when every output went to 56.6 fF. A view cannot carry
+this coupling between ports, so with AXI4-Lite outputs loaded far above
+8 fF and slow AXI4-Lite inputs the views can be optimistic against flat
+timing by up to that much. Keep the AXI4-Lite outputs near 8 fF, or
+leave that margin on the AXI4-Lite inputs.
+
+Views of release 1.2 written before these tables held scalar setup and
+hold arcs and output tables exact only at 4 fF and 8 fF. Replace them
+with views that the current flow writes.
 
 Scan
 ----
 
 The lane has 16 scan chains, and the register files are not in them.
-Chains 0 to 14 shift on ``core_clk`` with 581 flops each, and chain 15
-shifts on ``cfg_clk`` with 87 flops. The order of the flops, and the first
-and last flop of each chain, are given in *Gossan-DEMOD lane
-specification*, section "Floorplan and clocking". Another placement can
-change the first and last flops but not the lengths.
+In release 1.3, chains 0 to 14 shift on ``core_clk``, ten of them with
+582 flops and five with 581, and chain 15 shifts on ``cfg_clk`` with 88
+flops, so the lane has 8,813 scan flops (8,725 and 88). Release 1.2 has
+581 flops in every ``core_clk`` chain and 87 in chain 15. The ECO put each
+of its 11 new flops into a different chain, between two flops of release
+1.2, so every chain keeps its first and last flop (*Gossan-DEMOD lane
+specification*, section "Scan chains of release 1.3"). The flop names
+below are the netlist's, without the suffix that synthesis appends.
+
+====== ========= ====== ============================================ ============================================
+chain  clock     flops  first flop                                   last flop
+====== ========= ====== ============================================ ============================================
+0      core_clk  581    ``u_timing/word_data[4]``                    ``u_output/tkeep_q[0]``
+1      core_clk  581    ``u_timing/word_data[13]``                   ``u_symbol_delay/rd_pointer_q[3]``
+2      core_clk  581    ``u_timing/word_data[17]``                   ``u_phase/turns_q[1]``
+3      core_clk  581    ``u_timing/word_data[24]``                   ``u_output/tkeep_q[1]``
+4      core_clk  582    ``u_timing/word_data[30]``                   ``u_output/m_axis_tuser[0]``
+5      core_clk  582    ``u_timing/word_data[36]``                   ``u_output/m_axis_tuser[1]``
+6      core_clk  582    ``u_timing/word_data[65]``                   ``u_control/full_drops_q[11]``
+7      core_clk  582    ``u_timing/word_data[43]``                   ``u_control/full_drops_q[13]``
+8      core_clk  582    ``u_timing/word_data[49]``                   ``u_control/full_drops_q[15]``
+9      core_clk  582    ``u_timing/word_data[55]``                   ``u_control/forward_slips_q[8]``
+10     core_clk  582    ``u_timing/word_data[67]``                   ``u_control/forward_slips_q[10]``
+11     core_clk  582    ``u_timing/square_i_q[1][17]``               ``u_frame_sync/until_end_q[8]``
+12     core_clk  582    ``u_timing/abs_q_q[0][7]``                   ``u_frame_sync/until_end_q[12]``
+13     core_clk  582    ``u_timing/word_data[79]``                   ``u_frame_sync/history_q[29][7]``
+14     core_clk  581    ``u_timing/square_q_q[1][15]``               ``u_phase/skip_count_q[1]``
+15     cfg_clk   88     ``u_control/threshold_q[2]``                 ``u_control/s_axil_arready``
+====== ========= ====== ============================================ ============================================
 
 ``scan_in[0]`` to ``scan_in[15]`` sit in chain order, south to north, at
 the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
 to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
 27.984 um). Every ``scan_out`` is known from the first cycle after the
 minimum resets (see `Gate-level simulation`_), and each has its
-own buffer. The kit's scan flop has only an inverted output, and every
-chain of run R10 inverts from ``scan_in`` to ``scan_out``, so your patterns
-must allow for it.
+own buffer. The kit's scan flop has only an inverted output, so a chain
+with an odd number of inverting stages inverts from ``scan_in`` to
+``scan_out``. In release 1.3, chains 0 to 3 and 14 invert, and the ten
+chains with a new flop and chain 15 do not. In release 1.2 every chain
+inverts. Your patterns must allow for this, and patterns made for release
+1.2 do not fit release 1.3.
 
 ``scan_en`` is held at 0 in function mode. In scan shift it is timed as
 an input against both clocks, with 40% of the 10 ns period (4.0 ns)
 outside the lane, counted from the mean clock arrival at the lane's
 registers. Drive it from a register of your test controller so that it
 changes between 0 and 4.0 ns after that clock edge. A buffer tree of 340
-cells from the pin takes it to the 8,802 scan flops and the SE pins of the
+cells from the pin takes it to the 8,813 scan flops and the SE pins of the
 12 clock gates (*Gossan-DEMOD lane specification*, section "Floorplan and
-clocking"). It reaches them 260.3 to 374.4 ps after the pin at SS, 201.3
-to 291.2 ps at TT and 167.2 to 245.6 ps at FF, with at most 109.1 ps of
-transition at SS. Within that budget the lane leaves 5,263 ps of setup
-slack at SS and 77.8 ps of hold slack at FF (95.6 ps at TT, 125.7 ps at
-SS).
+clocking"). Each of the ECO's 11 flops takes its SE pin from the leaf
+buffer nearest to it. The tree reaches its pins 261.4 to 376.5 ps after
+the pin at SS, 202.2 to 293.1 ps at TT and 168.0 to 247.2 ps at FF, with
+at most 109.1 ps of transition at SS (project clock report).
 
 Gate-level simulation
 ---------------------
@@ -415,11 +529,12 @@ Simulate the netlist ``6_final.v`` with these models:
 netlist:
 
 ====================================== ===================================================
-check                                  result on run R10
+check                                  result on the ECO'd lane of run E6
 ====================================== ===================================================
-``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (741
+``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (742
                                        shifts of 10 ns), every compared bit right and none
-                                       unknown, every chain inverting
+                                       unknown, chains 0 to 3 and 14 inverting and the
+                                       others not
 ``tests/four_state/run.sh --netlist``  passes: 1,363 ``core_clk`` cycles checked from the
                                        end of the resets, through 400 idle cycles and a
                                        stream of 512 words, with no unknown sample on any
@@ -428,8 +543,9 @@ check                                  result on run R10
 ====================================== ===================================================
 
 The four-state check runs Icarus from an unknown start with both resets
-at their minimum lengths. It passes on run R10's synthesized netlist as
-well. On the final netlist of run R4 it failed: from cycle 624,
+at their minimum lengths. It passes on the patched RTL and its
+synthesized netlist as well, and on release 1.2's netlists of run R10.
+On the final netlist of run R4 it failed: from cycle 624,
 ``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
 turned unknown, and the run delivered 57 output beats. Runs R5 to R8 and
 R10 were built from the RTL in which the timing estimator's block sums and
@@ -443,56 +559,90 @@ Views
 ``flow/scripts/final.tcl`` writes the database, DEF, netlist, LEF, SPEF and
 SDC at the end of the flow, ``flow/backend.mk`` streams the GDS, and
 ``flow/scripts/views.tcl`` and ``flow/scripts/views_liberty.tcl`` write
-the Liberty views, two sessions for each corner.
+the Liberty views. ``make eco-views`` writes release 1.3's views with the
+same rules in the ECO's build folder.
 
-================================= ======================= =====================================
-view                              corner                  how it was made
-================================= ======================= =====================================
-``6_final.gds``                   none                    KLayout streams ``6_final.def`` with the
-                                                          kit's cell layouts. The register files
-                                                          have no layout and stay empty cells.
-``6_final.lef``                   none                    ``write_abstract_lef
-                                                          -bloat_occupied_layers``, pins and
-                                                          full-width obstructions
-``6_final.v``                     none                    ``write_verilog`` without fill and tap
-                                                          cells, one flat module
-``6_final.spef``                  one set of RC rules     ``extract_parasitics`` with the kit's
-                                  for every corner        single rule file
-``6_final.sdc``                   SS and FF loaded        the functional constraints as read,
-                                                          written by ``write_sdc``
-``demod_lane_{ss,tt,ff}.lib``     SS, TT, FF              ``write_timing_model`` for the ports,
-                                                          input capacitances and load tables.
-                                                          Every arc is the lane's own derated
-                                                          timing at the specification's drivers
-                                                          and loads.
-================================= ======================= =====================================
+====================================== ===================== =====================================
+view                                   corner                how it was made
+====================================== ===================== =====================================
+``6_final.gds``                        none                  KLayout streams ``6_final.def`` with
+                                                             the kit's cell layouts. The register
+                                                             files have no layout and stay empty
+                                                             cells.
+``6_final.lef``                        none                  ``write_abstract_lef
+                                                             -bloat_occupied_layers``, pins and
+                                                             full-width obstructions
+``6_final.v``                          none                  ``write_verilog`` without fill and
+                                                             tap cells, one flat module
+``6_final.spef``                       one set of RC rules   ``extract_parasitics`` with the kit's
+                                       for every corner      single rule file
+``6_final.sdc``                        SS and FF loaded      the functional constraints as read,
+                                                             written by ``write_sdc``
+``demod_lane_{ss,tt,ff}.lib``          SS, TT, FF            function mode, from
+                                                             ``flow/sdc/func.sdc``
+``demod_lane_shift_{ss,tt,ff}.lib``    SS, TT, FF            scan shift mode, from
+                                                             ``flow/sdc/shift.sdc``
+====================================== ===================== =====================================
 
-The Liberty views hold the functional mode only. ``scan_en`` has no arc in
-them, and the scan shift timing is not modelled. ``VDD`` and ``VSS`` are
-supply pins (``primary_power`` and ``primary_ground``), and their
-``voltage_map`` takes the voltages of that corner's kit libraries: 0.63 V
-at SS, 0.70 V at TT and 0.77 V at FF, and 0 V on ``VSS``. The cell's area
-is the die's, 24,523.56 um2, read from the database.
+Read the view of the mode that you time:
+
+============= =================================== =====================================
+chip mode     Liberty view                        what it holds
+============= =================================== =====================================
+function      ``demod_lane_{ss,tt,ff}.lib``       every port but ``scan_en``, which the
+                                                  lane holds at 0 in function mode
+scan shift    ``demod_lane_shift_{ss,tt,ff}.lib`` every port, with ``scan_en`` against
+                                                  both clocks
+============= =================================== =====================================
+
+Both libraries name their cell ``demod_lane`` (libraries
+``demod_lane_ss`` and ``demod_lane_shift_ss`` at SS), so you link the one
+that your mode needs.
+
+Each corner first has a session that derives the index points from the
+kit's buffers (see `Index ranges`_). Then each corner and mode has a
+session that times the flat lane at every point of every table and writes
+the timing model, and a second one that writes the view. Each session
+reads one corner only, because with several corners loaded the fast view
+takes the slow corner's clock-to-output, which hides hold misses at the
+receiver level.
+
+The tables are measured in two passes. The inputs and outputs never meet
+on a path, so one timing update sets one point of every input's
+transition together, and only a clock point times the whole lane again.
+For the outputs each load is set once, and the clock points then change
+only the arrivals up to the outputs. OpenSTA keeps a driver's reduced
+parasitics from its first delay calculation and does not reduce them again
+when ``set_load`` changes the port's load, which makes later loads up to
+17 ps early. The session therefore reads the output nets' parasitics again
+after each load.
+
+The table sessions read the mode's own constraint file on the final
+database, as sign-off does.
 
 ``write_timing_model`` sets every ``set_timing_derate`` aside while it
-writes, so its arcs carry no on-chip variation. Run as the first timing
-search of a session, it also writes clock-to-output arcs 10 to 50 ps
-early at SS. The flow therefore takes only the ports, the input
-capacitances and the output load tables from it. The first session times
-the lane flat with ``6_final.sdc`` and ``6_final.spef``, derates and
-drivers included, and records each port's setup, hold and late and early
-clock-to-output delay and the insertion delay of each tree. The second
-session places the model alone in a wrapper with the netlist's ports,
-measures what the driver adds at each pin, and writes every arc so that
-the wrapper gives the lane's own figure. Each output's load table is
-moved as a whole onto the lane's delay at the specification's load.
+writes, so its arcs carry no on-chip variation, and it counts the clock
+pin's driver into every arc. The flow therefore takes only the ports,
+buses and input capacitances from it, and writes every arc from the lane's
+own tables. ``VDD`` and ``VSS`` are supply pins (``primary_power`` and
+``primary_ground``), and their ``voltage_map`` takes the voltages of that
+corner's kit libraries: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, and
+0 V on ``VSS``. The cell's area is the die's, 24,523.56 um2, read from the
+database. The view is read back in OpenSTA as the session's last step.
+
+The Liberty rules rerun when the content of the final database, its SDC,
+SPEF or netlist, the constraint files or the view scripts changes. The
+views run side by side, ``VIEWS_JOBS`` sessions of one thread at a time
+(3 by default). On the release 1.2 database of run R10 with 3 sessions,
+``make views`` took 533 s while another flow run shared the machine:
+27 s for each corner's index session, 221 to 279 s for each table session
+and 1 s for each view.
 
 The register files have a typical view only. The lane's sign-off derates
 them by 10% at every corner, so every path to or from them, the power and
 the drop are estimates. No arc of the Liberty views passes through a
-register file, but the insertion delays above include the register files'
-clock pins, and the SS and FF views rest on the same typical figures
-inside.
+register file, but the clock tree arcs include the register files' clock
+pins, and the SS and FF views rest on the same typical figures inside.
 
 Views read back
 ---------------
@@ -500,8 +650,9 @@ Views read back
 ``scripts/views_check/run.sh FLOW_FOLDER`` (``make views-check`` for the
 current build) reads each view of a build in a fresh tool session and
 prints what it finds. It fails on any finding, and on a session that
-stops early. It was run on the build folder of run R10, in ``make
-signoff``.
+stops early. The sessions run side by side, ``VIEWS_JOBS`` of one thread
+at a time. The table below is from the release 1.2 database of run R10,
+and the ECO'd lane of release 1.3 reads back the same way.
 
 ============== ==========================================================================
 view           what was read and what it showed (run R10)
@@ -533,53 +684,109 @@ SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``
                clean for all three files. In shift mode ``scan_en`` is timed instead of
                held at 1, so the clocks pass the clock gates and no endpoint is left
                unconstrained.
-Liberty        the three views. ``VDD`` and
-               ``VSS`` are supply pins with the kit's voltages, and the area is the die's.
-               There is an arc at every port but the 36 unused bits that the sign-off
-               configuration lists and ``scan_en`` (held by case analysis). Each view was
-               placed alone in a wrapper with the netlist's ports and the functional
-               constraints, with no derate on its own arcs, and timed port by port as the
-               flat lane is. An arc fails when it is optimistic by more than 1% of its value
-               or 0.5 ps. At each corner the 864 setup, hold and late and early output
-               figures agree with the flat lane within 0.01 ps, and the four clock tree
-               arcs lie within 0.7 ps of the flat insertion delays.
+Liberty        the six views. ``VDD`` and ``VSS`` are supply pins with the kit's voltages,
+               and the area is the die's. There is an arc at every port but the 36 unused
+               bits that the sign-off configuration lists, and in function mode
+               ``scan_en`` (held by case analysis). The points of every table are read
+               from the view itself.
 ============== ==========================================================================
 
-The read-back therefore passes. Fed the Liberty views of release 1.0 next
-to the other views of run R6, the release 1.0 run, it fails at every corner: ``VDD`` and
-``VSS`` are signal pins without a ``voltage_map``, the area is 14,176.0
-um2, and 866 of the 868 figures at SS (all 868 at TT and FF) are
-optimistic by more than the limit, by up to 69.6 ps at SS
-(``m_axis_tkeep[1]``, late). Fed a copy of run R4's LEF with
-``s_axis_tvalid`` moved to the north edge, the check also fails on the
-LEF (the pin on the north edge, and the pin on an abutting edge in all
-eight stacked lanes).
+Each Liberty view is compared with the flat lane at every point of every
+table. The flat lane is timed in a session of its own with that corner's
+libraries and the mode's constraints, each point set by
+``set_input_transition`` at the clock and data pins and ``set_load`` at
+the outputs, and the view is placed alone in a wrapper with the netlist's
+ports, the same constraints and the same settings, with no derate on its
+own arcs. Both sides count the clock uncertainty and the constraints'
+derates. A setup, hold, late delay or late transition fails when the view
+gives less than the flat lane by more than 1% of the flat figure or
+0.5 ps, and an early delay or early transition when it gives more. The
+clock tree arcs are compared in the same way with the flat lane's earliest
+and latest insertion at each clock point.
+
+====== ====== ============ ============ ============================ ============================
+mode   corner table points clock tree   most optimistic, release 1.2 most optimistic, release 1.3
+                           points       (R10) (ps)                   (E5 and E6) (ps)
+====== ====== ============ ============ ============================ ============================
+func   SS     35,280       40           0.000                        0.001
+func   TT     35,280       40           0.000                        0.000
+func   FF     35,280       40           0.001                        0.000
+shift  SS     35,520       40           0.001                        0.001
+shift  TT     35,520       40           0.001                        0.001
+shift  FF     35,520       40           0.001                        0.001
+====== ====== ============ ============ ============================ ============================
+
+Every table point of all six views of both releases therefore agrees with
+the flat lane within 0.01 ps on the optimistic side, and the read-back
+passes on both lanes. Where a view gives more than the flat lane, the
+difference stays under 1 ps (0.914 ps at FF).
+
+The read-back also times both sides with the specification's drivers and
+loads (``set_driving_cell`` and ``set_load`` as the constraints set them)
+and prints that comparison without failing on it, because a timer loads a
+driver with the whole capacitance of the view's pin (see `Port timing`_).
+At the specification's drivers the views are optimistic by up to 5.3 ps
+at SS, 4.1 ps at TT and 3.6 ps at FF, all on the hold of ``scan_in[15]``,
+whose pin wire is the longest (35 of 1,176 points over the limit at SS in
+function mode, 40 of 1,184 in shift mode, 2 to 4 at TT and FF). The output
+delays agree within 1.4 ps there.
+
+The read-back took 722 s on the release 1.2 database of run R10 and 721 s
+on the ECO'd lane, with 3 sessions each while the two ran side by side
+with run E6. Together with ``make views`` it took 21 minutes for one lane.
+
+``make views-check-broken`` feeds the comparison a copy of the views in
+which one point of one table is moved to the optimistic side (the rise
+setup of ``s_axis_tdata[0]`` against ``core_clk``, clock point 2 and
+data point 3, lowered by 20 ps at SS in function mode). It times that
+view in its wrapper, compares it with the flat figures of the last
+``make views-check``, and passes only when the comparison fails on that
+one point:
+
+::
+
+    break: s_axis_tdata[0] rise setup to core_clk at point 2,3 moved from -224.64 to -244.64 ps
+    views: FAIL, liberty func ss table: 1 of 35280 points optimistic against the flat lane
+      by more than 1% or 0.5 ps, worst s_axis_tdata[0] rise setup to core_clk at 2,3 by 20.00 ps
+    views-check-broken: PASS, the check failed on the moved point
 
 What is not signed off
 ----------------------
 
-The lane is signed off. Run R10, a clean checkout of commit 354b26f
-rebuilt with ``make signoff RECORD=1``, ends in SIGNOFF PASS with nothing
-pending, and the project's own checks (floorplan, slices, SLVT share,
-clock report, worst paths, four-state runs, scan shift and the views
-read-back) pass in it. Setup slack is 23.6 ps at SS. Hold slack is 9.7
-ps at FF (39.3 ps at SS, 24.4 ps at TT), which leaves room for the 4 to 6
-ps that flat timing inside the receiver can take from a block's hold.
+Release 1.3 is signed off by run E6, a clean checkout of commit 978d4af
+rebuilt with ``make signoff RECORD=1``: both sign-off configurations end
+in SIGNOFF PASS with nothing pending, and the project's own checks
+(floorplan, slices, SLVT share, clock report, worst paths, four-state
+runs, scan shift and the views read-back) pass on both lanes. Setup slack
+of release 1.3 is 8.7 ps at SS. Hold slack is 3.3 ps at FF (22.0 ps at
+SS, 9.0 ps at TT).
 
 These points are weaker than the checks that passed:
 
-- The DRC deck ran on 52 of the die's 256 windows. Markers in the 19 rules
-  that stock blocks also break (49,421 in run R10) are not judged.
+- Hold at FF is 3.3 ps, on the new scan link from ``u_timing``'s bit-34
+  settings stage to ``u_frame_sync/tilt_data_q[44]``. Flat timing inside
+  a receiver took 4 to 6 ps from a block's hold elsewhere, so time the
+  lane flat before you close hold at the chip level (release 1.2: 9.7 ps).
+- The DRC deck ran on 52 of the die's 256 windows in each sign-off run,
+  and on 52 more of the ECO'd lane with another draw. Markers in the 19
+  rules that stock blocks also break (49,446 on the ECO'd lane) are not
+  judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the RTL with ``scan_en`` at 0 only,
-  and 13 of its 26,749 compare points rest on 20,000 random cycles instead
+  and 15 of its 26,779 compare points rest on 20,000 random cycles instead
   of a proof. The scan path is checked by the scan shift simulation.
-- Sign-off runs one draw of mutants, 30 over all modules and 20 in
-  control logic. In run R10 it catches 96.7% and 90% of them, and three
-  survivors stay listed (*Gossan-DEMOD lane verification*, section
-  "Coverage and mutants"). Other draws were not run on run R10.
-- The Liberty views are exact at the specification's driver and loads
-  only (see `Port timing`_), and they model the functional mode only.
+- Mutants: sign-off runs one draw, 30 over all modules and 20 in control
+  logic, and catches 96.7% and 90% of them on the patched RTL. The draws
+  ``--seed 1`` and ``--seed 2`` caught 93.3% and 75%, and 86.7% and 95%.
+  Their survivors were compared port by port and stay listed with their
+  reasons (*Gossan-DEMOD lane verification*, sections "Release 1.3" and
+  "Survivors").
+- The Liberty views hold every other port at the specification's driver
+  or load, so the coupling of the AXI4-Lite outputs' loads into the read
+  decode (up to 17.4 ps at SS) is not in them, and at the specification's
+  drivers a timer that reads them finds up to 5.3 ps more hold slack on
+  ``scan_in[15]`` than the flat lane (see `Port timing`_). They were read
+  only by OpenSTA.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
   route onto them was not tried.

@@ -1369,7 +1369,7 @@ unit and clock with the nearest name (bit 30 of the same settings stage,
 moves to the nearest leaf buffer of the ``scan_en`` tree (Manhattan
 distance between cell centres). The siblings' leaf would otherwise take
 all ten new settings flops, which legalization spreads over 35 um of the
-east end, and in a trial of run E4's stages its transition at SS reached
+east end, and in run E4 its transition at SS reached
 120.5 ps at the farthest new SE pin, against the tree's target of 120 ps.
 Each of the 11 new flops is within 8 um of its leaf, and no leaf takes
 more than two of them. The stage walks
@@ -1447,7 +1447,7 @@ Scan chains of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 has 8,813 flops: 8,725 on ``core_clk`` in ten chains of 582
-and five of 581, and 88 on ``cfg_clk``. The new flops of run E4 joined
+and five of 581, and 88 on ``cfg_clk``. The new flops of run E6 joined
 these chains, each between the two flops named, and added 146.7 um of
 scan wire in all (Manhattan, between cell centres).
 

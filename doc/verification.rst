@@ -448,21 +448,20 @@ Own checks
   own message. ``make signoff`` does not run it. On run R10's final
   database with the netlist patch of run E4 all five stopped the stage:
 
-  ===================== ===================================================== =====================================================
-  case                  broken input                                          message
-  ===================== ===================================================== =====================================================
-  ``kept_moved``        an end cap placed 7 nm off its site and left movable  ``1 kept cells moved, first
-                                                                              PHY_EDGE_ROW_170_2_east_Right_0``
-  ``gate_unplaced``     two copied inverters that drive only each other       ``u_control/broken_0 is connected to no placed
-                                                                              cell``
-  ``flop_unchained``    the chain report without the ``cfg_clk`` chain        ``new flop u_control/spectrum_invert_q$_SDFFE_PP0P_
-                                                                              is left out of every chain, because its sibling
-                                                                              u_control/s_axil_arready$_SDFF_PP0_ is in no chain``
-  ``pattern_unmatched`` a patch pin on ``u_control/no_such_register``         ``no instance u_control/no_such_register in the
-                                                                              database``
-  ``chain_unbalanced``  20 flops cut out of chain 0, with its report length    ``the core_clk chains hold 571 to 581 flops, more
-                        set to 561                                            than one flop apart``
-  ===================== ===================================================== =====================================================
+  - ``kept_moved``: an end cap placed 7 nm off its site and left
+    movable stops the stage with ``1 kept cells moved, first
+    PHY_EDGE_ROW_170_2_east_Right_0``.
+  - ``gate_unplaced``: two copied inverters that drive only each other
+    stop it with ``u_control/broken_0 is connected to no placed cell``.
+  - ``flop_unchained``: the chain report without the ``cfg_clk`` chain
+    stops it with ``new flop ... is left out of every chain, because its
+    sibling u_control/s_axil_arready$_SDFF_PP0_ is in no chain``.
+  - ``pattern_unmatched``: a patch pin on ``u_control/no_such_register``
+    stops it with ``no instance u_control/no_such_register in the
+    database``.
+  - ``chain_unbalanced``: 20 flops cut out of chain 0, with its report
+    length set to 561, stop it with ``the core_clk chains hold 571 to 581
+    flops, more than one flop apart``.
 
 - ``scripts/worst_paths``: the five worst setup paths at SS and hold paths
   at FF in function mode on the final layout, with start and end, logic
@@ -470,13 +469,22 @@ Own checks
   (``make worst-paths``, in ``make signoff``). It fails when the SPEF
   reads with a warning, since the file then belongs to another layout.
 - ``scripts/views_check``: reads every hand-off view back in fresh
-  sessions (``make views-check``, in ``make signoff``). On run R10 the LEF,
-  GDS, netlist, SPEF and SDC read back clean, four stacked LEFs abut with
-  their supply pins in line, ``check_setup`` is clean in both modes, and
-  every Liberty arc at SS, TT and FF agrees with the flat lane within
-  0.01 ps.
-  A LEF with ``s_axis_tvalid`` moved to the north edge made it fail on
-  nine LEF findings, and the Liberty views of release 1.0 made it fail at
-  every corner (see *Gossan-DEMOD lane integration notes*, Views read
-  back).
+  sessions (``make views-check``, in ``make signoff``). The LEF, GDS,
+  netlist, SPEF and SDC read back clean, four stacked LEFs abut with their
+  supply pins in line, and ``check_setup`` is clean in both modes. Every
+  point of every table of the six Liberty views (function and scan shift
+  at SS, TT and FF) is compared with the flat lane timed at that point in
+  a session of its own, and an arc fails when the view is optimistic by
+  more than 1% or 0.5 ps. On release 1.2's database of run R10 and on the
+  ECO'd lane of run E5, every point agreed within 0.01 ps on the
+  optimistic side (*Gossan-DEMOD lane integration notes*, Views read back).
+  At the specification's drivers the comparison is printed without
+  failing, and shows the views optimistic by up to 5.3 ps on the hold of
+  ``scan_in[15]``, because a timer loads the driver with the whole pin
+  capacitance. ``make views-check-broken`` moves one table point of one
+  view by 20 ps to the optimistic side and passes only when the check
+  fails on that point, which it did on run R10's views. A LEF with
+  ``s_axis_tvalid`` moved to the north edge made the check fail on nine
+  LEF findings, and the Liberty views of release 1.0 made it fail at
+  every corner.
 - ``python3 tests/test_model.py``: the model's own tests (24).

@@ -177,3 +177,33 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's (49,446 stock markers)
      - 100,650 (19.9% SLVT); 286 added, 73 removed, 0 moved
      - 13,026 (sign-off cell area)
+   * - E4
+     - `Release 1.3 closed <e4_e6_release_1_3_signoff.rst>`_ (balanced chains)
+     - 481c253 in a clone, ECO stages and ``make eco-checks`` on R10's release database: chains of 581 to 582 flops; SIGNOFF FAIL on drc and lvs (E3's GDS kept by the ECO's make rules), clock report FAIL on ``scan_en`` transition (120.5 ps at SS, target 120)
+     - +3.3 (sign-off)
+     - 0.0
+     - +3.1 FF (sign-off)
+     - 0
+     - not judged (stale GDS)
+     - 100,663 (19.9% SLVT); 290 added, 73 removed, 0 moved
+     - 13,026 (sign-off cell area)
+   * - E5
+     - `Release 1.3 closed <e4_e6_release_1_3_signoff.rst>`_ (scan enable from the nearest leaf)
+     - 978d4af in a clone, ECO stages, sign-off and ``make eco-checks`` on R10's release database: SIGNOFF PASS (30 checks), every project check passes
+     - +8.7 (sign-off)
+     - 0.0
+     - +3.3 FF (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's (49,446 stock markers)
+     - 100,664 (19.9% SLVT); 291 added, 73 removed, 0 moved
+     - 13,026 (sign-off cell area)
+   * - E6
+     - `Release 1.3 closed <e4_e6_release_1_3_signoff.rst>`_ (clean checkout)
+     - 978d4af, clean clone, ``make signoff RECORD=1 NUM_CORES=8``: release 1.2 rebuilt byte for byte as R10 and SIGNOFF PASS (28 checks); ECO'd lane byte for byte as E5, SIGNOFF PASS (29 checks); every project check passes on both lanes; 199 minutes
+     - +8.7 (sign-off)
+     - 0.0
+     - +3.3 FF (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's
+     - 100,664 (19.9% SLVT); 291 added, 73 removed, 0 moved
+     - 13,026 (sign-off cell area)

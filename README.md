@@ -9,58 +9,59 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![ECO'd lane of release 1.3, run E3, with the ECO's 264 cells in red](runs/e3_eco_layout.png)
+![ECO'd lane of release 1.3, run E6, with the ECO's cells in red](runs/e6_eco_layout.png)
 
 This is **release 1.3** of the lane: release 1.2's routed lane with a
 spectrum inversion setting (SPECTRUM_INVERT, register 0x30), made as an
 ECO on release 1.2's final database. Release 1.2 (commit 354b26f, run R10)
-is its start and stays signed off: its RTL, bench and flow scripts are
-unchanged, and `make signoff` still rebuilds it and signs it off with
-`signoff/demod_lane.toml`. The ECO is the scripted stages in `eco/` on
-that database, with its own sign-off configuration,
-`signoff/demod_lane_invert.toml`. Run E3 ends in SIGNOFF PASS on that
-configuration (29 checks, the frozen start and the ECO's goals among
-them), and release 1.2 passes again on its own (run E2). One project
-check misses on the ECO'd lane: `make check-floorplan` finds the
-`core_clk` scan chains unequal (581 to 588 flops), which stands in
-`signoff/pending`. Release 1.3 is
-therefore **not yet signed off** as a whole, and no single clean-checkout
-run has built both releases (see Open items).
+is its start: its RTL, bench and flow scripts are unchanged, and `make
+signoff` rebuilds it and signs it off with `signoff/demod_lane.toml`. The
+ECO is the scripted stages in `eco/` on that database, with its own
+sign-off configuration, `signoff/demod_lane_invert.toml`.
 
-The figures below come from run E3 (`runs/e2_e3_release_1_3.rst`) unless
-a row names another run. E3 ran the ECO's stages and sign-off on commit
-6daac11, from release 1.2's database of run R10, which a clean clone of
-commit 354b26f built with the same release sources.
+Release 1.3 is **signed off by run E6**: one clean-checkout run of `make
+signoff RECORD=1 NUM_CORES=8` on commit 978d4af, with the specification's
+limits beside it. It rebuilt release 1.2 from its sources (byte for byte
+run R10's database), applied the ECO, and ended in SIGNOFF PASS on both
+configurations with every project check passing on both lanes and
+nothing in `signoff/pending`. The run took 199 minutes and exited 0. The Liberty writer and its
+read-back were replaced after E6 started (commit e27fefb, tables in both
+modes): their views and read-back were run on release 1.2's database of
+run R10 and on the ECO'd lane of run E5, which are byte for byte E6's
+databases, and passed.
+
+The figures below come from run E6 (`runs/e4_e6_release_1_3_signoff.rst`)
+unless a row names another run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | E3, bench `test=workload` | met |
-| function | bit-exact to the model | every bench run passes on the patched RTL and on the synthesized and final netlists; final netlist proved equal to the patched synthesis, and to the patched RTL but 14 of 26,779 points on random cycles | E3 | met |
-| coverage | 90% lines and branches | 100% of lines and branches of the patched RTL | E3 | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seed 1: 93.3%, 75% | E3; seed 1 on commit c97bd46 | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +12.4 ps (function, release 1.2: +23.6), +5,194.4 ps (scan shift) | E3 | met |
-| hold at SS, TT and FF | slack >= 0 | +10.6 ps at FF (release 1.2: +9.7), +21.4 ps at TT, +38.5 ps at SS | E3 | met |
-| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | worst port register 27.6 ps from the mean arrival on core_clk (limit 45.45 ps) | E3 | met |
-| `scan_en` tree in scan shift | tree targets of the specification (Floorplan and clocking, Scan enable) | insertion 262.2 to 377.3 ps at SS (at least 170, at most 1,000), 168.5 ps earliest at FF (at least 130), transition 111.6 ps (at most 120) | E3 (`make clock-report`) | met |
-| clock slew at register pins | 60 ps at TT | 32.1 ps | E3 | met |
-| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 75.6 ps at SS, 70.1 at TT, 68.4 at FF | E3 (`make clock-report`) | met |
-| crossing offset | within +/-15 ps (specification, Floorplan and clocking) | -1.6 ps at SS, +2.2 at TT, +3.5 at FF after the ECO's trim (+13.2, +10.4, +7.0 before it; release 1.2: +12.6, +10.0, +6.7) | E3 (`make clock-report`) | met |
-| ECO: cells added, removed, moved | at most 300, at most 73, none (specification, Release 1.3 ECO) | 286, 73, 0 (4 delay buffers changed flavour by the trim) | E3 (sign-off `frozen`) | met |
-| ECO: nets rerouted | at most 600 (specification, Release 1.3 ECO) | 574 | E3 (sign-off `frozen`) | met |
-| ECO: frozen start | ports, pins, pin order, outline and placement of release 1.2 kept | frozen check passes with the 73 removed cells excepted | E3 | met |
-| Liberty views | optimistic on no arc by more than 1% or 0.5 ps | every arc of the three views of the ECO'd lane within 0.01 ps of the flat lane; clock tree arcs within 0.2 ps | E3 (`make views-check`) | met |
-| static IR drop | 2% per rail | 1.27% VDD, 1.28% VSS | E3 | met |
-| DRC | no class of error beyond a stock block's | none on the 52 windows drawn | E3 | met |
-| LVS | pins and ports on their nets | 7 of 7 items pass | E3 | met |
-| layers | signals M1 to M7, M8 and M9 power | routing check passes | E3 | met |
-| power | estimate at TT | 92.20 mW on the workload run (release 1.2: 92.09) | E3 | reported |
-| SLVT share | at most 28% of cells | 19.93% | E3 (`make check-vt`) | met |
-| cells | about 92,000 synthesized and 100,000 routed planned, 100,000 synthesized ceiling | 91,953 synthesized (sign-off counts 91,949), 100,650 routed | E3 | met |
-| starting utilization | 54% | 54.14% at the floorplan of release 1.2 | R10 | met |
-| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | E3 | met |
-| scan chains | equal lengths (specification, Scan chains) | 581 to 588 flops on `core_clk`: the ECO put its new flops into two chains | E3 (`make check-floorplan` on the final database) | not met |
-| no unknown control output after reset | four-state simulation | passes on the patched RTL, its synthesized netlist and the ECO's final netlist | E3 | met |
-| CI time | aim of 20 minutes | 976 s (16.3 minutes) on a clean clone of commit 3e641b5 with an empty HOME, the patched bench and its mutants included | CI run of 3e641b5 | met |
+| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | E6, bench `test=workload` | met |
+| function | bit-exact to the model | every bench run passes on the patched RTL and on the synthesized and final netlists; final netlist proved equal to the patched synthesis, and to the patched RTL but 15 of 26,779 points on random cycles | E6 | met |
+| coverage | 90% lines and branches | 100% of lines and branches of the patched RTL | E6 | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seed 1: 93.3%, 75%; seed 2: 86.7%, 95% | E6; seeds 1 and 2 on the patched RTL of commits c97bd46 and 481c253 | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +8.7 ps (function; release 1.2: +23.6), +5,190.7 ps (scan shift) | E6 | met |
+| hold at SS, TT and FF | slack >= 0 | +3.3 ps at FF (release 1.2: +9.7), +9.0 ps at TT, +22.0 ps at SS | E6 | met |
+| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | port registers within 9.2 ps on `core_clk` (limit 45 ps) and 2.5 ps on `cfg_clk` | E6 (`make clock-report`) | met |
+| `scan_en` tree in scan shift | tree targets of the specification (Floorplan and clocking, Scan enable) | insertion 261.4 to 376.5 ps at SS (at least 170, at most 1,000), 168.0 ps earliest at FF (at least 130), transition 109.1 ps (at most 120) | E6 (`make clock-report`) | met |
+| clock slew at register pins | 60 ps at TT | 32.1 ps | E6 | met |
+| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 75.6 ps at SS, 70.1 at TT | E6 (`make clock-report`) | met |
+| crossing offset | within +/-15 ps (specification, Floorplan and clocking) | -0.8 ps at SS, +2.8 at TT, +4.0 at FF after the ECO's trim (+14.0, +11.1, +7.5 before it) | E6 (`make clock-report`) | met |
+| scan chains | equal lengths (specification, Scan chains) | `core_clk` chains of 582 and 581 flops, `cfg_clk` chain of 88; every chain's ends kept | E6 (`make check-floorplan` on the ECO's final database) | met |
+| ECO: cells added, removed, moved | at most 300, at most 73, none (specification, Release 1.3 ECO) | 291, 73, 0 (4 delay buffers changed flavour by the trim) | E6 (sign-off `frozen`) | met |
+| ECO: nets rerouted | at most 600 (specification, Release 1.3 ECO) | 587 | E6 (sign-off `frozen`) | met |
+| ECO: frozen start | ports, pins, pin order, outline and placement of release 1.2 kept | frozen check passes with the 73 removed cells excepted | E6 | met |
+| Liberty views | optimistic at no table point by more than 1% or 0.5 ps | every point of the six views (function and scan shift, SS, TT, FF) within 0.01 ps of the flat lane, both releases | R10 and E5 databases with commit e27fefb (`make views-check`) | met |
+| static IR drop | 2% per rail | 1.27% VDD, 1.28% VSS | E6 | met |
+| DRC | no class of error beyond a stock block's | none on the 52 windows of each sign-off run, nor on 52 other windows of the ECO'd lane drawn with `--seed 3` | E6 | met |
+| LVS | pins and ports on their nets | 7 of 7 items pass | E6 | met |
+| layers | signals M1 to M7, M8 and M9 power | routing check passes | E6 | met |
+| power | estimate at TT | 92.20 mW on the workload run (release 1.2: 92.09) | E6 | reported |
+| SLVT share | at most 28% of cells | 19.93% | E6 (`make check-vt`) | met |
+| cells | about 92,000 synthesized and 100,000 routed planned, 100,000 synthesized ceiling | 91,953 synthesized (sign-off counts 91,949), 100,664 routed | E6 | met |
+| starting utilization | 54% | 54.14% at the floorplan of release 1.2 | E6 | met |
+| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | E6 | met |
+| no unknown control output after reset | four-state simulation | passes on the patched RTL, its synthesized netlist and the ECO's final netlist | E6 | met |
+| CI time | aim of 20 minutes | 927 s (15.5 minutes) on a clean clone of commit e27fefb with an empty HOME, the patched bench and its mutants included, beside run E6 | CI run of e27fefb | met |
 
 ## Release 1.3
 
@@ -79,11 +80,20 @@ commit 354b26f built with the same release sources.
   (43; 645 restructured cones proved equal by z3). The functional stage
   adds 11 scan flops and 253 gates to the routed lane near their drivers
   and loads, removes 73 cells that then drive nothing (the 43 unread
-  settings inverters of release 1.2 among them), stitches each new flop
-  into its sibling's chain and routes incrementally. The release's repair
-  stage follows, then a trim of the crossing offset on the routed,
-  extracted lane at SS, TT and FF by delay buffer flavour (design review
-  R37), then the release's final stage.
+  settings inverters of release 1.2 among them), joins each new flop to
+  the shortest chain of its clock at the link nearest it, takes its scan
+  enable from the nearest leaf of the `scan_en` tree, and routes
+  incrementally. The release's repair stage follows, then a trim of the
+  crossing offset on the routed, extracted lane at SS, TT and FF by delay
+  buffer flavour (design review R37), then the release's final stage.
+  `make eco-broken` feeds the functional stage five broken inputs and
+  sees it stop on each.
+- The Liberty views of both releases are tables: setup and hold by clock
+  and data transition, output delay and transition by clock transition
+  and load, over ranges derived from the kit's buffers, and scan shift
+  views beside the function views (*Gossan-DEMOD lane integration notes*,
+  Port timing and Views). `make views-check` compares every table point
+  with the flat lane.
 - The bench gains the invert tests and a clipped input, in eleven runs
   (`+test` takes a list). CI also runs the patched bench and mutants.
 - The ECO was reviewed against the requirements (design review R42 to
@@ -139,7 +149,8 @@ in `build/eco/flow/` (release 1.2's are in `build/flow/`):
 |---|---|---|
 | GDS | `6_final.gds` | `make eco` |
 | LEF abstract | `6_final.lef` | `make eco-views` |
-| Liberty at SS, TT, FF | `demod_lane_ss.lib`, `demod_lane_tt.lib`, `demod_lane_ff.lib` | `make eco-views` |
+| Liberty at SS, TT, FF, function mode | `demod_lane_ss.lib`, `demod_lane_tt.lib`, `demod_lane_ff.lib` | `make eco-views` |
+| Liberty at SS, TT, FF, scan shift | `demod_lane_shift_ss.lib`, `demod_lane_shift_tt.lib`, `demod_lane_shift_ff.lib` | `make eco-views` |
 | netlist | `6_final.v` | `make eco-views` |
 | SPEF | `6_final.spef` | `make eco-views` |
 | SDC | `6_final.sdc` (functional mode as read), `flow/sdc/func.sdc` and `flow/sdc/shift.sdc` | `make eco-views` |
@@ -179,8 +190,10 @@ bench), `make eco` (the ECO'd lane to GDS), `make eco-views`, `make
 eco-checks`, `make views-check` (read
 every view back), `make worst-paths`, `make check-broken` and `make
 check-broken-final` (feed each project check a broken input and expect
-it to fail), and `make eco-broken` (feed the ECO's functional stage five
-broken inputs and expect it to stop). The vectors are
+it to fail), `make eco-broken` (feed the ECO's functional stage five
+broken inputs and expect it to stop) and `make views-check-broken` (move
+one table point of a view and expect the read-back to fail on it). The
+vectors are
 regenerated with `python3 tests/gen_cases.py`.
 
 ## Tools
@@ -206,44 +219,43 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- No single clean-checkout run of `make signoff` has built both releases
-  yet. Release 1.2 was built and signed off from a clean clone in run R10,
-  and the ECO's runs E2 and E3 started from that database, which the same
-  release sources rebuild; the combined run takes about four hours.
-- The scan chains of release 1.3 are not of equal length: the ECO stitched
-  each new flop ahead of the register that it was placed beside, and all
-  ten new `core_clk` flops sit at the east end in the bands of chains 9
-  and 10 (588 and 584 flops against 581). `make check-floorplan` on the
-  ECO's final database fails on this, while the scan shift simulation
-  passes through every chain. The fix is to join each new flop to the
-  shortest chain among the registers near it (design review R44).
-- Hold at FF is +10.6 ps on one path, from `scan_in[15]` at the west
-  edge to an SI pin of `u_control` at the east end, whose capture clock
-  carries the 50 ps late arrival of `cfg_clk`. Flat timing in a receiver
-  can take some picoseconds of that.
-- The `scan_en` tree's worst transition is 111.6 ps at SS against its
-  120 ps target, at the SE pin of a new flop of the ECO (109.1 ps in
-  release 1.2).
+- Hold at FF is +3.3 ps, on the new scan link from `u_timing`'s bit-34
+  settings stage to `u_frame_sync/tilt_data_q[44]`, where the repair
+  stage stopped after its hold buffers. Flat timing in a receiver can
+  take 4 to 6 ps of a block's hold, so release 1.2's margin (+9.7 ps on
+  `scan_in[15]`) is not kept. A hold margin in the ECO's repair would
+  restore it.
+- The worst setup path (+8.7 ps at SS) is the copied read decode of
+  `u_control`, from `s_axil_araddr[5]` to `s_axil_rdata[0]`: 15 levels
+  of mostly RVT gates as the patched synthesis mapped them, within 12 um
+  of the east edge. The repair stage leaves positive slack as it finds
+  it; a move of those gates to a faster flavour of the same footprint
+  would recover it (run record E4 to E6).
 - The select of the 40 conjugation muxes comes from the settings stage of
   `u_sample_delay`, which release 1.2 placed with the other settings
   stages at the east end, so it crosses 265 um through five repeaters.
   It meets timing, but a stage near the sample delay would be shorter.
-- The Liberty views are exact at the specification's driver and loads.
-  With another driver the setup and hold arcs do not follow the input
-  slew, and the output load tables carry no derate. They were read only
-  by OpenSTA, and they hold the function mode only.
+- The Liberty views hold every other port at the specification's driver
+  or load. A few gates of the read decode also read AXI4-Lite output
+  port nets, so with those outputs loaded far above 8 fF flat timing of
+  the lane gives up to 17.4 ps more setup on slow AXI4-Lite inputs than
+  the views. At the specification's drivers a timer that reads the views
+  finds up to 5.3 ps more hold slack on `scan_in[15]` than flat timing,
+  because it loads the driver with the whole pin capacitance. The views
+  were read only by OpenSTA.
 - Mutant survivors stay listed with their reasons in
-  *Gossan-DEMOD lane verification*, argued from the RTL, not proved.
+  *Gossan-DEMOD lane verification*, compared port by port and argued
+  from the RTL, not proved.
 - The DRC deck is judged on sampled windows. Markers in the rules that
-  stock blocks also break (49,447 in E2) are not judged.
+  stock blocks also break (49,446 on the ECO'd lane) are not judged.
 - The 8PSK power terms round to zero for inputs 9 dB below nominal, so the
   input level range is stated in the specification (design review R23).
 - The register files' power is 6.06 mW each in their Liberty on the
   workload run; sign-off adds the specification's 3 mW each for the drop
   analysis, so power and drop are estimates.
-- The integration notes give release 1.2's figures of run R10 and list
-  what release 1.3 changes; they were not rewritten from run E3 in full.
 
 Closed by release 1.3: the crossing offset trim on the routed lane at
-all three corners (design review R37), and the 43 inverters that drove
-nothing.
+all three corners (design review R37), the 43 inverters that drove
+nothing, the balance of the scan chains (design review R44), the
+Liberty views' tables and scan shift views, and one clean-checkout run
+that builds and signs off both releases.
