@@ -61,7 +61,7 @@ unless a row names another run.
 | starting utilization | 54% | 54.14% at the floorplan of release 1.2 | E6 | met |
 | outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | E6 | met |
 | no unknown control output after reset | four-state simulation | passes on the patched RTL, its synthesized netlist and the ECO's final netlist | E6 | met |
-| CI time | aim of 20 minutes | 927 s (15.5 minutes) on a clean clone of commit e27fefb with an empty HOME, the patched bench and its mutants included, beside run E6 | CI run of e27fefb | met |
+| CI time | aim of 20 minutes | 921 s (15.4 minutes) on a clean clone of commit 0b3e057 with an empty HOME, the patched bench and its mutants included (927 s on e27fefb beside run E6) | CI runs of 0b3e057 and e27fefb | met |
 
 ## Release 1.3
 
