@@ -46,10 +46,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+17",
       "+test=axil",
       "+test=R1 +seed=3",
-      "+test=R5",
+      "+test=R5,R7,R11",
       "+test=R6 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=R7",
-      "+test=R11",
+      "+test=invert_qpsk,invert_psk8,invert_running,invert_reset,invert_register,invert_saturate",
       "+test=workload"
     ]
   },

@@ -74,20 +74,20 @@ module demod_lane #(
   logic        en_farrow;
   logic        en_strobe;
   logic        en_sample_delay;
-  logic [33:0] settings_core;
-  logic [33:0] settings_output;
-  logic [33:0] settings_frame_sync;
-  logic [33:0] settings_derotator;
-  logic [33:0] settings_symbol_delay;
-  logic [33:0] settings_phase;
-  logic [33:0] settings_farrow;
-  logic [33:0] settings_strobe;
-  logic [33:0] settings_sample_delay;
+  logic [34:0] settings_core;
+  logic [34:0] settings_output;
+  logic [34:0] settings_frame_sync;
+  logic [34:0] settings_derotator;
+  logic [34:0] settings_symbol_delay;
+  logic [34:0] settings_phase;
+  logic [34:0] settings_farrow;
+  logic [34:0] settings_strobe;
+  logic [34:0] settings_sample_delay;
 
   // The chain ends at the west edge, and the derotator takes its valid from the estimate stream.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        en_timing;
-  logic [33:0] settings_timing;
+  logic [34:0] settings_timing;
   logic        symbol_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -30,7 +30,7 @@ module u_control (
   input  logic        scan_en,
   input  logic        rst_in,
   output logic        en_out,
-  output logic [33:0] settings_out,
+  output logic [34:0] settings_out,
 
   input  logic        ev_forward_slip,
   input  logic        ev_backward_slip,
@@ -56,6 +56,7 @@ module u_control (
   localparam logic [5:0] WORD_EMPTY_DROPS      = 6'h09;
   localparam logic [5:0] WORD_FULL_DROPS       = 6'h0A;
   localparam logic [5:0] WORD_MARKERS          = 6'h0B;
+  localparam logic [5:0] WORD_SPECTRUM_INVERT  = 6'h0C;
 
   localparam logic [4:0] STATUS_RESET = 5'b010_0_0;
 
@@ -77,6 +78,7 @@ module u_control (
   logic [5:0]  threshold_q;
   logic [15:0] frame_length_q;
   logic [3:0]  lock_misses_q;
+  logic        spectrum_invert_q;
 
   logic [4:0]  status_q;
   logic [15:0] forward_slips_q;
@@ -162,6 +164,7 @@ module u_control (
       WORD_MARKER_THRESHOLD: old_value = {10'd0, threshold_q};
       WORD_FRAME_LENGTH:     old_value = frame_length_q;
       WORD_LOCK_MISSES:      old_value = {12'd0, lock_misses_q};
+      WORD_SPECTRUM_INVERT:  old_value = {15'd0, spectrum_invert_q};
       default:               old_value = 16'd0;
     endcase
   end
@@ -213,6 +216,7 @@ module u_control (
       threshold_q    <= 6'd28;
       frame_length_q <= 16'd1024;
       lock_misses_q  <= 4'd3;
+      spectrum_invert_q <= 1'b0;
     end else if (write_now & write_aligned_q) begin
       case (write_word_q)
         WORD_CTRL:             enable_q       <= merged[0];
@@ -221,6 +225,7 @@ module u_control (
         WORD_MARKER_THRESHOLD: threshold_q    <= threshold_clamped;
         WORD_FRAME_LENGTH:     frame_length_q <= frame_length_clamped;
         WORD_LOCK_MISSES:      lock_misses_q  <= lock_misses_clamped;
+        WORD_SPECTRUM_INVERT:  spectrum_invert_q <= merged[0];
         default:               ;
       endcase
     end
@@ -231,7 +236,7 @@ module u_control (
     if (cfg_reset_q) begin
       bresp_q <= RESP_OKAY;
     end else if (write_now) begin
-      bresp_q <= (write_aligned_q & (write_word_q <= WORD_MARKERS)) ? RESP_OKAY : RESP_SLVERR;
+      bresp_q <= (write_aligned_q & (write_word_q <= WORD_SPECTRUM_INVERT)) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
@@ -256,7 +261,7 @@ module u_control (
   assign read_take   = s_axil_arvalid & arready_q;
   assign rvalid_next = read_take | (rvalid_q & ~s_axil_rready);
   assign read_word   = s_axil_araddr[7:2];
-  assign read_mapped = (s_axil_araddr[1:0] == 2'b00) & (read_word <= WORD_MARKERS);
+  assign read_mapped = (s_axil_araddr[1:0] == 2'b00) & (read_word <= WORD_SPECTRUM_INVERT);
 
   // Select the register being read
   always_comb begin
@@ -273,6 +278,7 @@ module u_control (
       WORD_EMPTY_DROPS:      read_value = {16'd0, empty_drops_q};
       WORD_FULL_DROPS:       read_value = {16'd0, full_drops_q};
       WORD_MARKERS:          read_value = {16'd0, markers_q};
+      WORD_SPECTRUM_INVERT:  read_value = {31'd0, spectrum_invert_q};
       default:               read_value = 32'd0;
     endcase
   end
@@ -307,8 +313,8 @@ module u_control (
 
   logic        core_reset;
   logic        lane_en_core;
-  logic [33:0] settings_core;
-  logic [33:0] settings_request;
+  logic [34:0] settings_core;
+  logic [34:0] settings_request;
   logic        gclk;
   logic        clear;
   logic        run;
@@ -316,7 +322,7 @@ module u_control (
   // Hold the settings while the lane runs, so every unit sees the values copied at its start.
   assign settings_request = lane_en_core
                           ? settings_core
-                          : {lock_misses_q, frame_length_q, threshold_q, window_q, psk8_q};
+                          : {spectrum_invert_q, lock_misses_q, frame_length_q, threshold_q, window_q, psk8_q};
 
   // Drop the enable during a core reset, so the end of the reset starts the lane from this end.
   unit_control u_unit_control (

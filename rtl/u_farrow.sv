@@ -6,8 +6,8 @@ module u_farrow (
   output logic         rst_out,
   input  logic         en_in,
   output logic         en_out,
-  input  logic [33:0]  settings_in,
-  output logic [33:0]  settings_out,
+  input  logic [34:0]  settings_in,
+  output logic [34:0]  settings_out,
 
   // interpolation windows from the strobe control
   input  logic         fx_valid,

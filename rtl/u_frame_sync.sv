@@ -6,8 +6,8 @@ module u_frame_sync (
   output logic        rst_out,
   input  logic        en_in,
   output logic        en_out,
-  input  logic [33:0] settings_in,
-  output logic [33:0] settings_out,
+  input  logic [34:0] settings_in,
+  output logic [34:0] settings_out,
 
   input  logic        dr_valid,
   input  logic [47:0] dr_data,

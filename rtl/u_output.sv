@@ -6,8 +6,8 @@ module u_output (
   output logic        rst_out,
   input  logic        en_in,
   output logic        en_out,
-  input  logic [33:0] settings_in,
-  output logic [33:0] settings_out,
+  input  logic [34:0] settings_in,
+  output logic [34:0] settings_out,
 
   input  logic        fs_valid,
   input  logic [47:0] fs_data,

@@ -8,8 +8,8 @@ module u_phase #(
   output logic        rst_out,
   input  logic        en_in,
   output logic        en_out,
-  input  logic [33:0] settings_in,
-  output logic [33:0] settings_out,
+  input  logic [34:0] settings_in,
+  output logic [34:0] settings_out,
 
   // realigned symbol pairs
   input  logic        sym_valid,

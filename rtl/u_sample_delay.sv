@@ -6,8 +6,8 @@ module u_sample_delay (
   output logic        rst_out,
   input  logic        en_in,
   output logic        en_out,
-  input  logic [33:0] settings_in,
-  output logic [33:0] settings_out,
+  input  logic [34:0] settings_in,
+  output logic [34:0] settings_out,
 
   // accepted words from the timing estimator
   input  logic        in_valid,
@@ -34,9 +34,11 @@ module u_sample_delay (
   logic        out_valid_q;
   logic [39:0] even_data;
   logic [39:0] odd_data;
+  logic        invert;
+  logic [79:0] conjugated;
 
   unit_control #(
-    .SETTINGS_WIDTH (34)
+    .SETTINGS_WIDTH (35)
   ) u_unit_control (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -59,8 +61,25 @@ module u_sample_delay (
       in_valid_q <= in_valid & run;
   end
 
+  // Conjugate each sample when the spectrum is inverted
+  // Negating -512 overflows 10 bits, so it saturates to +511.
+  assign invert = settings_out[34];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      conjugated[20*k +: 10] = in_data[20*k +: 10];
+      if (!invert) begin
+        conjugated[20*k+10 +: 10] = in_data[20*k+10 +: 10];
+      end else if (in_data[20*k+10 +: 10] == 10'h200) begin
+        conjugated[20*k+10 +: 10] = 10'h1FF;
+      end else begin
+        conjugated[20*k+10 +: 10] = -in_data[20*k+10 +: 10];
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    in_data_q <= in_data;
+    in_data_q <= conjugated;
   end
 
   // Advance the write pointer on every written word

@@ -6,8 +6,8 @@ module u_strobe (
   output logic         rst_out,
   input  logic         en_in,
   output logic         en_out,
-  input  logic [33:0]  settings_in,
-  output logic [33:0]  settings_out,
+  input  logic [34:0]  settings_in,
+  output logic [34:0]  settings_out,
 
   // delayed words
   input  logic         word_valid,
@@ -90,7 +90,7 @@ module u_strobe (
   logic               full_drop_q;
 
   unit_control #(
-    .SETTINGS_WIDTH (34)
+    .SETTINGS_WIDTH (35)
   ) u_unit_control (
     .clk          (clk),
     .scan_en      (scan_en),

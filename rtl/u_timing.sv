@@ -6,8 +6,8 @@ module u_timing (
   output logic        rst_out,
   input  logic        en_in,
   output logic        en_out,
-  input  logic [33:0] settings_in,
-  output logic [33:0] settings_out,
+  input  logic [34:0] settings_in,
+  output logic [34:0] settings_out,
 
   // sample input
   input  logic [79:0] s_axis_tdata,
@@ -123,7 +123,7 @@ module u_timing (
   endfunction
 
   unit_control #(
-    .SETTINGS_WIDTH (34)
+    .SETTINGS_WIDTH (35)
   ) u_unit_control (
     .clk          (clk),
     .scan_en      (scan_en),

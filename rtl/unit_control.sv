@@ -1,6 +1,6 @@
 // Per-unit reset, enable and clock gate
 module unit_control #(
-  parameter int SETTINGS_WIDTH = 34
+  parameter int SETTINGS_WIDTH = 35
 ) (
   input  logic                      clk,
   input  logic                      scan_en,

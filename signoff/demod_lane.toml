@@ -1,4 +1,4 @@
-# Gossan-DEMOD lane sign-off
+# Gossan-DEMOD lane sign-off, release 2.0
 include = "signoff/demod_lane.limits.toml"
 design = "design.json"
 
@@ -15,7 +15,7 @@ related_clocks = [["cfg_clk", "core_clk"]]
 # Each is a single-cycle synchronous path, timed across the 0 to 50 ps cfg_clk arrival window.
 [[crossing]]
 scheme = "other"
-from = ["u_control.frame_length_q", "u_control.lock_misses_q", "u_control.psk8_q", "u_control.threshold_q", "u_control.window_q"]
+from = ["u_control.frame_length_q", "u_control.lock_misses_q", "u_control.psk8_q", "u_control.spectrum_invert_q", "u_control.threshold_q", "u_control.window_q"]
 to = ["u_control.u_unit_control.settings_out"]
 reason = "settings copied into core_clk from cfg_clk, which is core_clk divided by two; a synchronous path timed in both directions"
 
@@ -82,3 +82,15 @@ to_ns = "window_end_ns"
 synth = "$build/orfs/results/asap7/demod_lane/base/1_2_yosys.v"
 odb = "$build/flow/6_final.odb"
 gds = "$build/flow/6_final.gds"
+
+# Drop-in for release 1.3
+# The die, ports and pin shapes of release 1.3's final database are kept in a DEF of their own.
+[frozen]
+start = "signoff/release_1_3_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.3 in every lane position, so its outline, ports and pins must be the same"
+
+# Power on the workload, 10% below release 1.3's 92.20 mW of run E6
+[[goal]]
+figure = "power_mw"
+max = 83.0
