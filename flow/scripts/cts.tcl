@@ -64,9 +64,23 @@ puts "crossing: [llength $cfg_crossing] cfg_clk registers, [llength $core_crossi
 # Take the register files off the clock
 # The builder would give them a macro tree of their own, clocked well ahead of the flops beside
 # them. Each is hung on the register tree once it is built.
+# A register file whose two clock pins each have a clock gate of its own is left as it is. Its
+# gates are sinks of the register tree like any other gate, so the builder makes no macro tree.
+proc gated_pin {inst pin} {
+  foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set register_files {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  if {[gated_pin $inst rclk] && [gated_pin $inst wclk]} {
+    puts "clock: [$inst getName] hangs on its own clock gates"
+    continue
+  }
   set net [[$inst findITerm rclk] getNet]
   if {[[$inst findITerm wclk] getNet] ne $net} {
     error "[$inst getName] has its two clock pins on different nets"
@@ -93,7 +107,12 @@ puts "clock: [expr {[llength $register_files] / 2}] register files taken off the
 # sinks give the ungated tree, whose registers spread over the whole die, enough leaves for a
 # second tree level. With the builder's own sizes one buffer drove 17 leaf buffers over 100 um,
 # and their inputs saw 184 ps at the slow corner.
+#
+# Leaf buffers are BUFx6f. A leaf drives at most 10 clock pins within 25 um, about 12 fF, which
+# BUFx6f drives at 36 ps at the typical corner, and in run E6 the BUFx12 leaves took 2.7 mW of the
+# 92.2 mW more than BUFx6f would have (see the specification, Power).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 -balance_levels \
   -repair_clock_nets -apply_ndr none
 
@@ -156,6 +175,8 @@ puts "clock: $moved registers moved off the upper tree"
 # Each gets a buffer of its own beside its clock pins, driven from the net above the nearest leaf
 # buffer of the flops that shared its clock. It is then clocked level with those flops, and its
 # pins are not left at the end of a long leaf net, which broke the clock slew limit.
+# Its two clock pins load it with 50 fF, so it is a BUFx12, not a leaf's BUFx6f.
+set regfile_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach {inst flops} $register_files {
   set box [[$inst findITerm rclk] getBBox]
@@ -175,7 +196,7 @@ foreach {inst flops} $register_files {
     }
   }
   set parent [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_regfile_$index]
+  set buffer [odb::dbInst_create $block $regfile_buffer clkbuf_regfile_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent

@@ -48,10 +48,11 @@ read_constraints $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
 # Margins
-# Hold is repaired 2 ps past zero, because the nets that the ECO changes are timed on estimates
-# until they are routed and extracted again. Setup gets no margin.
+# Hold is repaired 6 ps past zero. Flat timing of the lane inside the receiver reads hold 4 to 6 ps
+# worse than the lane alone, and the nets that the ECO changes are timed on estimates until they
+# are routed and extracted again. Setup gets no margin.
 set setup_margin 0
-set hold_margin 2
+set hold_margin 6
 
 # Buffer for long clock nets, the tree's own
 set clock_buffer BUFx12_ASAP7_75t_L
