@@ -1,6 +1,7 @@
 // Phase arg pipeline
 module phase_arg (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               in_valid,
   input  logic signed [21:0] in_x,
@@ -33,6 +34,8 @@ module phase_arg (
   endfunction
 
   logic [ITERATIONS:0] valid_q;
+  logic [ITERATIONS:0] valid_next;
+  logic                valid_clk;
   logic [11:0]         theta_q;
 
   // Size the stages
@@ -105,12 +108,20 @@ module phase_arg (
   end
 
   // Track valid data
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= {valid_q[ITERATIONS-1:0], in_valid};
-    end
+  // The valid bits are clocked only while the shift would change one, which in a steady stream
+  // of estimates is never. The clear opens the gate by itself, because a comparison with unknown
+  // bits would leave the enable unknown in a gate-level simulation.
+  assign valid_next = clear ? '0 : {valid_q[ITERATIONS-1:0], in_valid};
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (clear | (|(valid_next ^ valid_q))),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    valid_q <= valid_next;
   end
 
   assign out_valid = valid_q[ITERATIONS];

@@ -3,6 +3,7 @@ module sram_1r1w_128x64 #(
   parameter int DATA_WIDTH = 64
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  wr_en,
   input  logic [6:0]            wr_addr,
   input  logic [DATA_WIDTH-1:0] wr_data,
@@ -11,6 +12,8 @@ module sram_1r1w_128x64 #(
   output logic [DATA_WIDTH-1:0] rd_data
 );
 
+  logic                  write_clk;
+  logic                  read_clk;
   logic [63:0]           macro_wdata;
   logic [63:0]           macro_wmask;
   // Bits above DATA_WIDTH are masked on write and never read.
@@ -19,13 +22,28 @@ module sram_1r1w_128x64 #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [DATA_WIDTH-1:0] rd_data_q;
 
+  // Clock each port only for an access
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // Mask unused bits
   assign macro_wdata = 64'(wr_data);
   assign macro_wmask = ~(64'hFFFF_FFFF_FFFF_FFFF << DATA_WIDTH);
 
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),
     .rdata_out (macro_rdata),
@@ -36,6 +54,8 @@ module sram_1r1w_128x64 #(
   );
 
   // Register read data at the macro
+  // The macro output holds its last read while the read clock is gated, and this register copies
+  // it on every core_clk edge, so rd_data keeps the last word read until the next read.
   always_ff @(posedge clk) begin
     rd_data_q <= macro_rdata[DATA_WIDTH-1:0];
   end

@@ -349,6 +349,8 @@ module u_control (
   logic [3:0] level_locked_q1;
   logic [3:0] level_locked_q2;
   logic       counter_clear;
+  logic       counter_enable;
+  logic       counter_clk;
 
   // Pipeline the unit events
   always_ff @(posedge clk) begin
@@ -361,8 +363,19 @@ module u_control (
   // Clear in the core reset and in the first cycle of a start
   assign counter_clear = core_reset | (clear & lane_en_core);
 
-  // Count on the ungated clock, because the western units stop up to nine cycles after this one.
-  always_ff @(posedge clk) begin
+  // Gate the counters from the ungated clock
+  // The western units stop up to nine cycles after this one, and the unit gate would miss their last
+  // events. This gate opens for a clear and for any event, and a counter without an event adds zero.
+  assign counter_enable = counter_clear | (|event_q2);
+
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gclk        (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (counter_clear) begin
       forward_slips_q  <= 16'd0;
       backward_slips_q <= 16'd0;

@@ -82,6 +82,8 @@ module u_farrow (
   logic                           gclk;
   logic                           clear;
   logic                           run;
+  logic                           mu_enable;
+  logic                           mu_clk;
 
   logic                           sample_valid_q;
   logic                           sample_drop_q;
@@ -159,13 +161,25 @@ module u_farrow (
   // Register the window
   always_ff @(posedge gclk) begin
     sample_q      <= fx_samples;
-    sample_mu_q   <= fx_mu;
     sample_drop_q <= fx_drop0;
     stage_drop_q  <= {stage_drop_q[5:0], sample_drop_q};
   end
 
   // Delay mu to the coefficient stage
-  always_ff @(posedge gclk) begin
+  // mu changes once per block, so its two stages are clocked only while one differs from its input.
+  // The gate also stays open until the first window reaches the second stage. Without that, an
+  // unknown stage beside a known input would keep the enable unknown in a gate-level simulation.
+  assign mu_enable = ~stage_valid_q[0] | (fx_mu != sample_mu_q) | (sample_mu_q != window_mu_q);
+
+  clock_gate u_mu_gate (
+    .clk         (gclk),
+    .enable      (mu_enable),
+    .test_enable (scan_en),
+    .gclk        (mu_clk)
+  );
+
+  always_ff @(posedge mu_clk) begin
+    sample_mu_q <= fx_mu;
     window_mu_q <= sample_mu_q;
   end
 

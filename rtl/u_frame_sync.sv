@@ -304,9 +304,19 @@ module u_frame_sync (
   logic [15:0] until_end_next;
   logic [15:0] frame_less_one_q;
   logic [15:0] frame_less_two_q;
+  logic        reload_clk;
 
   // Register the reload values, so the loop holds a single subtractor.
-  always_ff @(posedge gclk) begin
+  // Their gate opens only while the unit is not running, because the settings hold from the cycle
+  // before the first running cycle until the unit stops.
+  clock_gate u_reload_gate (
+    .clk         (gclk),
+    .enable      (clear),
+    .test_enable (scan_en),
+    .gclk        (reload_clk)
+  );
+
+  always_ff @(posedge reload_clk) begin
     frame_less_one_q <= frame_length - 16'd1;
     frame_less_two_q <= frame_length - 16'd2;
   end

@@ -45,6 +45,8 @@ module u_phase #(
   logic               clear;
   logic               run;
   logic               eighth_clk;
+  logic               fill_enable;
+  logic               fill_clk;
 
   logic               psk8;
   logic [6:0]         window;
@@ -175,7 +177,20 @@ module u_phase #(
   assign window = settings_out[7:1];
   assign half   = window[6:1];
 
-  always_ff @(posedge gclk) begin
+  // Gate the decoded settings and the fill counters
+  // The gate opens while the unit is not running and while a fill counter moves. The settings hold
+  // from the cycle before the first running cycle until the unit stops, and both counters stop
+  // once the window is full.
+  assign fill_enable = clear | (power_read & (read_count_q != 6'd63)) | (sum_valid_q & ~skip_done);
+
+  clock_gate u_fill_gate (
+    .clk         (gclk),
+    .enable      (fill_enable),
+    .test_enable (scan_en),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     skip_q       <= 5'((7'(half) + 7'(window[0])) >> 1);
     odd_offset_q <= ~(window[1] ^ window[0]);
   end
@@ -343,7 +358,7 @@ module u_phase #(
   );
 
   // Count reads until the window fills
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge fill_clk) begin
     if (clear) begin
       read_count_q <= '0;
     end else if (power_read && read_count_q != 6'd63) begin
@@ -430,7 +445,7 @@ module u_phase #(
   assign skip_done = skip_count_q == skip_q;
   assign arg_valid = sum_valid_q & skip_done;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge fill_clk) begin
     if (clear) begin
       skip_count_q <= '0;
     end else if (sum_valid_q && !skip_done) begin
@@ -443,6 +458,7 @@ module u_phase #(
 
   phase_arg u_arg1 (
     .clk       (gclk),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (arg_valid),
     .in_x      (arg1_input.re),
@@ -469,6 +485,7 @@ module u_phase #(
     /* verilator lint_off PINCONNECTEMPTY */
     phase_arg u_arg0 (
       .clk       (gclk),
+      .scan_en   (scan_en),
       .clear     (clear),
       .in_valid  (arg_valid),
       .in_x      (arg0_input.re),

@@ -40,6 +40,9 @@ module u_strobe (
   logic               gclk;
   logic               clear;
   logic               run;
+  logic               estimate_clk;
+  logic               next_clk;
+  logic               block_clk;
 
   logic               word_valid_q;
   logic [79:0]        word_data_q;
@@ -50,7 +53,6 @@ module u_strobe (
   logic               next_valid_q;
   logic [10:0]        next_offset_q;
   logic [1:0]         next_slip_q;
-  logic [10:0]        offset_q;
 
   logic [79:0]        word_2_q;
   logic [79:0]        word_1_q;
@@ -65,7 +67,7 @@ module u_strobe (
   logic signed [9:0]  distance_plain;
   logic signed [9:0]  distance_next;
   logic               boundary;
-  logic [10:0]        offset;
+  logic               block_start;
   logic               forward;
   logic               backward;
   logic               level_empty;
@@ -117,7 +119,20 @@ module u_strobe (
   end
 
   always_ff @(posedge gclk) begin
-    word_data_q  <= word_data;
+    word_data_q <= word_data;
+  end
+
+  // Copy the estimate in the cycle that est_valid marks
+  // The copy is read only in the cycle after, so it need not follow an estimate that the timing
+  // estimator's clear leaves without est_valid.
+  clock_gate u_estimate_gate (
+    .clk         (gclk),
+    .enable      (est_valid),
+    .test_enable (scan_en),
+    .gclk        (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
     est_offset_q <= est_offset;
     est_slip_q   <= est_slip;
   end
@@ -165,11 +180,17 @@ module u_strobe (
       next_valid_q <= 1'b0;
   end
 
-  always_ff @(posedge gclk) begin
-    if (est_valid_q) begin
-      next_offset_q <= est_offset_q;
-      next_slip_q   <= est_slip_q;
-    end
+  // Hold the queued estimate
+  clock_gate u_next_gate (
+    .clk         (gclk),
+    .enable      (est_valid_q),
+    .test_enable (scan_en),
+    .gclk        (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_offset_q <= est_offset_q;
+    next_slip_q   <= est_slip_q;
   end
 
   // Find the first cycle of the next block
@@ -177,7 +198,7 @@ module u_strobe (
   // starts when the plainly advanced distance reaches zero.
   assign distance_plain = distance_q + 10'sd4;
   assign boundary       = !distance_plain[9];
-  assign offset         = boundary ? next_offset_q : offset_q;
+  assign block_start    = cycle & boundary;
   assign forward        = boundary && next_slip_q == SLIP_FORWARD;
   assign backward       = boundary && next_slip_q == SLIP_BACKWARD;
   assign level_empty    = level_q == 3'd0;
@@ -208,14 +229,9 @@ module u_strobe (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (cycle && boundary)
-      offset_q <= next_offset_q;
-  end
-
   // Select the six samples from m0 - 1, counted from the last sample of word k - 2
   // The start is kept one-hot, so the wide window mux needs no decoder behind the register.
-  assign select = 4'd8 - {level_next, 1'b0} + {3'd0, offset[10]};
+  assign select = 4'd8 - {level_next, 1'b0} + {3'd0, next_offset_q[10]};
 
   always_ff @(posedge gclk) begin
     if (clear)
@@ -224,10 +240,23 @@ module u_strobe (
       select_valid_q <= cycle;
   end
 
+  // Load the start and mu at the first cycle of each block
+  // The level and the offset change only there, so every later cycle of the block would load the
+  // same values again. The block's offset therefore needs no register of its own.
+  clock_gate u_block_gate (
+    .clk         (gclk),
+    .enable      (block_start),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    select_q    <= 10'd1 << select;
+    select_mu_q <= next_offset_q[9:0];
+  end
+
   always_ff @(posedge gclk) begin
     if (cycle) begin
-      select_q       <= 10'd1 << select;
-      select_mu_q    <= offset[9:0];
       select_drop0_q <= forward & level_empty;
     end
   end

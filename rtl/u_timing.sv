@@ -30,6 +30,9 @@ module u_timing (
   logic                        gclk;
   logic                        clear;
   logic                        run;
+  logic                        edge_clk;
+  logic                        block_clk;
+  logic                        estimate_clk;
 
   logic                        in_valid_q;
   logic [79:0]                 in_data_q;
@@ -227,10 +230,17 @@ module u_timing (
   assign block_last  = block_count_q == 6'd63;
 
   // Keep p of the last sample of the previous block
-  always_ff @(posedge gclk) begin
+  clock_gate u_edge_gate (
+    .clk         (gclk),
+    .enable      (clear | (square_valid_q & block_last)),
+    .test_enable (scan_en),
+    .gclk        (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
     if (clear)
       power_edge_q <= 20'd0;
-    else if (square_valid_q && block_last)
+    else
       power_edge_q <= 20'(square_i_q[3]) + 20'(square_q_q[3]);
   end
 
@@ -304,11 +314,17 @@ module u_timing (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (block_done_q) begin
-      block_x_q <= SUM_WIDTH'(x_sum_q + x_carry_q);
-      block_y_q <= y_sum_q + y_carry_q;
-    end
+  // Clock the block registers once per block
+  clock_gate u_block_gate (
+    .clk         (gclk),
+    .enable      (block_done_q),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_x_q <= SUM_WIDTH'(x_sum_q + x_carry_q);
+    block_y_q <= y_sum_q + y_carry_q;
   end
 
   // Resolve the block angle
@@ -339,19 +355,25 @@ module u_timing (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (arg_valid) begin
-      last_offset_q <= offset;
-      est_offset_q  <= offset;
-      if (first_block_q)
-        est_slip_q <= 2'b00;
-      else if (offset_step < -12'sd1024)
-        est_slip_q <= 2'b01;
-      else if (offset_step > 12'sd1024)
-        est_slip_q <= 2'b11;
-      else
-        est_slip_q <= 2'b00;
-    end
+  // Clock the estimate registers once per block
+  clock_gate u_estimate_gate (
+    .clk         (gclk),
+    .enable      (arg_valid),
+    .test_enable (scan_en),
+    .gclk        (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    last_offset_q <= offset;
+    est_offset_q  <= offset;
+    if (first_block_q)
+      est_slip_q <= 2'b00;
+    else if (offset_step < -12'sd1024)
+      est_slip_q <= 2'b01;
+    else if (offset_step > 12'sd1024)
+      est_slip_q <= 2'b11;
+    else
+      est_slip_q <= 2'b00;
   end
 
   assign est_valid  = est_valid_q;

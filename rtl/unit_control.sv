@@ -21,12 +21,12 @@ module unit_control #(
   logic                      active;
   logic                      active_q;
   logic                      gate_enable;
+  logic                      settings_clk;
 
   // Register chain stages
   always_ff @(posedge clk) begin
-    rst_q      <= rst_in;
-    en_q       <= en_in;
-    settings_q <= settings_in;
+    rst_q <= rst_in;
+    en_q  <= en_in;
   end
 
   assign rst_out      = rst_q;
@@ -42,6 +42,22 @@ module unit_control #(
 
   assign run   = active & active_q;
   assign clear = ~run;
+
+  // Clock the settings stage while the unit is inactive
+  // The core copy in u_control feeds its settings back while its enable is set, and every other
+  // stage takes the enable and the settings of the stage before it in the same cycle. The input of
+  // a stage therefore equals its value whenever its own enable is set, so the gate needs to open
+  // only while that enable is low or the reset is asserted.
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (~active),
+    .test_enable (scan_en),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    settings_q <= settings_in;
+  end
 
   // Keep the gate open through reset and one cycle past a stop, so clear reaches every valid bit
   assign gate_enable = active | active_q | rst_q;
