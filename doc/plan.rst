@@ -134,20 +134,66 @@ Sample delay
 ------------
 
 The sample delay is a first-in first-out delay of exactly ``D = 100``
-accepted input words, held in two 128x64 register files (samples 0 and 1
-of a word in ``u_ram_even``, samples 2 and 3 in ``u_ram_odd``, 40 bits of
-each 64-bit word used). Each accepted input word is written, and the word
-accepted ``D`` words earlier is read in the same cycle. The read pointer
-therefore advances only when a word is written, and the last ``D`` words of
-a stream wait for further input. An input gap delays the delayed stream by
-the same number of cycles, and never releases a sample before its block's
-estimate is ready: block ``b``'s first word leaves the delay when word
-``64b + 100`` arrives, at least 37 accepted words (and so at least 37
-cycles) after block ``b``'s last word.
+accepted input words, held in two 128x64 register files. Each accepted
+input word enters, and the word accepted ``D`` words earlier leaves two
+cycles later. The delayed stream therefore advances only when a word is
+accepted, and the last ``D`` words of a stream wait for further input. An
+input gap delays the delayed stream by the same number of cycles, and never
+releases a sample before its block's estimate is ready: block ``b``'s
+first word leaves the delay when word ``64b + 100`` arrives, at least 37
+accepted words (and so at least 37 cycles) after block ``b``'s last word.
+Until ``D`` words have been stored after a start, no word leaves.
 
-The read address always trails the write address by ``D`` (modulo 128),
-so a read never targets the word written in the same cycle. Until ``D``
-words have been written after a start, no word is read.
+Packing
+~~~~~~~
+
+The words are packed so that the register files are clocked only in the
+cycles in which they are written or read. The kit's register files are
+charged for every edge of each clock pin whether they are accessed or not
+(see `Power`_), and an 80-bit word split over both files in every cycle
+would clock both of them in every cycle.
+
+``u_ram_even`` holds bits 63:0 of every accepted word at the word pointer
+``write_addr_q``. ``u_ram_odd`` holds a quad: bits 79:64 of four
+consecutive words in one 64-bit memory word. The low two bits of
+``write_addr_q`` give a word's phase in its quad and the top five bits the
+quad's address. Because 100 is a multiple of 4, the word that leaves has
+the phase of the word that enters, and its quad address is the top five
+bits of the read address, the current quad less 25 (modulo 32).
+
+============== ================================ ========= =============================== ============== ==========================
+file           data                             written   write address                   read           read address
+============== ================================ ========= =============================== ============== ==========================
+``u_ram_even`` w[63:0]                          each word ``write_addr_q``                each word      ``write_addr_q - 100``
+``u_ram_odd``  {w3[79:64], w2[79:64],           phase 3   ``write_addr_q[6:2]``           phase 0        ``read_addr[6:2]``
+               w1[79:64], w0[79:64]}
+============== ================================ ========= =============================== ============== ==========================
+
+``hold_q`` collects the 16-bit fields of words 0 to 2 of a quad, each at
+its own phase, and word 3 completes the quad, so no data mux stands in
+front of either file. The first word of a quad reads both files. The
+three words after it read only ``u_ram_even`` and take their top 16 bits
+from the odd wrapper's read data register, which still holds the quad
+because the odd read clock stays gated. The odd file is therefore clocked
+in one cycle of four and the even file in every cycle, which saves the
+same 3/8 of the four clock pins as any denser packing of 80 bits into 128
+could. The odd file is written at phase 3 and read at phase 0, so a read
+and a write of it never meet in one cycle, from any state.
+
+The read phase follows the data through the same two stages as the data:
+``read_phase_q`` loads with the read, and ``out_phase_q`` copies it on the
+ungated clock, as the wrappers' read data registers do. A read made in the
+cycle that stops the unit therefore changes the output word two cycles
+later with the valid low, as the delay without packing did. The packing
+relies on a register file holding its read output while its read clock is
+gated, for up to three words, which the kit's register files and their
+model do. ``DELAY`` must stay a multiple of 4.
+
+An earlier packing of eight words into five memory words, both files
+accessed at five phases of eight, saved the same clock power but took
+211 um2 of cells in the lane's synthesis, which put the utilization on
+the frozen outline at 55.34%, outside 54% +/- 1. The quad packing adds 100
+registers and about 200 small cells to release 1.3's delay.
 
 Spectrum inversion
 ------------------
@@ -157,8 +203,8 @@ downconverted with a high-side local oscillator, so those lanes receive the
 conjugate of the transmitted signal (Q negated). Set SPECTRUM_INVERT
 (*Gossan-DEMOD lane interface*, section Registers) in those positions, and
 the lane conjugates every sample back before it is interpolated. The
-setting is part of the ECO'd lane, release 1.3. Release 1.2 has no such
-register and behaves as the ECO'd lane with the setting at 0.
+setting came with release 1.3. Release 1.2 has no such register and
+behaves as a later release with the setting at 0.
 
 Note that a wrong setting is not seen by the lane. The marker uses only
 points 0 and M/2, and the conjugate of that pair is the same pair in
@@ -899,9 +945,11 @@ both trees for the slow corner:
 - Each clock pin is buffered by a BUFx12_ASAP7_75t_L 1 um into the core
   (``core_clk_root``, ``cfg_clk_root``), so the driver outside the lane
   sees a short net.
-- The tree builder uses BUFx12_ASAP7_75t_L buffers and groups the sinks
-  into leaf clusters of at most 10 sinks within 25 um. Clock wires are
-  estimated on M5 and routed on M4 to M7.
+- The tree builder uses BUFx12_ASAP7_75t_L buffers above the leaves and
+  groups the sinks into leaf clusters of at most 10 sinks within 25 um,
+  each driven by a BUFx6f_ASAP7_75t_L. A leaf loads its buffer with about
+  12 fF, which BUFx6f drives at 36 ps at TT. Clock wires are estimated on
+  M5 and routed on M4 to M7.
 - Each tree buffer that drives four or more tree buffers is moved to the
   centre of its loads and becomes a BUFx16f_ASAP7_75t_L. The builder stops
   dividing a region at 15 sinks and leaves the branch buffer at the branch
@@ -909,32 +957,73 @@ both trees for the slow corner:
 - A register that the builder left on a net that also feeds leaf buffers
   across the die moves to the nearest leaf net below that net. It keeps
   its clock and its gating.
-- The register files are taken off the clock before the builder runs,
-  which would otherwise give them a tree of their own, clocked well ahead
-  of the flops beside them. Each is hung afterwards on a buffer of its own
-  beside its clock pins (``clkbuf_regfile_N``), driven from the net above
-  the leaf buffer nearest to it among the flops that shared its clock. It
-  is then clocked level with those flops.
+- The two register files of the symbol delay and the power terms are
+  taken off the clock before the builder runs, which would otherwise give
+  them a tree of their own, clocked well ahead of the flops beside them.
+  Each is hung afterwards on a BUFx12_ASAP7_75t_L of its own beside its
+  clock pins (``clkbuf_regfile_N``), driven from the net above the leaf
+  buffer nearest to it among the flops that shared its clock. It is then
+  clocked level with those flops. The two sample-delay register files
+  have a clock gate on each clock pin (`Packing`_), and their gates are
+  sinks of the register tree like every other gate.
+
+Clock gates
+~~~~~~~~~~~
 
 Every unit has one clock gate (ICGx2_ASAP7_75t_L) in its unit control,
 open while the unit is active and during reset. ``u_phase`` also gates its
 eighth-power stage, open for 8PSK only, and the serial arg of ``u_timing``
 has a gate behind the unit's, open while a block is resolved. The test
-enable of every gate is ``scan_en``. These are 12 gates, all on
-``core_clk``, and ``cfg_clk`` is not gated. The tree stage of run R6
-counted these registers on each clock net:
+enable of every gate is ``scan_en``, and ``cfg_clk`` is not gated.
 
-=============================== ========== ================================ ==========
-net                             registers  net                              registers
-=============================== ========== ================================ ==========
-``u_farrow/gclk``               1,816      ``u_phase/eighth_clk``           366
-``u_phase/gclk``                1,774      ``u_sample_delay/gclk``          91
-``u_frame_sync/gclk``           1,350      ``u_output/gclk``                81
-``u_derotator/gclk``            981        ``u_timing/u_arg/arg_clk``       78
-``u_timing/gclk``               817        ``u_symbol_delay/gclk``          63
-``core_clk``, not gated         662        ``u_control/gclk``               5
-``u_strobe/gclk``               631        ``cfg_clk``, not gated           87
-=============================== ========== ================================ ==========
+Below these, release 2.0 gates the register groups that hold their value
+in nearly every cycle, and each sample-delay register file has a gate on
+each of its clock pins (`Packing`_). A gate takes the clock that its
+registers had before, so ten of them sit behind a unit gate, and it opens
+for every clear or reset that writes its registers. Duty is the share of
+``core_clk`` cycles in which the gate passes a pulse in the power window
+of the workload run (2,809 cycles), counted in simulation. The gates of
+``u_ram_even`` pass every cycle of the workload and those of ``u_ram_odd``
+one in four.
+
+==========================================  ==================  ===============================================  =====  =======================================
+gate                                        unit                registers (flops)                                duty   enable
+==========================================  ==================  ===============================================  =====  =======================================
+``u_unit_control/u_settings_gate``          every unit          ``settings_q`` (35 each, 350)                    0      the unit inactive (enable low or reset)
+``u_counter_gate``                          ``u_control``       five event counters (80)                         1.6%   a counter clear or an event
+``u_block_gate``                            ``u_timing``        ``block_x_q``, ``block_y_q`` (58)                1.6%   a block sum done
+``u_edge_gate``                             ``u_timing``        ``power_edge_q`` (20)                            1.6%   clear, or the last square of a block
+``u_estimate_gate``                         ``u_timing``        offset and slip (13)                             1.6%   an arg result
+``u_estimate_gate``                         ``u_strobe``        ``est_offset_q``, ``est_slip_q`` (13)            1.6%   a new estimate
+``u_next_gate``                             ``u_strobe``        ``next_offset_q``, ``next_slip_q`` (13)          1.6%   the cycle after a new estimate
+``u_block_gate``                            ``u_strobe``        ``select_q``, ``select_mu_q`` (20)               1.6%   the first cycle of a block
+``u_mu_gate``                               ``u_farrow``        ``sample_mu_q``, ``window_mu_q`` (20)            3.1%   a stage that differs from its input
+``u_reload_gate``                           ``u_frame_sync``    ``frame_less_one_q``, ``frame_less_two_q`` (32)  0      clear
+``u_fill_gate``                             ``u_phase``         fill counts and skips (17)                       0      clear, or a fill count that moves
+``u_arg1/u_valid_gate``                     ``u_phase``         arg pipeline valid bits (15)                     0      clear, or a valid bit that would change
+write and read gates of each register file  ``u_sample_delay``  clock pins of ``u_ram_even``, ``u_ram_odd``      25%    a write or a read (``u_ram_odd``)
+==========================================  ==================  ===============================================  =====  =======================================
+
+A settings stage takes the enable and the settings of the stage before it
+in the same cycle, and ``u_control`` holds its core copy while its enable
+is set, so the input of a stage equals its value whenever the stage is
+active. ``frame_less_*``, the skips and the odd offset follow the
+settings, which hold from the clearing cycle before a start until the unit
+stops. ``select_q`` and ``select_mu_q`` change only at a block start, so
+``u_strobe`` no longer keeps the block's offset (``offset_q``, 11 flops)
+for the later cycles of a block. A gate whose enable compares registers
+with their inputs also opens on ``clear``, so that its enable is known
+after reset in a four-state simulation. A change that lets a unit's
+settings move while the unit runs must revisit these enables.
+
+The 651 flops behind the new gates are saved about 1.38 uW of clock pin
+and 0.75 uW of tree each in the cycles that the gate blocks, which less
+2.5 uW for each gate gives 1.35 mW. Groups that would save less than
+about 15 uW are left ungated: ``u_strobe/fx_mu_q``, the valid bits of
+``u_phase`` and ``u_derotator``, the Farrow's stage valids and drops, and
+the event synchronizers of ``u_control``. The ``cfg_clk`` registers stay
+ungated, because most are crossing or port registers, whose arrival the
+crossing trim and the port skew rely on.
 
 The leaf clusters keep every register near its leaf buffer. In the tree
 trials on run R4's placed lane, clusters of at most 10 sinks gave a worst
@@ -1000,9 +1089,9 @@ to +2.5 ps.
 The trim is steered at SS on the placement estimate. A step moves the
 offset about half as much at TT and a third or less at FF, and routing
 still shifts it, so the routed offset at each corner is what the clock
-report holds to 15 ps (*Design review*, findings R37 to R41). Release 1.3
-trims the offset again on the routed lane at all three corners
-(`Crossing offset trim`_).
+report holds to 15 ps (*Design review*, findings R37 to R41). The stage
+``5_5_trim`` therefore trims the offset again on the routed lane at all
+three corners (`Crossing offset trim`_).
 
 The results below are from the routed lane of run R10, and the delays,
 skews and transitions are those of the project's clock report at SS in
@@ -1046,6 +1135,29 @@ limit (108.6 ps at worst), and the ECO stage moved two loads of their
 driver to a new BUFx12 (``clkbuf_eco``), which the count above includes.
 The crossing offset of run R10 was +12.6 ps at SS, +10.0 ps at TT and
 +6.7 ps at FF.
+
+Crossing offset trim
+~~~~~~~~~~~~~~~~~~~~
+
+The stage ``5_5_trim`` runs after the routed ECO stage, so that no later
+stage moves a clock wire. It extracts the routed lane and measures the
+offset and, for each of the 7 ``cfg_clk`` delay buffers, the step of each
+BUFx4 flavour (LVT, RVT, SLVT, one footprint) at SS, TT and FF, each corner
+in a session of its own. It then chooses the flavours one buffer at a
+time, each time the one that lowers the worst corner most, and measures
+all three corners again. The stage fails if the offset is then beyond
+5 ps at any corner, or if setup or hold slack is negative, because an
+earlier ``cfg_clk`` takes setup slack from paths into ``cfg_clk``
+registers and hold slack from paths out of them.
+
+The target of 5 ps is the finest step at SS (LVT to SLVT, about 3.7 ps)
+with the typical and fast corners, which move about half and a quarter as
+much, reached together. No wire moves after the trim, so the clock report
+reads the same wires, and the 10 ps left to its 15 ps limit covers the
+difference between the stage's extraction and the sign-off parasitics.
+The trim was first written for release 1.3's ECO, where it brought the
+offsets of run E6 from +14.0, +11.1 and +7.5 ps to -0.8, +2.8 and +4.0 ps.
+
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -1157,6 +1269,16 @@ length. In run R6 chain 0 took ``u_output/tkeep_q[0]`` from chain 5. Each
 ``scan_out`` port is driven by its own BUFx2_ASAP7_75t_L beside the pin.
 The kit's scan flop has only an inverted output, and every chain of run R6
 inverts from ``scan_in`` to ``scan_out``.
+
+Each link between two flops of a chain passes an AND2 gate
+(``scan_gate_<chain>_<stage>``) whose other input is ``scan_en``. In
+function mode ``scan_en`` is low, so the gate holds the SI pin and the
+hold buffers that repair puts between the gate and SI at 0, where
+otherwise they would follow the data of the flop before. In run E6 those
+buffers (5,860 on links that feed only an SI pin) took 1.31 mW of the
+workload's power. In scan shift the gate passes the data and adds its
+delay to the hold side of the link. The link from a ``scan_in`` port to a
+chain's first flop and the ``scan_out`` port buffers have no gate.
 
 ====== ========= ====== ====================================== =====================================
 chain  clock     flops  first flop                             last flop
@@ -1285,6 +1407,147 @@ Every tree net and cell is marked dont_touch, so repair and the ECO stage
 leave it as it is built, and the placement stage stops if the tree misses
 a target on legal sites.
 
+Power
+-----
+
+Power is signed off at TT on the workload run of the testbench, the
+sustained stream at the nominal rate, with the activity that the final
+netlist shows in that run from 324.5 to 2877.9 ns. Release 1.3 used
+92.20 mW in run E6. Release 2.0 must use at most 83.0 mW, 10% less, with
+every other target of release 1.3 held. The activity comes from a
+simulation without cell delays, so glitches are not counted, and a change
+that only removed glitches would show no saving. None of the measures
+below is of that kind.
+
+Breakdown of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` sorts the sign-off's instance table by kind of
+cell and by unit. For run E6 it gives:
+
+================================ ====== ========= ========= ======= =====
+kind                             cells  internal  switching total   share
+                                        (mW)      (mW)      (mW)
+================================ ====== ========= ========= ======= =====
+register files, Liberty          4      23.68     0.06      24.25   26.3%
+register files, fixed figure     0      12.00     0.00      12.00   13.0%
+registers                        8,813  15.27     3.38      18.67   20.2%
+logic                            69,007 10.83     7.58      18.64   20.2%
+clock tree buffers               1,181  6.90      4.67      11.57   12.5%
+other buffers and inverters      10,501 0.75      3.37      4.12    4.5%
+hold buffers                     10,810 1.81      1.10      2.91    3.2%
+clock gates                      12     0.02      0.02      0.03    0.0%
+scan enable tree                 340    0.00      0.00      0.00    0.0%
+total                                                       92.20
+================================ ====== ========= ========= ======= =====
+
+The totals include leakage, 0.78 mW in all. The sign-off's own groups are
+clock 11.60 mW, sequential 18.67, combinational 25.68 and macro 36.25. By
+unit, ``u_phase`` takes 19.01 mW, ``u_sample_delay`` 13.06 (12.13 of it its
+two register files), ``u_farrow`` 12.87, ``u_derotator`` 7.58,
+``u_frame_sync`` 6.73, ``u_symbol_delay`` 6.67 (6.06 its register file),
+``u_timing`` 6.53, the top level (clock tree, hold and scan cells) 4.25,
+``u_strobe`` 2.78, ``u_output`` 0.41 and ``u_control`` 0.32.
+
+What the table shows:
+
+- The register files are 39% of the lane. The limits add a fixed 3 mW for
+  each of them, 12.00 mW that no implementation changes. The rest is the
+  kit's Liberty, which charges 1.345 pJ for every edge of each of the two
+  clock pins of a register file, with or without an access, and nothing
+  for the data. Each pin costs 2.96 mW at 1.1 GHz. In release 1.3 every
+  file is written and read in every cycle of the workload, so the only
+  saving is in fewer accesses.
+- A register whose data never changes still costs 1.10 uW at its clock
+  pin (mean of the 1,934 registers that do not toggle in the workload).
+  The 1,336 registers of groups that toggle in fewer than 2% of cycles
+  take 1.29 mW, with about as much again in the leaf buffers and wires
+  that clock them.
+- The tree's 852 leaf buffers are BUFx12 and drive at most 10 pins each,
+  and the leaves are most of the clock tree's 11.57 mW.
+- 5,860 of the hold buffers sit on scan links that feed only an SI pin.
+  In function mode SI follows the data of the flop before it, so they
+  switch for nothing, 1.31 mW.
+- Leakage is 0.8% of the lane, so a slower flavour saves little.
+
+Measures
+~~~~~~~~
+
+Each measure is estimated on run E6's layout or its own design before a
+full run, and judged at global route with ``make power-estimate``.
+
+================================== ========= ====================================================
+measure                            estimate  basis
+================================== ========= ====================================================
+sample delay packing               4.15 mW   3/4 of the odd file's two clock pins, 4.44 mW, less
+                                             100 registers, about 200 cells and 4 clock gates
+                                             (`Packing`_)
+BUFx6f leaf buffers                2.66 mW   E6's final layout with every leaf buffer swapped,
+                                             same wires, at TT
+scan path gating                   1.31 mW   E6's final layout with the 5,860 scan-only hold
+                                             buffers silent; the AND gates are held at 0
+fine-grain clock gates             1.35 mW   651 registers behind 21 gates (`Clock gates`_)
+power recovery after repair        0.1 mW    judge run J1, not taken (below)
+total                              9.47 mW
+================================== ========= ====================================================
+
+The estimates add up to 9.47 mW, but they overlap and use generous unit
+costs. The gate estimate takes 1.38 uW for a clock pin where the
+breakdown measured 1.10 uW for a register that never toggles (0.18 mW
+less), and the BUFx6f swap and the gates both count the leaf buffers of
+the gated registers (about 0.20 mW counted twice). Corrected, the
+measures save about 9.09 mW, which brings the lane to about 83.1 mW,
+0.1 mW above the goal of 83.0 mW (and 0.1 mW above 82.98 mW, exactly 10%
+below 92.20 mW). The estimates therefore fall just short of 10%. Every
+measure that the breakdown supports is taken, and the result is read from
+the routed sign-off run. A new synthesis alone moves the datapath by a
+few hundred cells, which is of the same order.
+
+The register files of the symbol delay and the power terms are written
+and read in every cycle of the workload with 48 and 64 bits, so packing
+them saves at most a quarter of their clock power and none for the power
+terms. They keep one access a cycle.
+
+Power recovery was judged on release 1.2's placed netlist of run E6 with
+the BUFx6f leaves (run J1): ``repair_timing -recover_power`` with a guard
+band of 30 ps resized 3,613 cells, nearly all to a slower flavour, and
+lowered the global-route estimate by 0.1 mW, while setup at SS after
+repair fell to -4.9 ps, against +7.1 ps without it (run J2). The guard band follows from run E6:
+among the 708 endpoints within 100 ps of the worst, the final layout's
+setup slack was at most 23.1 ps below the repair stage's estimate, and
+sign-off reads about 11 ps less than the flow's final timing, so a path
+left 35 ps above the estimate's limit keeps its slack at sign-off. With
+so little to gain, the step is not in the flow.
+
+Stage estimate
+~~~~~~~~~~~~~~
+
+``flow/scripts/power_estimate.tcl`` times a placed or globally routed
+stage at TT with estimated wires and takes the activity of a sign-off
+workload run: every pin whose name the run's netlist also has takes the
+run's toggle rate, and the power tool propagates the rest from those
+pins. Registers, clock gates and register files keep their names from one
+netlist to the next, and so do the synthesized gates and tree buffers of
+one synthesis, so on the same netlist nearly every pin is counted from the
+workload. The limits' fixed 12.00 mW is added. On release 1.2's globally
+routed lane of run E6, which is release 1.2's, the estimate is 93.95 mW
+against that lane's sign-off figure of 92.09 mW in E6, 2.0% high, with the switching part 1.8 mW above. On a new
+synthesis the gates have new names and their activity is propagated,
+which overestimates XOR-heavy logic about fourfold (172 mW for the same
+lane with only the registers annotated). A change of the RTL is therefore
+judged on the clock, register and register file groups, whose activity is
+annotated.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired with a margin of 25 ps on the placement estimate, at SS
+and FF together, and with 6 ps on the extracted layout in the routed ECO
+stage. Flat timing of the lane in the receiver reads hold 4 to 6 ps worse
+than the lane alone, so hold at FF must be at least 6 ps at sign-off. In
+release 1.3 the ECO's repair used 2 ps, and its scan link
+``u_timing`` bit 34 to ``u_frame_sync/tilt_data_q[44]`` ended at 3.3 ps.
+
 RTL freeze
 ----------
 
@@ -1316,166 +1579,47 @@ The outline is unchanged by these clears: the synthesized count rose from
 91,687 to 91,787 cells, utilization at the floorplan from 54.11% to
 54.14%, and the die stays 313.200 x 78.300 um.
 
-Release 1.3 ECO
----------------
+Release 2.0
+-----------
 
-Release 1.3 is release 1.2's routed lane with the spectrum inversion of
-`Spectrum inversion`_, made as an ECO on release 1.2's final database.
-Release 1.2's RTL, bench and flow scripts stay as they are, so ``make``
-still rebuilds release 1.2 and signs it off. The RTL and bench changes are
-the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
-copy in the build folder, and the ECO'd lane has its own sign-off
-configuration, ``signoff/demod_lane_invert.toml``, with the same limits, a
-``[frozen]`` table on release 1.2's final database and the goals below.
+Release 2.0 is release 1.3's function, implemented again from the RTL for
+lower power at the same frequency, outline, pins and targets, so that it
+replaces release 1.3 in all four lane positions. Release 1.3 was release
+1.2's routed lane with SPECTRUM_INVERT added by an ECO. Its RTL and bench
+patches are now part of ``rtl/`` and ``tb/``, and the read decode that the
+ECO copied is synthesized with the rest. The ECO stages are not part of
+this flow. Releases 1.2 and 1.3 build from their own commits (see the
+README).
 
-The RTL change widens the settings word to 35 bits in every unit, adds the
-register at 0x30 to ``u_control`` (its write, read and responses) and adds
-the conjugation in front of the sample delay's input register. Nothing
-else changes.
-
-Stages
-~~~~~~
-
-==================== ==============================================================================
-stage                action
-==================== ==============================================================================
-resynthesis          the patched copy, with release 1.2's synthesis settings
-``eco_0_patch``      compares the two synthesized netlists at every endpoint (each input of a
-                     register, clock gate and macro, and each output port); a cone that differs
-                     in structure is proved against the release's by z3, and only the endpoints
-                     whose function changed are kept, with the new registers
-``eco_1_functional`` adds the new registers as scan flops and copies the gates of the changed
-                     cones into release 1.2's final database, reconnects the changed endpoints,
-                     removes every gate left driving nothing, places the new cells, stitches the
-                     new flops and routes the changed nets
-``eco_2_repair``     release 1.2's repair stage, in rounds on the extracted lane
-``eco_3_trim``       trims the crossing offset at SS, TT and FF by delay buffer flavour
-``6_final``          release 1.2's final stage, then the views and the project's checks
-==================== ==============================================================================
-
-Synthesis restructures a module whose ports change even where its logic
-does not, so the structural comparison alone would copy most of
-``u_timing``. In run E2, 688 endpoints differed in structure and z3 proved
-645 of them equal, which left the 40 Q bits of the sample delay's input
-register and, in ``u_control``, bit 0 of the read data and the write and
-read responses. The 11 new registers are SPECTRUM_INVERT and its stage in
-each of the 10 units. A gate of a changed cone whose function and inputs
-the release netlist already has is taken from there (59 in run E2), and the
-rest is copied, 253 gates.
-
-Each new flop takes the tree net and the place of the register of its
-unit and clock with the nearest name (bit 30 of the same settings stage,
-``s_axil_arready`` for the register file). After legalization its SE pin
-moves to the nearest leaf buffer of the ``scan_en`` tree (Manhattan
-distance between cell centres). The siblings' leaf would otherwise take
-all ten new settings flops, which legalization spreads over 35 um of the
-east end, and in run E4 its transition at SS reached
-120.5 ps at the farthest new SE pin, against the tree's target of 120 ps.
-Each of the 11 new flops is within 8 um of its leaf, and no leaf takes
-more than two of them. The stage walks
-every chain from its ``scan_in`` port and stops if a chain differs from
-release 1.2's chain report. It then joins the new flops to chains in name
-order. Each one goes to a chain of its sibling's clock that is shortest at
-that moment, into the link between two consecutive flops where it adds the
-least scan wire, counted as the Manhattan distance between cell centres
-(d(a, new) + d(new, b) - d(a, b)). Because release 1.2's ``core_clk``
-chains all hold 581 flops, the ten new ``core_clk`` flops go to ten
-different chains, and the ``cfg_clk`` flop joins the single ``cfg_clk``
-chain. A flop is never put ahead of a chain's first flop or after its
-last, so the chain ends stay as they are. The stage walks the chains again
-afterwards, and fails if a new flop is in no chain, if an end moved, or if
-two chains of one clock differ by more than one flop. A copied gate is placed at the mean of
-its driver and its loads and then legalized with every other cell locked,
-so no cell of release 1.2 moves. The sweep removes, besides the cells
-that fed only the replaced cones, the 43 inverters that drove nothing in
-release 1.2: settings bits that ``u_timing``, ``u_frame_sync`` and
-``u_symbol_delay`` do not read. The routed nets of every new, removed or
-reconnected pin lose their wires and are routed again incrementally, and
-the fill is taken out around the new cells and put back.
-
-Targets
+Drop-in
 ~~~~~~~
 
-The goals of the ECO's sign-off configuration follow from the patch.
+The sign-off configuration keeps the ports, the pin shapes, the pin order
+and the outline of release 1.3 in a ``[frozen]`` table. Its start is
+``signoff/release_1_3_pins.def``, a DEF of release 1.3's die and ports
+with their pins, which ``make frozen-pins RELEASE_DB=...`` writes from
+release 1.3's final database (run E6) with
+``scripts/frozen_pins/write_pins_def.tcl``. The die is 313.200 x 78.300 um
+and the 257 ports have one shape each.
 
-=============== ====== ==========================================================================
-figure          goal   derivation
-=============== ====== ==========================================================================
-cells added     300    the patch's 264 cells (11 flops, 253 gates), and the repair's buffers: a
-                       tree for the select net of the 40 conjugation muxes, buffers on the long
-                       bit-34 hops, and hold buffers in place of the 7 that the sweep removes
-                       with the replaced cones. The goal allows 36 of them, one for every seven
-                       cells of the patch.
-cells removed   73     the 43 inverters that drive nothing, and the 30 gates and hold buffers
-                       that fed only bit 0 of the read data and the two responses
-cells moved     0      no cell of release 1.2 moves
-nets rerouted   600    every net of a new, removed or reconnected pin (447 in run E2's
-                       functional stage), the nets that the repair splits (40), and the
-                       neighbours that the detailed router rips up and routes again around
-                       them. The flow cannot list the last, and run E2 gave 580 in all
-                       against a first goal of 500 that had left them out.
-=============== ====== ==========================================================================
+Changes
+~~~~~~~
 
-Every other limit is release 1.2's. The 73 removed cells are listed under
-``except`` in the ``[frozen]`` table, with the reason. Fill that is taken
-out and put back does not count as a change there.
+================================ =============================================================
+change                           where it is described
+================================ =============================================================
+sample delay packing and gated   `Packing`_, `Clock gates`_
+register file clock pins
+21 gates below the unit gates    `Clock gates`_
+``u_strobe`` keeps no block      `Clock gates`_
+offset
+AND gate on every scan link      `Scan chains`_
+BUFx6f leaf buffers              `Clock trees`_
+hold margin of 6 ps in the       `Hold margins`_
+routed ECO stage
+================================ =============================================================
 
-Crossing offset trim
-~~~~~~~~~~~~~~~~~~~~
-
-The trim of the tree stage steers the offset at SS on the placement
-estimate (`Clock trees`_), and routing then moved it by about 10 ps in run
-R10 (*Design review*, finding R37). The ECO trims it again on the routed,
-extracted lane, after the repair rounds, so that no later stage moves a
-clock wire. It measures the offset and, for each of the 7 ``cfg_clk``
-delay buffers, the step of each BUFx4 flavour (LVT, RVT, SLVT, one
-footprint) at SS, TT and FF, each corner in a session of its own. It then
-chooses the flavours one buffer at a time, each time the one that lowers
-the worst corner most, and measures all three corners again. The stage
-fails if the offset is then beyond 5 ps at any corner, or if setup or
-hold slack is negative, because an earlier ``cfg_clk`` takes setup slack
-from paths into ``cfg_clk`` registers and hold slack from paths out of
-them.
-
-The target of 5 ps is the finest step at SS (LVT to SLVT, about 3.7 ps)
-with the typical and fast corners, which move about half and a quarter as
-much, reached together. No wire moves after the trim, so the clock report
-reads the same wires, and the 10 ps left to its 15 ps limit covers the
-difference between the stage's extraction and the sign-off parasitics.
-
-Scan chains of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 has 8,813 flops: 8,725 on ``core_clk`` in ten chains of 582
-and five of 581, and 88 on ``cfg_clk``. The new flops of run E6 joined
-these chains, each between the two flops named, and added 146.7 um of
-scan wire in all (Manhattan, between cell centres).
-
-====== ========= ====== ======================================== ===================================================== ========
-chain  clock     flops  new flop                                 between                                               wire
-====== ========= ====== ======================================== ===================================================== ========
-4      core_clk  582    ``u_timing`` bit-34 stage                ``u_frame_sync/tilt_data_q[42]`` and ``[44]``         33.5 um
-5      core_clk  582    ``u_strobe`` bit-34 stage                ``u_frame_sync/tilt_data_q[41]`` and ``[25]``         24.3 um
-6      core_clk  582    ``u_sample_delay`` bit-34 stage          ``u_frame_sync/tilt_data_q[26]`` and                  16.7 um
-                                                                 ``tilt_lower_q[1][21]``
-7      core_clk  582    ``u_phase`` bit-34 stage                 ``u_frame_sync/frame_rotation_q[0][1]`` and           10.8 um
-                                                                 ``rotation_q[1]``
-8      core_clk  582    ``u_farrow`` bit-34 stage                ``u_symbol_delay`` settings bit 11 and                3.4 um
-                                                                 ``u_frame_sync`` settings bit 13
-9      core_clk  582    ``u_derotator`` bit-34 stage             ``u_frame_sync/count_data_q[44]`` and                 0.0 um
-                                                                 ``u_derotator`` settings bit 30
-10     core_clk  582    ``u_control`` bit-34 stage               ``u_output`` settings bit 31 and ``u_control``        0.0 um
-                                                                 settings bit 30
-11     core_clk  582    ``u_frame_sync`` bit-34 stage            ``u_output`` settings bits 15 and 16                  6.9 um
-12     core_clk  582    ``u_output`` bit-34 stage                ``u_frame_sync/until_end_q[10]`` and ``[15]``         17.6 um
-13     core_clk  582    ``u_symbol_delay`` bit-34 stage          ``u_timing`` settings bit 22 and                      33.5 um
-                                                                 ``u_frame_sync/history_q[29][7]``
-15     cfg_clk   88     SPECTRUM_INVERT                          ``u_control/write_data_q[7]`` and                     0.0 um
-                                                                 ``s_axil_rdata[14]``
-====== ========= ====== ======================================== ===================================================== ========
-
-Chains 0 to 3 and 14 keep release 1.2's 581 flops. Every chain keeps its
-first and last flop, so the ports' first and last flops given above stay.
-Chain 13's new flop sits just ahead of its last flop. A wire of 0.0 um
-means the new flop lies inside the box spanned by its two neighbours.
-Test patterns made for release 1.2 do not fit release 1.3.
+The conjugation select of SPECTRUM_INVERT is bit 34 of the sample delay's
+own settings stage, which the placer puts beside the conjugation muxes at
+the sample delay's input register. In release 1.3 the select crossed
+265 um from a settings stage at the east end.

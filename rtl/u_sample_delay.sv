@@ -18,24 +18,10 @@ module u_sample_delay (
   output logic [79:0] out_data
 );
 
-  // Packing of the 80-bit words
-  // Eight words fill five 128-bit memory words, each an even half in u_ram_even and an odd half in
-  // u_ram_odd at one address. Bit b of word k is bit 80k + b of the stream of a group, and half h
-  // holds stream bits 64h to 64h + 63. A half is written with the word that completes it, and read
-  // with the first word that needs it, so each macro is accessed at five of the eight phases. Bit p
-  // of each table below is set for the phases with an access.
-  localparam logic [7:0] EVEN_WRITES = 8'b1010_1101;
-  localparam logic [7:0] ODD_WRITES  = 8'b1101_1010;
-  localparam logic [7:0] EVEN_READS  = 8'b0101_1011;
-  localparam logic [7:0] ODD_READS   = 8'b1011_0101;
-
-  // Delay of 100 words, or 62.5 memory words
-  // The reads trail the writes by 4 words within a group, and by 62 memory words, or 63 for the
-  // odd half read at read phase 4. Word 99 completes the odd half of memory word 61.
-  localparam logic [2:0] READ_SKEW   = 3'd4;
-  localparam logic [6:0] READ_LAG    = 7'd62;
-  localparam logic [6:0] FILL_ADDR   = 7'd61;
-  localparam logic [2:0] FILL_PHASE  = 3'd3;
+  // Delay in words
+  // It must stay a multiple of 4, so that a delayed word has the quad phase of the word being
+  // written and the odd file can be read with the first word of each quad.
+  localparam int DELAY = 100;
 
   logic        gclk;
   logic        clear;
@@ -43,26 +29,21 @@ module u_sample_delay (
 
   logic        in_valid_q;
   logic [79:0] in_data_q;
-  logic [47:0] hold_q;
-  logic [2:0]  write_phase_q;
   logic [6:0]  write_addr_q;
-  logic        even_ahead;
-  logic [6:0]  even_write_addr;
-  logic        even_write;
-  logic        odd_write;
-  logic [63:0] even_write_data;
-  logic [63:0] odd_write_data;
-  logic [2:0]  read_phase;
+  logic [1:0]  phase;
+  logic [4:0]  write_quad;
+  logic [47:0] hold_q;
+  logic        quad_write;
+  logic [63:0] quad_data;
   logic [6:0]  read_addr;
-  logic [6:0]  odd_read_addr;
+  logic [4:0]  read_quad;
   logic        filled_q;
   logic        read_en;
-  logic        even_read;
-  logic        odd_read;
-  logic [2:0]  read_phase_q;
-  logic [2:0]  out_phase_q;
+  logic        quad_read;
   logic        read_pending_q;
   logic        out_valid_q;
+  logic [1:0]  read_phase_q;
+  logic [1:0]  out_phase_q;
   logic [63:0] even_data;
   logic [63:0] odd_data;
   logic        invert;
@@ -113,99 +94,73 @@ module u_sample_delay (
     in_data_q <= conjugated;
   end
 
-  // Count the words of a group
-  always_ff @(posedge gclk) begin
-    if (clear)
-      write_phase_q <= 3'd0;
-    else if (in_valid_q)
-      write_phase_q <= write_phase_q + 3'd1;
-  end
-
-  // Keep the bits that no half has taken yet
-  // Every word leaves at most its top 48 bits for the next word, so the upper part of the last
-  // word is enough.
-  always_ff @(posedge gclk) begin
-    if (in_valid_q)
-      hold_q <= in_data_q[79:32];
-  end
-
-  // Write each half when a word completes it
-  assign even_write = in_valid_q & EVEN_WRITES[write_phase_q];
-  assign odd_write  = in_valid_q & ODD_WRITES[write_phase_q];
-
-  always_comb begin
-    case (write_phase_q)
-      3'd0:    even_write_data = in_data_q[63:0];
-      3'd2:    even_write_data = {in_data_q[31:0], hold_q[47:16]};
-      3'd3:    even_write_data = in_data_q[79:16];
-      3'd5:    even_write_data = {in_data_q[47:0], hold_q[47:32]};
-      default: even_write_data = {in_data_q[15:0], hold_q};
-    endcase
-  end
-
-  always_comb begin
-    case (write_phase_q)
-      3'd1:    odd_write_data = {in_data_q[47:0], hold_q[47:32]};
-      3'd3:    odd_write_data = {in_data_q[15:0], hold_q};
-      3'd4:    odd_write_data = in_data_q[63:0];
-      3'd6:    odd_write_data = {in_data_q[31:0], hold_q[47:16]};
-      default: odd_write_data = in_data_q[79:16];
-    endcase
-  end
-
-  // Advance the write pointer on every completed memory word
+  // Advance the write pointer on every written word
   always_ff @(posedge gclk) begin
     if (clear) begin
       write_addr_q <= 7'd0;
-    end else if (odd_write) begin
+    end else if (in_valid_q) begin
       write_addr_q <= write_addr_q + 7'd1;
     end
   end
 
-  // Start the next memory word with the even half of word 3
-  assign even_ahead      = write_phase_q == 3'd3;
-  assign even_write_addr = write_addr_q + {6'd0, even_ahead};
+  // Split the pointer into quad and phase
+  assign phase      = write_addr_q[1:0];
+  assign write_quad = write_addr_q[6:2];
 
-  // Trail the write pointer by the delay
-  // The read addresses are derived rather than counted, so they can never meet the write
-  // addresses, even from an unknown start before the first reset.
-  assign read_phase    = write_phase_q - READ_SKEW;
-  assign read_addr     = write_addr_q - READ_LAG;
-  assign odd_read_addr = read_addr - {6'd0, read_phase == 3'd4};
+  // Collect bits 79:64 of words 0 to 2 of the quad
+  always_ff @(posedge gclk) begin
+    if (in_valid_q && phase == 2'd0)
+      hold_q[15:0] <= in_data_q[79:64];
+    if (in_valid_q && phase == 2'd1)
+      hold_q[31:16] <= in_data_q[79:64];
+    if (in_valid_q && phase == 2'd2)
+      hold_q[47:32] <= in_data_q[79:64];
+  end
 
-  // Start reading once 100 words are stored
+  // Write the quad with its last word
+  assign quad_write = in_valid_q & (phase == 2'd3);
+  assign quad_data  = {in_data_q[79:64], hold_q};
+
+  // Trail the write pointer by DELAY
+  // The read address is derived rather than counted, so it can never meet the write address, even
+  // from an unknown start before the first reset. Its top five bits give the quad 25 behind.
+  assign read_addr = write_addr_q - 7'(DELAY);
+  assign read_quad = read_addr[6:2];
+
+  // Start reading once DELAY words are stored
   always_ff @(posedge gclk) begin
     if (clear)
       filled_q <= 1'b0;
-    else if (odd_write && write_addr_q == FILL_ADDR)
+    else if (in_valid_q && write_addr_q == 7'(DELAY - 1))
       filled_q <= 1'b1;
   end
 
-  // Read each half with the first word that needs it
+  // Read the quad with its first word
   assign read_en   = in_valid_q & filled_q;
-  assign even_read = read_en & EVEN_READS[read_phase];
-  assign odd_read  = read_en & ODD_READS[read_phase];
+  assign quad_read = read_en & (phase == 2'd0);
 
-  // Memories, even and odd halves of each memory word
+  // Memories, bits 63:0 of every word in even, quads of bits 79:64 in odd
   sram_1r1w_128x64 u_ram_even (
     .clk     (clk),
     .scan_en (scan_en),
-    .wr_en   (even_write),
-    .wr_addr (even_write_addr),
-    .wr_data (even_write_data),
-    .rd_en   (even_read),
+    .wr_en   (in_valid_q),
+    .wr_addr (write_addr_q),
+    .wr_data (in_data_q[63:0]),
+    .rd_en   (read_en),
     .rd_addr (read_addr),
     .rd_data (even_data)
   );
 
+  // The odd file is written at phase 3 and read at phase 0, so a read and a write never fall in
+  // one cycle. Only its lower 32 words are used.
   sram_1r1w_128x64 u_ram_odd (
     .clk     (clk),
     .scan_en (scan_en),
-    .wr_en   (odd_write),
-    .wr_addr (write_addr_q),
-    .wr_data (odd_write_data),
-    .rd_en   (odd_read),
-    .rd_addr (odd_read_addr),
+    .wr_en   (quad_write),
+    .wr_addr ({2'd0, write_quad}),
+    .wr_data (quad_data),
+    .rd_en   (quad_read),
+    .rd_addr ({2'd0, read_quad}),
     .rd_data (odd_data)
   );
 
@@ -221,37 +176,20 @@ module u_sample_delay (
   end
 
   // Follow the read data with its phase
-  // The phase takes the same two stages as the data, the second on the ungated clock like the
-  // read registers, so out_data also follows a read made in the cycle that stops the unit.
+  // The second stage runs on the ungated clock like the read registers, so out_data also follows
+  // a read made in the cycle that stops the unit.
   always_ff @(posedge gclk) begin
     if (read_en)
-      read_phase_q <= read_phase;
+      read_phase_q <= phase;
   end
 
   always_ff @(posedge clk) begin
     out_phase_q <= read_phase_q;
   end
 
-  // Select the word from the two halves
-  // A half that a word does not read is still in its read register from the word before.
-  always_comb begin
-    case (out_phase_q)
-      3'd0:    out_data = {odd_data[15:0], even_data};
-      3'd1:    out_data = {even_data[31:0], odd_data[63:16]};
-      3'd2:    out_data = {odd_data[47:0], even_data[63:32]};
-      3'd3:    out_data = {even_data, odd_data[63:48]};
-      3'd4:    out_data = {even_data[15:0], odd_data};
-      3'd5:    out_data = {odd_data[31:0], even_data[63:16]};
-      3'd6:    out_data = {even_data[47:0], odd_data[63:32]};
-      default: out_data = {odd_data, even_data[63:48]};
-    endcase
-  end
-
+  // Select the top 16 bits from the held quad
+  // The odd read register keeps the quad from its phase 0 read while the read clock is gated.
   assign out_valid = out_valid_q;
-
-  // Check that reading starts with the first word of a group
-  // Word 0 of a group reads both halves, so the first word out after a start combines no half
-  // from before it.
-  assert property (@(posedge gclk) disable iff (clear) filled_q || !odd_write || write_addr_q != FILL_ADDR || write_phase_q == FILL_PHASE);
+  assign out_data  = {odd_data[16*out_phase_q +: 16], even_data};
 
 endmodule

@@ -111,10 +111,25 @@ puts "clock: [expr {[llength $register_files] / 2}] register files taken off the
 # Leaf buffers are BUFx6f. A leaf drives at most 10 clock pins within 25 um, about 12 fF, which
 # BUFx6f drives at 36 ps at the typical corner, and in run E6 the BUFx12 leaves took 2.7 mW of the
 # 92.2 mW more than BUFx6f would have (see the specification, Power).
+#
+# The builder may copy a clock gate to split its sinks, and the copy's SE pin joins the gate's
+# scan_en net, which the scan enable tree marks dont_touch. The marks are lifted around the
+# builder and set again after it.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 -balance_levels \
   -repair_clock_nets -apply_ndr none
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+puts "clock: [llength $held_nets] dont_touch nets held again after the builder"
 
 # Move registers off the upper tree
 # The builder can leave a register on a net that also feeds leaf buffers across the die, where

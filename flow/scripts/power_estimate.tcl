@@ -38,8 +38,16 @@ set sources 0
 set source_matched 0
 foreach pin [get_pins -hierarchical *] {
   incr pins
-  set name [string map {\\ {} / .} [get_full_name $pin]]
+  set full [string map {\\ {}} [get_full_name $pin]]
+  set name [string map {/ .} $full]
   set known [info exists ::so::activity($name)]
+
+  # Leave the clock network to propagation
+  # A register behind a new clock gate keeps its name, but its clock pin no longer toggles in
+  # every cycle, so clock pins and tree buffers take their activity from the clocks and gates.
+  if {[regexp {/(CLK|rclk|wclk)$} $full] || [regexp {(^|/)(clkbuf_|clkload|delaybuf_|core_clk_|cfg_clk_)} $full]} {
+    set known 0
+  }
   if {$known} {
     sta::set_power_pin_activity $pin {*}$::so::activity($name)
     incr matched

@@ -108,11 +108,13 @@ proc add_buffer {name cell x y loads} {
 }
 
 # Build the levels from the sinks up
-# SE loads 1.05 fF on a scan flop and 0.41 fF on a clock gate (SS). A leaf of at most 32 flops within
-# 28 um carries about 34 fF of pins and 8 fF of wire, which BUFx6f drives at about 90 ps at SS. The
-# upper levels drive buffer inputs of 1.2 to 2.3 fF, so their wire sets the load, and each span is
-# kept short enough that no branch runs much past 75 um of resistive wire. The last level repeats
-# until one buffer is left near the middle of the core, which keeps the tree balanced.
+# SE loads 1.05 fF on a scan flop and 0.41 fF on a clock gate, and B 0.49 fF on a scan link gate
+# (SS). A leaf of at most 32 pins within 28 um carries at most 34 fF of pins and 8 fF of wire, which
+# BUFx6f drives at about 90 ps at SS. Each link gate stands beside the flop it feeds, so most leaves
+# hold about half gates and carry less. The upper levels drive buffer inputs of 1.2 to 2.3 fF, so
+# their wire sets the load, and each span is kept short enough that no branch runs much past 75 um
+# of resistive wire. The last level repeats until one buffer is left near the middle of the core,
+# which keeps the tree balanced.
 set levels {
   {BUFx6f_ASAP7_75t_L 32 28}
   {BUFx12f_ASAP7_75t_L 10 60}

@@ -413,12 +413,24 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
+# Choose the link gate
+# Each link from one flop to the next passes an AND with scan_en, so in function the SI pins and
+# the hold buffers that repair puts ahead of them stay at 0 instead of following the data. The
+# gates sit on shift paths alone, which have the whole 10 ns shift period, so they take the RVT
+# flavour for its low leakage.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  error "scan_en has no net"
+}
+
 # Stitch each chain
 # SDFH has only QN, so the data inverts at every stage; the shift test accounts for that.
 set report [open $::env(REPORTS)/3_2_scan_chains.rpt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first ... last"]
 set index 0
 set buffers {}
+set gates 0
 foreach {clock members} $chains {
   # Move the chosen flop to the end
   set end [lindex $ends $index]
@@ -426,10 +438,29 @@ foreach {clock members} $chains {
   lappend members [lindex $members $last]
   set members [lreplace $members $last $last]
 
+  # Join the flops through their gates
+  # The first flop takes scan_in directly. Each gate is placed just west of the flop it feeds, on
+  # the side of the flop before it, and left for the legalizer.
   set previous [pin_net [$block findBTerm "scan_in\[$index\]"] "scan_in\[$index\]"]
   set stage 0
   foreach entry $members {
     set inst [lindex $entry 0]
+    if {$stage > 0} {
+      set gate [odb::dbInst_create $block $gate_master scan_gate_${index}_$stage]
+      if {$gate eq "NULL"} {
+        error "scan_gate_${index}_$stage already exists"
+      }
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_en_net
+      set previous [odb::dbNet_create $block scan_link_${index}_$stage]
+      [$gate findITerm Y] connect $previous
+      lassign [$inst getLocation] x y
+      set x [expr {max($x - [$gate_master getWidth], [[$block getCoreArea] xMin])}]
+      $gate setOrient [$inst getOrient]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr gates
+    }
     [$inst findITerm SI] connect $previous
     set previous [pin_net [$inst findITerm QN] "scan_${index}_$stage"]
     incr stage
@@ -474,9 +505,10 @@ foreach {clock members} $chains {
 }
 close $report
 
-# Join the port buffers to the supplies
+# Join the new cells to the supplies
 global_connect
 puts "scan: [llength $buffers] scan_out ports on their own [$buffer_master getName]"
+puts "scan: $gates links gated by scan_en through [$gate_master getName]"
 
 # Check every scan input is now timed
 read_constraints $::env(FUNC_SDC)

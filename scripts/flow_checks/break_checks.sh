@@ -19,6 +19,8 @@ cases=(
   "macro_off_edge   floorplan  against the none edge"
   "row_in_keepout   floorplan  enters the keep-out"
   "chain_mixed      floorplan  mixes clocks"
+  "chain_ungated    floorplan  passes 0 scan_en gates"
+  "gate_off_enable  floorplan  chain 4: a stage reaches 0 scan inputs"
   "macro_overlap    flow       illegal register file placement"
   "supply_open      flow       supply pins unconnected"
   "sdc_unmatched    flow       constraint warnings"

@@ -26,14 +26,29 @@ proc move_macro {name dx dy} {
   $inst setPlacementStatus FIRM
 }
 
-# Find the scan flop whose SI a net drives
+# Find the scan flop whose SI a net drives, directly or through its scan gate
 proc scan_load {net} {
   foreach pin [$net getITerms] {
     if {[[$pin getMTerm] getName] eq "SI"} {
       return [$pin getInst]
     }
   }
+  foreach pin [$net getITerms] {
+    if {[string match scan_gate_* [[$pin getInst] getName]]} {
+      return [scan_load [[[$pin getInst] findITerm Y] getNet]]
+    }
+  }
   error "[$net getName] drives no scan input"
+}
+
+# Find the scan gate ahead of a flop
+proc scan_gate {flop} {
+  foreach pin [[[$flop findITerm SI] getNet] getITerms] {
+    if {[$pin isOutputSignal] && [string match scan_gate_* [[$pin getInst] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  error "[$flop getName] has no scan gate ahead of it"
 }
 
 # Find the second flop of a chain
@@ -79,6 +94,22 @@ switch $case {
     [$cfg_flop findITerm SI] disconnect
     [$core_flop findITerm SI] connect $cfg_net
     [$cfg_flop findITerm SI] connect $core_net
+  }
+  chain_ungated {
+    # Feed the second flop of chain 2 straight from the first, past its gate
+    set flop [second_flop 2]
+    set gate [scan_gate $flop]
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect [[$gate findITerm A] getNet]
+    puts "break: [$flop getName]/SI taken off [$gate getName]"
+  }
+  gate_off_enable {
+    # Drive the enable of the second gate of chain 4 from the flop's own data
+    set flop [second_flop 4]
+    set gate [scan_gate $flop]
+    [$gate findITerm B] disconnect
+    [$gate findITerm B] connect [[$flop findITerm D] getNet]
+    puts "break: [$gate getName]/B moved from scan_en to the D net of [$flop getName]"
   }
   macro_overlap {
     set inst [$block findInst u_sample_delay/u_ram_odd/u_macro]

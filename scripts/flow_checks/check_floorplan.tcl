@@ -319,31 +319,40 @@ proc source_port {iterm} {
   return "no port"
 }
 
-# Find the scan inputs and scan outputs that a net reaches, through buffers and inverters
+# Find the scan inputs and scan outputs that a net reaches, through buffers, inverters and gates
 # Hold repair on a routed lane strings up to eight buffers into one scan path, so the walk goes
-# deeper than any placed chain needs.
+# deeper than any placed chain needs. An AND2 is a scan gate only where its other input comes
+# from scan_en, and each load is returned with the number of scan gates on its way.
 proc scan_loads {net} {
   set found {}
-  set nets [list $net]
+  set nets [list $net 0]
   for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
     set next {}
-    foreach net $nets {
+    foreach {net gates} $nets {
       foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
-          lappend found $bterm
+          lappend found $bterm $gates
         }
       }
       foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
-        set master [$inst getMaster]
-        if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
-          lappend found $pin
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
+        set master [[$inst getMaster] getName]
+        if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          lappend found $pin $gates
+          continue
+        }
+        set through $gates
+        if {[string match AND2x* $master]} {
+          set other [$inst findITerm [expr {[[$pin getMTerm] getName] eq "A" ? "B" : "A"}]]
+          if {[source_port $other] ne "scan_en"} continue
+          incr through
+        } elseif {![regexp {^(BUF|INV|HB)} $master]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet] $through
           }
         }
       }
@@ -370,6 +379,7 @@ foreach inst [$block getInsts] {
 set lengths {}
 set clocks {}
 set chains 0
+set gated 0
 foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {expr {[string match scan_in* [$port getName]] ? [$port getName] : ""}}]] {
   if {$bterm eq ""} continue
   regexp {\[([0-9]+)\]} $bterm -> index
@@ -380,17 +390,25 @@ foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {expr {[string ma
   set end ""
   while {$net ne "NULL"} {
     set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      lappend chain_faults "chain $index: a stage reaches [llength $loads] scan inputs or outputs"
+    if {[llength $loads] != 2} {
+      lappend chain_faults "chain $index: a stage reaches [expr {[llength $loads] / 2}] scan inputs or outputs"
       break
     }
-    set load [lindex $loads 0]
+    lassign $loads load gates
     if {[string match *dbBTerm* $load]} {
       set end [$load getName]
       break
     }
     set inst [$load getInst]
     set name [$inst getName]
+
+    # Hold each link between flops to one scan_en gate
+    # In function the gate keeps SI and the hold buffers ahead of it at 0.
+    if {[llength $members] && $gates == 1} {
+      incr gated
+    } elseif {[llength $members]} {
+      lappend chain_faults "chain $index: the link into $name passes $gates scan_en gates, not 1"
+    }
     if {[dict get $flops $name]} {
       lappend chain_faults "chain $index: $name is in a chain twice"
       break
@@ -427,7 +445,7 @@ dict for {clock counts} $lengths {
   }
 }
 set summary [lmap {clock counts} $lengths {format "%s %s" $clock [lsort -integer -unique $counts]}]
-result "scan: $chains chains ([join $summary {, }] flops each), one clock each" $chain_faults
+result "scan: $chains chains ([join $summary {, }] flops each), one clock each, $gated links gated by scan_en" $chain_faults
 
 puts "check-floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_(L|SL|R)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|SL|R)$")
+LINK_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_(L|SL|R)$")
 CLOCK_PORTS = ("core_clk", "cfg_clk")
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN")
 
@@ -40,6 +41,7 @@ class Netlist:
         self.loads = defaultdict(list)
         self.driver = defaultdict(list)
         self.cells = {}
+        self.gates = set()
 
         # Skip the port list
         for statement in self.statements(body)[1:]:
@@ -93,7 +95,27 @@ class Netlist:
         return self.find(net) if net is not None else None
 
 
-# Walk buffers and inverters from a net to the next scan input or port
+# Check that a net carries scan_en, through buffers and pairs of inverters
+def is_scan_enable(netlist, net):
+    inverted = False
+    for _ in range(64):
+        if net == netlist.find("scan_en"):
+            return not inverted
+        drivers = netlist.driver[net]
+        if len(drivers) != 1:
+            return False
+        cell, _ = drivers[0]
+        master = netlist.master(cell)
+        if not (BUFFER.match(master) or INVERTER.match(master)):
+            return False
+        inverted ^= bool(INVERTER.match(master))
+        net = netlist.pin_net(cell, "A")
+    return False
+
+
+# Walk buffers, inverters and scan_en gates from a net to the next scan input or port
+# An AND2 passes the chain only where its other input is scan_en. Any other AND2 on a flop output
+# is functional logic, so a gate that lost scan_en stops the chain there.
 def next_stages(netlist, net, targets):
     found = []
     pending = [(net, 0)]
@@ -113,6 +135,12 @@ def next_stages(netlist, net, targets):
                 output = netlist.pin_net(cell, "Y")
                 if output is not None:
                     pending.append((output, inversions + (1 if INVERTER.match(master) else 0)))
+            elif LINK_GATE.match(master) and pin in ("A", "B"):
+                other = netlist.pin_net(cell, "B" if pin == "A" else "A")
+                output = netlist.pin_net(cell, "Y")
+                if other is not None and output is not None and is_scan_enable(netlist, other):
+                    netlist.gates.add(cell)
+                    pending.append((output, inversions))
     return found
 
 
@@ -251,7 +279,7 @@ def main():
     if problems:
         print("trace: FAIL")
         sys.exit(1)
-    print(f"trace: {CHAINS} chains agree with {args.report.name}")
+    print(f"trace: {CHAINS} chains agree with {args.report.name}, {len(netlist.gates)} links gated by scan_en")
 
 
 if __name__ == "__main__":
