@@ -11,7 +11,10 @@ the rebuilt clock roots, added the findings from R32 on. The review of the
 offset trim by delay buffer flavour in the tree stage added the findings
 from R37 on. The review of the spectrum inversion setting of release 1.3,
 against the requirements and the changed specification, added the findings
-from R42 on. The table gives each finding, its severity, the fix
+from R42 on. The review of release 2.0's changes for lower power (the
+packed sample delay, the clock gates below the unit gates, the leaf
+buffers, the scan link gates, the power estimates and the trim as a flow
+stage) added the findings from R47 on. The table gives each finding, its severity, the fix
 or the reason for none, and the test or run that covers it. Where the
 covering test has not run yet, the table says so.
 
@@ -516,3 +519,107 @@ Findings of the spectrum inversion review
        trim, in rounds, with its hold margin.
      - ECO run, repair stage log
 
+Findings of the release 2.0 review
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R47
+     - The measures did not add up to the goal once the specification's
+       own figures were applied consistently: the gate estimate took 1.38
+       uW for a clock pin where the breakdown measured 1.10 uW, the leaf
+       swap and the gates both counted the leaf buffers of the gated
+       registers, and the first packing's cells cost more than the
+       deduction. Corrected, the lane lands at about 83.1 to 83.4 mW.
+     - serious
+     - The specification corrects the sum (about 9.09 mW with the quad
+       packing, about 83.1 mW) and says plainly that the estimates fall
+       just short of 10%. Every measure that the breakdown supports is
+       taken.
+     - the power check of the sign-off run of release 2.0
+   * - R48
+     - 10% below 92.20 mW is 82.98 mW, and the goal is written as 83.0
+       mW.
+     - minor
+     - The goal stays at the 83.0 mW that the release asks for. The
+       specification gives both figures, and the run record reports the
+       measured power to two decimals against both.
+     - the power check and the run record
+   * - R49
+     - The counter gate of ``u_control`` was taken to open only for a
+       counter clear or an event, so a core reset would not reach the
+       five event counters, and chains ending on counter bits would leave
+       ``scan_out`` unknown after reset.
+     - not a fault
+     - The gate's enable includes the core reset: ``counter_clear`` is
+       the core reset or a clear at a start. The gate table names it.
+     - four-state reset check on the RTL, the synthesized and the final
+       netlist; bench run ``test=resets``
+   * - R50
+     - In a gate-level four-state run a gate whose enable compares
+       registers with their inputs could keep the Farrow's mu stages
+       unknown for the whole run, because an unknown clock edge keeps an
+       unknown flop unknown in the cell model.
+     - serious
+     - The comparison enables of ``u_mu_gate`` and ``u_valid_gate`` carry
+       a term that is known after reset (the first stage's valid low, or
+       ``clear``), so the gates open in reset and the registers load
+       known values. A first version without it kept ``m_axis_tvalid``
+       unknown in a gate-level four-state run and was changed.
+     - four-state reset check on the synthesized and the final netlist of
+       the release 2.0 sign-off run
+   * - R51
+     - The trim moves ``cfg_clk`` after the routed ECO's last hold repair
+       and accepted any hold slack of 0 or more, while the specification
+       needs 6 ps at FF. A step of 3 to 3.5 ps at FF takes a crossing
+       path repaired to 6 ps to 2.5 to 3 ps.
+     - serious
+     - The trim is kept only if setup stays at or above 0 and hold at or
+       above 6 ps at every corner. Otherwise the lane goes on untrimmed
+       where the untrimmed offsets lie within the clock report's 15 ps,
+       and the stage fails where they do not.
+     - trim stage log and the sign-off hold at FF of the release 2.0 run
+   * - R52
+     - The sample-delay register files are clocked one clock gate delay
+       after the flops that write them, so hold repair puts buffers on
+       write data nets that switch in every cycle, which no estimate
+       charges.
+     - minor
+     - Accepted: the gates are sinks of the register tree like every
+       other gate. The run record counts the hold buffers on the register
+       files' input nets and their power.
+     - release 2.0 sign-off run, instance table
+   * - R53
+     - ``u_mu_gate`` delays the launch clock of the fractional interval,
+       which fans out to every interpolator bit, for a saving of about 39
+       uW.
+     - minor
+     - Kept. The run record gives setup at SS of the paths from
+       ``sample_mu_q`` and ``window_mu_q`` against release 1.3.
+     - release 2.0 sign-off run, worst setup paths
+   * - R54
+     - The scan link gates add about 770 um2 and about 8,800 ``scan_en``
+       loads with no figure in the specification, and the Scan enable
+       section still gives 8,814 pins and 12 clock gates.
+     - minor
+     - The ``scan_en`` tree is built in the detailed placement stage,
+       after the link gates exist, so it drives them. The specification
+       takes the area, utilization and ``scan_en`` figures from the
+       release 2.0 run.
+     - floorplan and scan check in CI; clock report's ``scan_en``
+       insertion and transition of the release 2.0 run
+   * - R55
+     - The stage estimate's calibration named its sign-off figure as that
+       of run E6, which gives 92.20 mW for release 1.3, while 92.09 mW is
+       the figure of release 1.2's lane in the same run.
+     - minor
+     - The specification names release 1.2's lane of run E6 and its own
+       figure.
+     - specification, section Stage estimate

@@ -990,7 +990,7 @@ one in four.
 gate                                        unit                registers (flops)                                duty   enable
 ==========================================  ==================  ===============================================  =====  =======================================
 ``u_unit_control/u_settings_gate``          every unit          ``settings_q`` (35 each, 350)                    0      the unit inactive (enable low or reset)
-``u_counter_gate``                          ``u_control``       five event counters (80)                         1.6%   a counter clear or an event
+``u_counter_gate``                          ``u_control``       five event counters (80)                         1.6%   a core reset, a start or an event
 ``u_block_gate``                            ``u_timing``        ``block_x_q``, ``block_y_q`` (58)                1.6%   a block sum done
 ``u_edge_gate``                             ``u_timing``        ``power_edge_q`` (20)                            1.6%   clear, or the last square of a block
 ``u_estimate_gate``                         ``u_timing``        offset and slip (13)                             1.6%   an arg result
