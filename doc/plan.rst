@@ -1503,6 +1503,18 @@ measure that the breakdown supports is taken, and the result is read from
 the routed sign-off run. A new synthesis alone moves the datapath by a
 few hundred cells, which is of the same order.
 
+Run J3 took release 2.0's RTL, with the first packing of eight words into
+five (`Packing`_), and every flow measure to global route, and
+``make power-estimate`` read it with the activity of run E6 and the duties
+of the new gates. It gave 86.36 mW against 93.95 mW for release 1.2's lane
+of E6 by the same script. By group, clock 9.32 mW (12.2), registers 18.5
+(18.8), register files 19.8 and the fixed 12.0 (24.2 and 12.0), logic 26.8
+(26.7). Only 63% of J3's pins have a namesake in E6's netlist, so the
+logic group is partly propagated and is not read as a measure; the scan
+link gates and the packing's cells sit in it. With the estimate's 2.0%
+excess on E6, J3 would sign off near 84.6 mW, above the goal. Setup at SS
+was +5.6 ps and hold at FF +24.7 ps at global route, with no overflow.
+
 The register files of the symbol delay and the power terms are written
 and read in every cycle of the workload with 48 and 64 bits, so packing
 them saves at most a quarter of their clock power and none for the power

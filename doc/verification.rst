@@ -290,8 +290,82 @@ seed 3      ``SE`` stuck at 1 on the clock gate of       As for the first ``u_fa
 The reasons are argued from the RTL and the port comparison, not proved,
 so the mutants stay listed as survivors.
 
+Release 2.0
+-----------
+
+Release 2.0 runs the locked bench of release 1.3 unchanged: ``tb/`` and
+``tests/cases/`` equal the lock, and ``design.json`` lists release 1.3's
+eleven runs, the SPECTRUM_INVERT tests among them (see below). The bench
+passes on the release 2.0 RTL (design 14 of 14, bench 15 of 15). Since the
+bench cannot change, the new logic was also compared with release 1.3's
+RTL outside it, with scratch benches that are not part of the repository.
+
+================================== ========================================================================
+comparison                         what was run
+================================== ========================================================================
+lane, every output port in every   120 seeds of 300,000 cycles (34.5 million cycles): chains of twelve cases
+``core_clk`` cycle, against        of ``tests/cases`` with 0% to 21% input gaps, register writes while the
+release 1.3's RTL                  lane runs, starts, stops, quick restarts, core resets of 1 to 40 cycles
+                                   and configuration resets of 1 to 6 cycles; every fifth seed from random
+                                   register values. No output differed. Each new gate enable forced to 0
+                                   was caught.
+sample delay, ``out_valid`` and    8 seeds of 1,000,000 cycles with random gaps, clears, inversion, Q at
+``out_data`` in every cycle,       -512 and scan pulses from a random start, one full-rate run of 800,000
+against release 1.3's unit         cycles (the odd file written at one word in four), and one four-state
+                                   run of 250,000 cycles in Icarus. No difference. Seven broken copies of
+                                   the unit (among them the odd read one quad late) all failed it.
+four-state reset check             passes on the RTL and on a synthesized netlist; a gate-level run that
+                                   also checked ``m_axis_tdata`` on valid beats found none unknown
+================================== ========================================================================
+
+Forcing an enable to 1 leaves every output unchanged for the settings
+gates, the counter gate and the estimate, next, mu, reload, fill and valid
+gates, because such a gate then only loads values that are equal or never
+read. A mutant of that kind costs power and no functional test can catch
+it. Forced to 1, ``u_timing/u_edge_gate`` and ``u_strobe/u_block_gate``
+change the outputs. Reading the odd register file at every word also
+gives the same output and only costs power.
+
+Mutants of the release 2.0 RTL with the first packing, default draw (CI's): 29 of 30 over all
+modules, with 3 more proved equivalent, and 18 of 20 in control logic, the
+same survivors as release 1.3 (`Survivors`_). No mutant of the draw fell
+on a new enable.
+
+The draws ``--seed 1`` and ``--seed 2`` ran on the release 2.0 RTL of
+commit 83d9e38 (``signoff run signoff/demod_lane.toml --only mutants
+--seed N -j 2``):
+
+======== ================== ==================
+draw     all modules        control logic
+======== ================== ==================
+seed 1   93.3% (28 of 30)   70% (14 of 20)
+seed 2   86.7% (26 of 30)   95% (19 of 20)
+======== ================== ==================
+
+Both pass their bars (85% and 70%). Two survivors of ``--seed 1`` fall on
+new enables and only open a gate more often: mutant 93 holds the
+settings gate of ``u_frame_sync`` open, and mutant 97 opens the counter
+gate of ``u_control`` in every cycle. Each loads values that are equal to
+the registers', so no output can differ and no test can catch them. The
+other survivors were not compared port by port in this release, and are
+listed as misses: ``--seed 1`` mutants 10 (the ``u_output`` unit gate
+held open), 29 (a constant bit of the square-law clamp in
+``power_square``), 91 (``u_timing/est_valid_q`` inverted), 99 (the power
+register file's read enable held at 1 in its model), 102 (bit 14 of the
+forward slip counter stuck at 0, which needs 16,384 slips) and 111
+(``u_strobe/select_valid_q`` held at 1), and ``--seed 2`` mutants 3
+(a test enable held at 1), 4 (one adder input bit of the timing arg), 7
+and 101 (reset terms of the unit gates of ``u_strobe`` and ``u_farrow``)
+and 23 (one product bit of the Farrow stuck at 0). The bench is locked,
+so none of them was answered by a new test in this release.
+
 Release 1.3
 -----------
+
+Release 1.3's bench and its runs are now those of ``tb/`` and
+``design.json``. What follows is the record of their first use, on the
+ECO'd lane.
+
 
 The ECO'd lane of release 1.3 is verified with the patched bench
 (``eco/tb.patch``) on the patched RTL, through
