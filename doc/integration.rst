@@ -14,27 +14,62 @@ and scan chains inside the lane are derived in *Gossan-DEMOD lane
 specification*, section "Floorplan and clocking", and these notes do not
 repeat them.
 
-These notes describe release 1.3, the lane that you integrate. Every
-figure comes from run E6 unless another run is named. Run E6 rebuilt
-release 1.2 from a clean checkout of commit 978d4af with ``make signoff
-RECORD=1 NUM_CORES=8``, applied the ECO of release 1.3 to its final
-database, and signed off both (``runs/`` holds its record). Release 1.2's
-own figures are those of run R10, which E6 rebuilt byte for byte. Each
-figure that the views give is printed again by ``make views-check`` (see
-`Views read back`_), so you can take the same figures from a later build
-with that one command.
+These notes describe release 2.0, the lane that you integrate. Every
+figure comes from run V1 unless another run is named. Run V1 built
+release 2.0 from a clean checkout of commit 83d9e38 with ``make signoff
+RECORD=1 NUM_CORES=8``, which runs the flow to the hand-off views, then
+the sign-off command and the project's own checks. Each figure that the
+views give is printed again by ``make views-check`` (see `Views read
+back`_), so you can take the same figures from a later build with that
+one command.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 is release 1.2's lane with the SPECTRUM_INVERT register, made
-as an ECO on release 1.2's routed database, and its views are in
-``build/eco/flow/``. Its outline, pins, supply stripes, macros and every
-cell of release 1.2 stay where they were. The ECO adds 11 registers and
-their logic at the east end and in front of the sample delay, removes 73
-cells that then drove nothing, and changes four ``cfg_clk`` delay buffers
-between threshold flavours to trim the crossing offset. Release 1.2's
-views are in ``build/flow/`` and describe release 1.2 only.
+Release 2.0 has the function and the registers of release 1.3,
+SPECTRUM_INVERT included, and was implemented again from the RTL to draw
+less power at the same clock. Its ports, pin shapes, pin order and
+outline are those of release 1.3. The sign-off configuration checks them
+in a frozen table against release 1.3's final database, so release 2.0
+takes the place of release 1.3 in all four lane positions with no change
+to your floorplan, pin routing or supply straps. Its views are in
+``build/flow/``, where release 1.3's were in ``build/eco/flow/``.
+
+Everything behind the pins was built again, so replace every view of
+release 1.3 with release 2.0's:
+
+- The lane was synthesized, placed and routed again with new clock trees,
+  and every timing arc has changed. The Liberty views come from the same
+  writer as release 1.3's, for function and scan shift modes at SS, TT
+  and FF (see `Port timing`_ and `Views`_).
+- The power and the static drop are new (see `Power`_).
+- Each clock pin of the two sample-delay register files has a clock gate
+  of its own, so that a file is clocked only in the cycles in which it is
+  written or read. Below the unit gates, 21 more gates stop the clock of
+  register groups that seldom change, and the ``scan_en`` tree reaches the
+  test enable of every gate.
+- Every link of a scan chain passes an AND2 gate whose other input is
+  ``scan_en``. The chains were stitched again on the new placement, so
+  their lengths, first and last flops and inversion have changed, and
+  test patterns of release 1.3 do not fit release 2.0 (see `Scan`_).
+- The crossing offset between the two clock trees is trimmed on the
+  routed lane at SS, TT and FF by a stage of the flow (see `Clocks`_).
+
+=================================== ===================== ======================
+figure                              release 1.3 (run E6)  release 2.0 (run V1)
+=================================== ===================== ======================
+power at TT, workload run           92.20 mW              (V1)
+static drop on VDD                  1.27%                 (V1)
+static drop on VSS                  1.28%                 (V1)
+setup slack at SS, function         8.7 ps                (V1)
+hold slack at FF                    3.3 ps                (V1)
+scan flops                          8,813                 8,902
+``core_clk`` chains                 10 of 582 flops and   9 of 588 flops and
+                                    5 of 581              6 of 587
+``cfg_clk`` chain                   88 flops              88 flops
+clock gates                         12                    (V1)
+routed cells                        100,664               (V1)
+=================================== ===================== ======================
 
 Placement
 ---------
@@ -43,7 +78,7 @@ Outline
 ~~~~~~~
 
 ================================ ============================================
-item                             run E6
+item                             run V1
 ================================ ============================================
 die                              313.200 x 78.300 um, aspect 4.0000
 core                             304.560 x 76.140 um, from (4.320, 1.080) um
@@ -51,8 +86,8 @@ rows                             282 rows of 0.27 um
 margins                          1.080 um north and south, 4.320 um east and
                                  west
 signal pins                      101 on the west edge, 154 on the east edge,
-                                 all on M4, none on the north or south edge
-supply pins                      14 VDD and 14 VSS stripes on M9
+                                 all on (V1), none on the north or south edge
+supply pins                      (V1) VDD and (V1) VSS stripes on M9
 ================================ ============================================
 
 Positions and orientation
@@ -60,16 +95,18 @@ Positions and orientation
 
 The four lanes (two carriers, two polarizations) are identical, so the
 chip decides which lane takes which position through the channelizer's
-and the decoder's wiring. The two positions of the second carrier receive
-the spectrum inverted, and in release 1.3 your software must write
-SPECTRUM_INVERT = 1 in those two lanes and 0 in the other two before each
-start. The lane cannot tell: with the wrong setting it still locks and
-counts markers, but every data symbol reaches the decoder mirrored
-(*Gossan-DEMOD lane specification*, section "Spectrum inversion"). A
-driver that serves both releases can read 0x30 first, which gives SLVERR
-on release 1.2 and OKAY on release 1.3. Place them in one column, north to south, each
+and the decoder's wiring. Place them in one column, north to south, each
 lane's south edge on the north edge of the lane below. The column is
 313.200 x 313.200 um.
+
+The two positions of the second carrier receive the spectrum inverted,
+and your software must write SPECTRUM_INVERT = 1 in those two lanes and 0
+in the other two before each start. The lane cannot tell: with the wrong
+setting it still locks and counts markers, but every data symbol reaches
+the decoder mirrored (*Gossan-DEMOD lane specification*, section
+"Spectrum inversion"). A driver that must also serve release 1.2 can read
+0x30 first, which gives SLVERR on release 1.2 and OKAY on releases 1.3
+and 2.0.
 
 Use R0 or MX for every lane. Both keep the sample input and the clocks on
 the west edge, the symbol output and AXI4-Lite on the east edge, and the
@@ -84,12 +121,12 @@ orientation effect
 R0          reference placement
 MX          pins stay on their edges in mirrored order, stripes stay in line
 MY, R180    west and east pins change sides, against the data flow, and the
-            VDD and VSS stripes move 14.160 and 18.360 um off the R0
+            VDD and VSS stripes move (V1) and (V1) um off the R0
             stripes, so they no longer line up with the other lanes
 =========== ==================================================================
 
 The core has an even number of rows (282), so the same rail runs along
-both long edges of the core. In run E6 that rail is VSS at the south and
+both long edges of the core. In run V1 that rail is VSS at the south and
 at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
 VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
 abutment.
@@ -98,18 +135,18 @@ Edges
 ~~~~~
 
 The LEF blocks every layer from M1 to M9 over the full width from
-y = 0.877 to 77.351 um. Between two lanes abutted in R0 this leaves a band
-of 1.826 um (0.949 um of the lower lane and 0.877 um of the upper one) with
-no lane geometry in it.
+y = (V1) to (V1) um. Between two lanes abutted in R0 this leaves a band of
+(V1) um ((V1) um of the lower lane and (V1) um of the upper one) with no
+lane geometry in it.
 
 ====== ====================================== =====================================
 edge   what is on it                          what may sit next to it
 ====== ====================================== =====================================
 north  no pins, VSS rail inside the margin    another lane, abutted, or any block
                                               that keeps its own spacing to the
-                                              obstruction at y = 77.351 um
+                                              obstruction at y = (V1) um
 south  no pins, VSS rail inside the margin    as north, with the obstruction from
-                                              y = 0.877 um
+                                              y = (V1) um
 west   sample input, ``core_clk``,            the channelizer, abutted, with its
        ``cfg_clk``, ``core_rst_n``,           outputs on the lane's pin tracks
        ``scan_en``, ``scan_in``
@@ -126,25 +163,24 @@ south across the block.
 ====== ======= ========= ========= =============== =======================
 net    stripes width     pitch     first stripe    extent
 ====== ======= ========= ========= =============== =======================
-VDD    14      1.600 um  21.600 um x = 8.320 um    y = 1.071 to 77.229 um
-VSS    14      1.600 um  21.600 um x = 6.220 um    y = 1.071 to 77.229 um
+VDD    (V1)    (V1) um   (V1) um   x = (V1) um     y = (V1) to (V1) um
+VSS    (V1)    (V1) um   (V1) um   x = (V1) um     y = (V1) to (V1) um
 ====== ======= ========= ========= =============== =======================
 
 Run your M9 straps north to south on exactly these x positions over the
 whole column, so that each strap lands on one stripe of every lane. The
-stripes of two abutted lanes end 2.142 um apart, and your strap bridges
+stripes of two abutted lanes end (V1) um apart, and your strap bridges
 that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
 only way in.
 
-The static drop of run E6 was computed by sign-off at TT (0.7 V) with the
-workload run's activity and ideal supplies at the 28 stripes. It is 1.27%
-on VDD (8.89 mV), at the power-term register file ``u_phase/u_power_ram``
-at (147.604, 63.072) um, and 1.28% on VSS (8.98 mV), at its clock buffer
-``clkbuf_regfile_0`` at (157.356, 75.060) um, against the specification's
-2% per rail. The lane's drop adds to the drop in your mesh, so the lane
-uses 63% of the 2% on VDD and 64% on VSS. Your mesh may drop at most 0.73%
-(5.1 mV) on VDD and 0.72% (5.0 mV) on VSS between the bumps and the lane's
-stripes. The lane draws 92.20 mW at TT on the workload run, about 132 mA.
+The static drop was computed by sign-off at TT (0.7 V) with the workload
+run's activity and ideal supplies at the stripes. It is (V1)% on VDD
+((V1) mV), at (V1), and (V1)% on VSS ((V1) mV), at (V1), against the
+specification's 2% per rail. The lane's drop adds to the drop in your
+mesh, so the lane uses (V1)% of the 2% on VDD and (V1)% on VSS. Your mesh
+may drop at most (V1)% ((V1) mV) on VDD and (V1)% ((V1) mV) on VSS between
+the bumps and the lane's stripes. The lane draws (V1) mW at TT on the
+workload run, about (V1) mA.
 
 The drop counts each register file at the power of its Liberty plus the
 specification's 3 mW, so the drop and the power are estimates. The grid
@@ -154,19 +190,19 @@ specification*, section "Floorplan and clocking".
 Clocks
 ------
 
-``core_clk`` (909 ps) enters on M4 at y = 33.072 um of the west edge and
-``cfg_clk`` (1818 ps) at y = 33.840 um. ``cfg_clk`` is ``core_clk``
-divided by two outside the lane. Your divider must deliver it at the lane's
-pin 0 to 50 ps after ``core_clk``, because every constraint mode of the
-lane times the transfers between the two clocks across exactly that
-window. In run E6 the two trees then reach their crossing registers with
-``cfg_clk`` -0.8 to 49.2 ps after ``core_clk`` at SS, 2.8 to 52.8 ps at TT
-and 4.0 to 54.0 ps at FF, after the ECO's trim of the ``cfg_clk`` delay
-buffers (release 1.2: 12.6 to 62.6, 10.0 to 60.0 and 6.7 to 56.7 ps).
+``core_clk`` (909 ps) enters on (V1) at y = (V1) um of the west edge and
+``cfg_clk`` (1818 ps) at y = (V1) um. ``cfg_clk`` is ``core_clk`` divided
+by two outside the lane. Your divider must deliver it at the lane's pin 0
+to 50 ps after ``core_clk``, because every constraint mode of the lane
+times the transfers between the two clocks across exactly that window.
+The flow trims the ``cfg_clk`` delay buffers on the routed lane, and in
+run V1 the two trees then reach their crossing registers with ``cfg_clk``
+(V1) to (V1) ps after ``core_clk`` at SS, (V1) to (V1) ps at TT and (V1)
+to (V1) ps at FF.
 
-The ``core_clk`` pin loads its driver with 1.7 fF, and ``cfg_clk`` with
-1.0 fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
-at the pin, the driver adds 4.1 to 5.5 ps on ``core_clk`` at SS, early
+The ``core_clk`` pin loads its driver with (V1) fF, and ``cfg_clk`` with
+(V1) fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
+at the pin, the driver adds (V1) to (V1) ps on ``core_clk`` at SS, early
 and late (flat timing of the views read-back).
 
 Insertion delay
@@ -174,28 +210,27 @@ Insertion delay
 
 For your clock balancing, the insertion delay runs from each clock pin to
 every register and register-file clock pin in function mode (project
-clock report with extracted parasitics). Each pin's arrival is
-taken midway between its early and late arrival with 5% on-chip
-variation. The figures count from the port, so the driver delay above is
-included.
+clock report with extracted parasitics). Each pin's arrival is taken
+midway between its early and late arrival with 5% on-chip variation. The
+figures count from the port, so the driver delay above is included.
 
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   395.2          420.0          494.7        8,733
-SS     cfg_clk    417.6          419.0          421.3        88
-TT     core_clk   297.5          317.5          377.2        8,733
-TT     cfg_clk    318.6          319.9          321.7        88
-FF     core_clk   241.3          259.1          310.6        8,733
-FF     cfg_clk    261.6          262.8          264.2        88
+SS     core_clk   (V1)           (V1)           (V1)         (V1)
+SS     cfg_clk    (V1)           (V1)           (V1)         (V1)
+TT     core_clk   (V1)           (V1)           (V1)         (V1)
+TT     cfg_clk    (V1)           (V1)           (V1)         (V1)
+FF     core_clk   (V1)           (V1)           (V1)         (V1)
+FF     cfg_clk    (V1)           (V1)           (V1)         (V1)
 ====== ========== ============== ============== ============ ==============
 
 With the early and late arrivals kept apart, the rising edge reaches the
-registers 365.0 to 520.9 ps after the pin on ``core_clk`` and 389.7 to
-444.3 ps on ``cfg_clk`` at SS, with the specification's driver's
-transition at the pin (flat timing of the views read-back). The Liberty
-views carry each tree as clock tree path arcs indexed by the transition at
-the clock pin, within 0.01 ps of these figures.
+registers (V1) to (V1) ps after the pin on ``core_clk`` and (V1) to (V1)
+ps on ``cfg_clk`` at SS, with the specification's driver's transition at
+the pin (flat timing of the views read-back). The Liberty views carry
+each tree as clock tree path arcs indexed by the transition at the clock
+pin, within (V1) ps of these figures.
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -207,14 +242,9 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-After routing in run R10 (release 1.2), two ``core_clk`` pins were over the limit
-(108.6 ps at ``clkbuf_leaf_56_core_clk_regs/A`` and 100.3 ps at
-``clkbuf_leaf_16_core_clk_regs/A``). The ECO stage added the clock buffer
-``clkbuf_eco17226`` (``BUFx12_ASAP7_75t_L``), which takes two loads of
-``clknet_3_3_0_core_clk_regs``. In the final layout no pin of either tree
-is over the limit, at any corner in either mode (75.6 ps at worst, at
-SS). The worst pins lie inside the lane and are given with the tree
-figures in the same section of the specification.
+In the final layout of run V1 the worst pin of either tree reads (V1) ps
+at SS and (V1) ps at TT, and (V1) pins are over the limit at any corner
+in either mode (project clock report).
 
 Scan shift
 ~~~~~~~~~~
@@ -266,7 +296,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion 420.0 ps on ``core_clk`` at SS).
+registers (mean insertion (V1) ps on ``core_clk`` at SS).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -329,14 +359,14 @@ clock tree         transition at the clock pin
 The clock pin's transition is an index because it moves the arcs far more
 than the 1% or 0.5 ps that the read-back allows. Over the range below, it
 moves them by up to the following figures against their value at the
-specification's driver (release 1.2 database of run R10, both modes):
+specification's driver (both modes):
 
 ====== ========== ========== ========== ========== ================================
 corner setup (ps) hold (ps)  late (ps)  early (ps) largest move
 ====== ========== ========== ========== ========== ================================
-SS     25.8       28.5       28.5       25.8       ``s_axil_awaddr[0]`` hold, fall
-TT     22.3       24.6       24.6       22.3       ``s_axil_awaddr[0]`` hold, fall
-FF     17.4       19.2       19.2       17.4       ``scan_en`` hold, fall (shift)
+SS     (V1)       (V1)       (V1)       (V1)       (V1)
+TT     (V1)       (V1)       (V1)       (V1)       (V1)
+FF     (V1)       (V1)       (V1)       (V1)       (V1)
 ====== ========== ========== ========== ========== ================================
 
 The move comes from the clock trees' first stages, whose delay follows the
@@ -371,60 +401,58 @@ outside the lane are taken at the kit's signal wire capacitance,
 corner edge           ``s_axis_*``     other inputs      clock pins    loads
                       (ps)             (ps)              (ps)          (fF)
 ====== ============== ================ ================= ============= =============
-SS     rise           6.4 to 22.2      5.2 to 320.0      6.6 to 90.0   0.51 to 56.63
-SS     fall           7.1 to 19.0      6.1 to 285.2      7.2 to 90.0
-TT     rise           4.7 to 14.1      3.7 to 251.5      4.8 to 90.0   0.53 to 56.83
-TT     fall           4.8 to 12.4      4.1 to 193.9      4.9 to 90.0
-FF     rise           3.8 to 10.1      3.0 to 172.6      3.9 to 90.0   0.58 to 57.12
-FF     fall           3.7 to 9.0       3.0 to 143.5      3.8 to 90.0
+SS     rise           (V1)             (V1)              (V1)          (V1)
+SS     fall           (V1)             (V1)              (V1)
+TT     rise           (V1)             (V1)              (V1)          (V1)
+TT     fall           (V1)             (V1)              (V1)
+FF     rise           (V1)             (V1)              (V1)          (V1)
+FF     fall           (V1)             (V1)              (V1)
 ====== ============== ================ ================= ============= =============
 
-The fastest buffer at the pin alone is ``BUFx12f_ASAP7_75t_SL`` at SS
-and TT and ``BUFx12f_ASAP7_75t_L`` at FF. The slowest with the wire is
-``BUFx2_ASAP7_75t_R`` at every corner, which at SS gives 405.3 ps on
-the slowest far input before the range is cut at 320 ps.
+The fastest buffer at the pin alone is (V1) at SS, (V1) at TT and (V1) at
+FF. The slowest with the wire is (V1), which at SS gives (V1) ps on the
+slowest far input before the range is cut at 320 ps.
 
 Each input has an index of its own with 6 points for each edge: the low
 end, its own transition under the specification's driver, and four
 geometric steps up to the high end of its interface. Under the
-specification's driver the inputs see 10.3 to 15.7 ps (``s_axis_*``) and
-6.0 to 60.2 ps (the others, ``scan_in[15]`` slowest, with its long pin
-wire) rising at SS. Each clock pin has 5 points in the same way (11.3 ps
-on ``cfg_clk`` and 15.4 ps on ``core_clk`` rising at SS). Every output
-shares one load index of 6 points, 0.51, 4, 8, 15.36, 29.49 and 56.63 fF
-at SS. Outside a range your timer extrapolates, so keep your drivers,
-loads and clock tree inside it.
+specification's driver the inputs see (V1) to (V1) ps (``s_axis_*``) and
+(V1) to (V1) ps (the others) rising at SS. Each clock pin has 5 points in
+the same way ((V1) ps on ``cfg_clk`` and (V1) ps on ``core_clk`` rising at
+SS). Every output shares one load index of 6 points, (V1) fF at SS.
+Outside a range your timer extrapolates, so keep your drivers, loads and
+clock tree inside it.
 
-The worst arc of each group at the specification's transitions and loads,
-in release 1.3 (run E6):
+The worst arc of each group at the specification's transitions and loads:
 
 ======= ================ ========== ========== ==========
 arc     ports            SS (ps)    TT (ps)    FF (ps)
 ======= ================ ========== ========== ==========
-setup   ``s_axis_*``     -172.6     -151.9     -135.1
-setup   ``s_axil_*``     286.7      156.3      84.1
-setup   resets           -57.4      -78.7      -87.4
-setup   ``scan_in``      -193.7     -145.5     -118.1
-setup   ``scan_en``      200.3      153.6      129.4
-hold    ``s_axis_*``     308.3      242.2      208.4
-hold    ``s_axil_*``     234.8      198.2      178.6
-hold    resets           262.2      218.8      193.0
-hold    ``scan_in``      314.7      250.3      210.3
-hold    ``scan_en``      248.7      191.7      154.5
-late    ``m_axis_*``     652.3      468.3      364.2
-late    ``s_axil_*``     722.3      522.6      409.5
-late    ``scan_out``     683.8      507.6      407.2
-early   ``m_axis_*``     462.0      343.1      275.2
-early   ``s_axil_*``     559.6      413.2      329.2
-early   ``scan_out``     469.7      348.0      278.7
+setup   ``s_axis_*``     (V1)       (V1)       (V1)
+setup   ``s_axil_*``     (V1)       (V1)       (V1)
+setup   resets           (V1)       (V1)       (V1)
+setup   ``scan_in``      (V1)       (V1)       (V1)
+setup   ``scan_en``      (V1)       (V1)       (V1)
+hold    ``s_axis_*``     (V1)       (V1)       (V1)
+hold    ``s_axil_*``     (V1)       (V1)       (V1)
+hold    resets           (V1)       (V1)       (V1)
+hold    ``scan_in``      (V1)       (V1)       (V1)
+hold    ``scan_en``      (V1)       (V1)       (V1)
+late    ``m_axis_*``     (V1)       (V1)       (V1)
+late    ``s_axil_*``     (V1)       (V1)       (V1)
+late    ``scan_out``     (V1)       (V1)       (V1)
+early   ``m_axis_*``     (V1)       (V1)       (V1)
+early   ``s_axil_*``     (V1)       (V1)       (V1)
+early   ``scan_out``     (V1)       (V1)       (V1)
 ======= ================ ========== ========== ==========
 
 Setup and hold are the largest of the group and the output delays the
 largest late and smallest early delay. The ``scan_en`` rows come from the
 scan shift views and hold against either clock. The other rows are the
 same in both modes, because every arc counts from the clock edge at the
-pin. The clock driver is not in these figures, so they are 4 to 6 ps
-below those of a timer that puts ``BUFx2_ASAP7_75t_L`` on the clock pins.
+pin. The clock driver is not in these figures, so they are (V1) to (V1)
+ps below those of a timer that puts ``BUFx2_ASAP7_75t_L`` on the clock
+pins.
 
 The output pins have no capacitance, so your timer reads each load table
 at your own load. The input pins carry the capacitance of their net inside
@@ -432,84 +460,77 @@ the lane. A timer loads your driver with all of it, while in the flat lane
 the pin wire shields part of it from the driver, so at a pin with a long
 wire your timer gives a slightly slower transition and a different driver
 delay. With ``BUFx2_ASAP7_75t_L`` on every input, this makes the views
-optimistic against the flat lane by up to 5.3 ps, on the hold of
-``scan_in[15]`` at SS, and by up to 0.6 ps elsewhere (see `Views read
-back`_).
+optimistic against the flat lane by up to (V1) ps, on (V1), and by up to
+(V1) ps elsewhere (see `Views read back`_).
 
-A few gates of the read decode also read an output's port net, and the
-lane's flat timing takes the worst slew at a gate over all its inputs, so
-the setup of an AXI4-Lite input moves a little with the loads on the
-AXI4-Lite outputs. The tables hold the outputs at the specification's
-loads. In a flat timing of release 1.2 at SS, the setup of
-``s_axil_arvalid`` fell by 4.5 ps at its fastest transition when every
-output went from the specification's loads to 0.51 fF, and rose by
-17.4 ps at 320 ps when every output went to 56.6 fF. A view cannot carry
-this coupling between ports, so with AXI4-Lite outputs loaded far above
-8 fF and slow AXI4-Lite inputs the views can be optimistic against flat
-timing by up to that much. Keep the AXI4-Lite outputs near 8 fF, or
-leave that margin on the AXI4-Lite inputs.
-
-Views of release 1.2 written before these tables held scalar setup and
-hold arcs and output tables exact only at 4 fF and 8 fF. Replace them
-with views that the current flow writes.
+If a gate inside the lane reads an output's port net, the lane's flat
+timing takes the worst slew at that gate over all its inputs, so the
+setup of an input behind it moves a little with the load on that output.
+The tables hold the outputs at the specification's loads, and a view
+cannot carry such coupling between ports. In release 2.0, (V1).
 
 Scan
 ----
 
 The lane has 16 scan chains, and the register files are not in them.
-In release 1.3, chains 0 to 14 shift on ``core_clk``, ten of them with
-582 flops and five with 581, and chain 15 shifts on ``cfg_clk`` with 88
-flops, so the lane has 8,813 scan flops (8,725 and 88). Release 1.2 has
-581 flops in every ``core_clk`` chain and 87 in chain 15. The ECO put each
-of its 11 new flops into a different chain, between two flops of release
-1.2, so every chain keeps its first and last flop (*Gossan-DEMOD lane
-specification*, section "Scan chains of release 1.3"). The flop names
-below are the netlist's, without the suffix that synthesis appends.
+Chains 0 to 14 shift on ``core_clk``, nine of them with 588 flops and six
+with 587, and chain 15 shifts on ``cfg_clk`` with 88 flops, so the lane
+has 8,902 scan flops (8,814 and 88). The flop names below are the
+netlist's, without the suffix that synthesis appends. The stitch orders
+flops by location, so another build can change the first and last flops.
 
 ====== ========= ====== ============================================ ============================================
 chain  clock     flops  first flop                                   last flop
 ====== ========= ====== ============================================ ============================================
-0      core_clk  581    ``u_timing/word_data[4]``                    ``u_output/tkeep_q[0]``
-1      core_clk  581    ``u_timing/word_data[13]``                   ``u_symbol_delay/rd_pointer_q[3]``
-2      core_clk  581    ``u_timing/word_data[17]``                   ``u_phase/turns_q[1]``
-3      core_clk  581    ``u_timing/word_data[24]``                   ``u_output/tkeep_q[1]``
-4      core_clk  582    ``u_timing/word_data[30]``                   ``u_output/m_axis_tuser[0]``
-5      core_clk  582    ``u_timing/word_data[36]``                   ``u_output/m_axis_tuser[1]``
-6      core_clk  582    ``u_timing/word_data[65]``                   ``u_control/full_drops_q[11]``
-7      core_clk  582    ``u_timing/word_data[43]``                   ``u_control/full_drops_q[13]``
-8      core_clk  582    ``u_timing/word_data[49]``                   ``u_control/full_drops_q[15]``
-9      core_clk  582    ``u_timing/word_data[55]``                   ``u_control/forward_slips_q[8]``
-10     core_clk  582    ``u_timing/word_data[67]``                   ``u_control/forward_slips_q[10]``
-11     core_clk  582    ``u_timing/square_i_q[1][17]``               ``u_frame_sync/until_end_q[8]``
-12     core_clk  582    ``u_timing/abs_q_q[0][7]``                   ``u_frame_sync/until_end_q[12]``
-13     core_clk  582    ``u_timing/word_data[79]``                   ``u_frame_sync/history_q[29][7]``
-14     core_clk  581    ``u_timing/square_q_q[1][15]``               ``u_phase/skip_count_q[1]``
-15     cfg_clk   88     ``u_control/threshold_q[2]``                 ``u_control/s_axil_arready``
+0      core_clk  587    ``u_timing/word_data[9]``                    ``u_output/m_axis_tvalid``
+1      core_clk  588    ``u_timing/word_data[10]``                   ``u_symbol_delay/read_valid_q[1]``
+2      core_clk  587    ``u_timing/word_data[18]``                   ``u_frame_sync/history_q[9][6]``
+3      core_clk  588    ``u_timing/abs_pair_i_q[2][7]``              ``u_output/tkeep_q[0]``
+4      core_clk  588    ``u_timing/word_data[30]``                   ``u_frame_sync/history_q[28][0]``
+5      core_clk  587    ``u_timing/word_data[37]``                   ``u_frame_sync/history_q[32][0]``
+6      core_clk  588    ``u_timing/word_data[40]``                   ``u_output/tkeep_q[1]``
+7      core_clk  587    ``u_timing/word_data[43]``                   ``u_control/empty_drops_q[0]``
+8      core_clk  588    ``u_timing/word_data[50]``                   ``u_control/forward_slips_q[4]``
+9      core_clk  588    ``u_timing/word_data[55]``                   ``u_control/forward_slips_q[6]``
+10     core_clk  587    ``u_timing/word_data[63]``                   ``u_control/forward_slips_q[9]``
+11     core_clk  588    ``u_timing/word_data[69]``                   ``u_control/forward_slips_q[15]``
+12     core_clk  587    ``u_timing/word_data[73]``                   ``u_frame_sync/history_q[32][3]``
+13     core_clk  588    ``u_timing/word_data[77]``                   ``u_frame_sync/history_q[30][1]``
+14     core_clk  588    ``u_timing/square_q_q[1][18]``               ``u_phase/u_arg1/valid_q[12]``
+15     cfg_clk   88     ``u_control/threshold_q[5]``                 ``u_control/s_axil_rresp[1]``
 ====== ========= ====== ============================================ ============================================
 
+Every link from one flop of a chain to the next passes an AND2 gate
+(``scan_gate_<chain>_<stage>``, 8,886 in all) whose other input is
+``scan_en``. With ``scan_en`` low the gate holds the SI pin at 0, and with
+it the hold buffers that repair puts between the gate and SI, which would
+otherwise follow the data of the flop before in function mode. With
+``scan_en`` high the gate passes the chain. The link from a ``scan_in``
+port to a chain's first flop has no gate, and neither has a ``scan_out``
+buffer.
+
 ``scan_in[0]`` to ``scan_in[15]`` sit in chain order, south to north, at
-the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
-to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
-27.984 um). Every ``scan_out`` is known from the first cycle after the
-minimum resets (see `Gate-level simulation`_), and each has its
-own buffer. The kit's scan flop has only an inverted output, so a chain
-with an odd number of inverting stages inverts from ``scan_in`` to
-``scan_out``. In release 1.3, chains 0 to 3 and 14 invert, and the ten
-chains with a new flop and chain 15 do not. In release 1.2 every chain
-inverts. Your patterns must allow for this, and patterns made for release
-1.2 do not fit release 1.3.
+the north end of the west edge (y = (V1) to (V1) um). ``scan_out[0]`` to
+``scan_out[15]`` sit in chain order on the east edge (y = (V1) to (V1)
+um). Every ``scan_out`` is known from the first cycle after the minimum
+resets (see `Gate-level simulation`_), and each has its own buffer. The
+kit's scan flop has only an inverted output and the link gates do not
+invert, so a chain inverts from ``scan_in`` to ``scan_out`` when it has an
+odd number of inverting stages. In release 2.0, chains (V1) invert and
+chains (V1) do not. Generate your patterns from release 2.0's netlist,
+because patterns made for release 1.3 do not fit.
 
 ``scan_en`` is held at 0 in function mode. In scan shift it is timed as
 an input against both clocks, with 40% of the 10 ns period (4.0 ns)
 outside the lane, counted from the mean clock arrival at the lane's
 registers. Drive it from a register of your test controller so that it
-changes between 0 and 4.0 ns after that clock edge. A buffer tree of 340
-cells from the pin takes it to the 8,813 scan flops and the SE pins of the
-12 clock gates (*Gossan-DEMOD lane specification*, section "Floorplan and
-clocking"). Each of the ECO's 11 flops takes its SE pin from the leaf
-buffer nearest to it. The tree reaches its pins 261.4 to 376.5 ps after
-the pin at SS, 202.2 to 293.1 ps at TT and 168.0 to 247.2 ps at FF, with
-at most 109.1 ps of transition at SS (project clock report).
+changes between 0 and 4.0 ns after that clock edge. A buffer tree of (V1)
+cells from the pin takes it to (V1) pins: the SE pins of the 8,902 scan
+flops and of the (V1) clock gates, and the 8,886 link gates
+(*Gossan-DEMOD lane specification*, section "Floorplan and clocking").
+The tree reaches its pins (V1) to (V1) ps after the pin at SS, (V1) to
+(V1) ps at TT and (V1) to (V1) ps at FF, with at most (V1) ps of
+transition at SS (project clock report).
 
 Gate-level simulation
 ---------------------
@@ -529,38 +550,28 @@ Simulate the netlist ``6_final.v`` with these models:
 netlist:
 
 ====================================== ===================================================
-check                                  result on the ECO'd lane of run E6
+check                                  result in run V1
 ====================================== ===================================================
-``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (742
-                                       shifts of 10 ns), every compared bit right and none
-                                       unknown, chains 0 to 3 and 14 inverting and the
-                                       others not
-``tests/four_state/run.sh --netlist``  passes: 1,363 ``core_clk`` cycles checked from the
-                                       end of the resets, through 400 idle cycles and a
-                                       stream of 512 words, with no unknown sample on any
-                                       control output or ``scan_out``, and 402 output
-                                       beats as on the RTL
+``scripts/scan_shift/run.sh``          (V1)
+``tests/four_state/run.sh --netlist``  (V1)
 ====================================== ===================================================
 
 The four-state check runs Icarus from an unknown start with both resets
-at their minimum lengths. It passes on the patched RTL and its
-synthesized netlist as well, and on release 1.2's netlists of run R10.
-On the final netlist of run R4 it failed: from cycle 624,
-``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
-turned unknown, and the run delivered 57 output beats. Runs R5 to R8 and
-R10 were built from the RTL in which the timing estimator's block sums and
-serial arg clear on reset (*Gossan-DEMOD lane specification*, section "RTL
-freeze").
+at their minimum lengths. In run V1 it also ran on the RTL and on the
+synthesized netlist, with (V1). It was added after the final netlist of
+run R4 turned ``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and
+``scan_out`` unknown from cycle 624, and since then the timing
+estimator's block sums and serial arg clear on reset (*Gossan-DEMOD lane
+specification*, section "RTL freeze").
 
 Views
 -----
 
-``make final views`` writes every view into the build's ``flow`` folder.
+``make final views`` writes every view into ``build/flow/``.
 ``flow/scripts/final.tcl`` writes the database, DEF, netlist, LEF, SPEF and
 SDC at the end of the flow, ``flow/backend.mk`` streams the GDS, and
 ``flow/scripts/views.tcl`` and ``flow/scripts/views_liberty.tcl`` write
-the Liberty views. ``make eco-views`` writes release 1.3's views with the
-same rules in the ECO's build folder.
+the Liberty views.
 
 ====================================== ===================== =====================================
 view                                   corner                how it was made
@@ -613,9 +624,9 @@ transition together, and only a clock point times the whole lane again.
 For the outputs each load is set once, and the clock points then change
 only the arrivals up to the outputs. OpenSTA keeps a driver's reduced
 parasitics from its first delay calculation and does not reduce them again
-when ``set_load`` changes the port's load, which makes later loads up to
-17 ps early. The session therefore reads the output nets' parasitics again
-after each load.
+when ``set_load`` changes the port's load, which makes the delays at later
+loads too early. The session therefore reads the output nets' parasitics
+again after each load.
 
 The table sessions read the mode's own constraint file on the final
 database, as sign-off does.
@@ -627,16 +638,15 @@ buses and input capacitances from it, and writes every arc from the lane's
 own tables. ``VDD`` and ``VSS`` are supply pins (``primary_power`` and
 ``primary_ground``), and their ``voltage_map`` takes the voltages of that
 corner's kit libraries: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, and
-0 V on ``VSS``. The cell's area is the die's, 24,523.56 um2, read from the
+0 V on ``VSS``. The cell's area is the die's, (V1) um2, read from the
 database. The view is read back in OpenSTA as the session's last step.
 
 The Liberty rules rerun when the content of the final database, its SDC,
 SPEF or netlist, the constraint files or the view scripts changes. The
 views run side by side, ``VIEWS_JOBS`` sessions of one thread at a time
-(3 by default). On the release 1.2 database of run R10 with 3 sessions,
-``make views`` took 533 s while another flow run shared the machine:
-27 s for each corner's index session, 221 to 279 s for each table session
-and 1 s for each view.
+(3 by default). In run V1 with 3 sessions, ``make views`` took (V1) s:
+(V1) s for each corner's index session, (V1) to (V1) s for each table
+session and (V1) s for each view.
 
 The register files have a typical view only. The lane's sign-off derates
 them by 10% at every corner, so every path to or from them, the power and
@@ -651,44 +661,21 @@ Views read back
 current build) reads each view of a build in a fresh tool session and
 prints what it finds. It fails on any finding, and on a session that
 stops early. The sessions run side by side, ``VIEWS_JOBS`` of one thread
-at a time. The table below is from the release 1.2 database of run R10,
-and the ECO'd lane of release 1.3 reads back the same way.
+at a time. The table below is from run V1.
 
 ============== ==========================================================================
-view           what was read and what it showed (run R10)
+view           what was read and what it showed (run V1)
 ============== ==========================================================================
-LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
-               die. 101 signal pins on the west edge and 154 on the east edge, each on the
-               edge that *Gossan-DEMOD lane interface* gives it, none on the north or south
-               edge. VDD and VSS on M9 only, 14 stripes each at one pitch. M1 to M7 blocked
-               over every row.
+LEF            read by OpenROAD with the technology LEF. (V1)
 four lanes     four instances of the LEF's macro in one OpenROAD block, north to south,
-               once all in R0 and once alternating R0 and MX. In both stacks the lanes abut
-               without overlap over 313.200 x 313.200 um, no signal pin lies on an
-               abutting edge, and the VDD and VSS stripes of all four lanes share their
-               x positions. Each placed pin was checked against the database's own pin box.
-GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die exactly.
-               The only empty cells are the two register-file masters, with four
-               instances.
+               once all in R0 and once alternating R0 and MX. (V1)
+GDS            read by KLayout. (V1)
 netlist        read and linked by OpenSTA with the SS cell libraries and the register
-               files' Liberty, with no message. 100,450 instances, 100,751 nets, 255
-               ports. No input floats. The 17,726 open pins are all of the listed kinds:
-               17,616 internal pins of scan flops and clock gates, and the outputs of the
-               110 dummy loads (``clkload*``) that the clock tree adds.
-SPEF           read by OpenSTA on that netlist with no message. It holds 100,626 nets.
-               Every netlist net is in it except 125 nets with a single connection (unread
-               inputs, unused register-file read bits and cell outputs that drive nothing),
-               which need no wire. No SPEF net is missing from the netlist.
+               files' Liberty. (V1)
+SPEF           read by OpenSTA on that netlist. (V1)
 SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``, each read
-               on the final netlist and parasitics, with no message. ``check_setup`` is
-               clean for all three files. In shift mode ``scan_en`` is timed instead of
-               held at 1, so the clocks pass the clock gates and no endpoint is left
-               unconstrained.
-Liberty        the six views. ``VDD`` and ``VSS`` are supply pins with the kit's voltages,
-               and the area is the die's. There is an arc at every port but the 36 unused
-               bits that the sign-off configuration lists, and in function mode
-               ``scan_en`` (held by case analysis). The points of every table are read
-               from the view itself.
+               on the final netlist and parasitics. (V1)
+Liberty        the six views. (V1)
 ============== ==========================================================================
 
 Each Liberty view is compared with the flat lane at every point of every
@@ -704,89 +691,67 @@ gives less than the flat lane by more than 1% of the flat figure or
 clock tree arcs are compared in the same way with the flat lane's earliest
 and latest insertion at each clock point.
 
-====== ====== ============ ============ ============================ ============================
-mode   corner table points clock tree   most optimistic, release 1.2 most optimistic, release 1.3
-                           points       (R10) (ps)                   (E5 and E6) (ps)
-====== ====== ============ ============ ============================ ============================
-func   SS     35,280       40           0.000                        0.001
-func   TT     35,280       40           0.000                        0.000
-func   FF     35,280       40           0.001                        0.000
-shift  SS     35,520       40           0.001                        0.001
-shift  TT     35,520       40           0.001                        0.001
-shift  FF     35,520       40           0.001                        0.001
-====== ====== ============ ============ ============================ ============================
-
-Every table point of all six views of both releases therefore agrees with
-the flat lane within 0.01 ps on the optimistic side, and the read-back
-passes on both lanes. Where a view gives more than the flat lane, the
-difference stays under 1 ps (0.914 ps at FF).
+====== ====== ============ ============ ============================
+mode   corner table points clock tree   most optimistic (ps)
+                           points
+====== ====== ============ ============ ============================
+func   SS     (V1)         (V1)         (V1)
+func   TT     (V1)         (V1)         (V1)
+func   FF     (V1)         (V1)         (V1)
+shift  SS     (V1)         (V1)         (V1)
+shift  TT     (V1)         (V1)         (V1)
+shift  FF     (V1)         (V1)         (V1)
+====== ====== ============ ============ ============================
 
 The read-back also times both sides with the specification's drivers and
 loads (``set_driving_cell`` and ``set_load`` as the constraints set them)
 and prints that comparison without failing on it, because a timer loads a
 driver with the whole capacitance of the view's pin (see `Port timing`_).
-At the specification's drivers the views are optimistic by up to 5.3 ps
-at SS, 4.1 ps at TT and 3.6 ps at FF, all on the hold of ``scan_in[15]``,
-whose pin wire is the longest (35 of 1,176 points over the limit at SS in
-function mode, 40 of 1,184 in shift mode, 2 to 4 at TT and FF). The output
-delays agree within 1.4 ps there.
+At the specification's drivers the views are optimistic by up to (V1) ps
+at SS, (V1) ps at TT and (V1) ps at FF.
 
-The read-back took 722 s on the release 1.2 database of run R10 and 721 s
-on the ECO'd lane, with 3 sessions each while the two ran side by side
-with run E6. Together with ``make views`` it took 21 minutes for one lane.
+In run V1 the read-back took (V1) s with 3 sessions, and together with
+``make views`` (V1) minutes for the lane.
 
 ``make views-check-broken`` feeds the comparison a copy of the views in
-which one point of one table is moved to the optimistic side (the rise
-setup of ``s_axis_tdata[0]`` against ``core_clk``, clock point 2 and
-data point 3, lowered by 20 ps at SS in function mode). It times that
-view in its wrapper, compares it with the flat figures of the last
-``make views-check``, and passes only when the comparison fails on that
-one point:
-
-::
-
-    break: s_axis_tdata[0] rise setup to core_clk at point 2,3 moved from -224.64 to -244.64 ps
-    views: FAIL, liberty func ss table: 1 of 35280 points optimistic against the flat lane
-      by more than 1% or 0.5 ps, worst s_axis_tdata[0] rise setup to core_clk at 2,3 by 20.00 ps
-    views-check-broken: PASS, the check failed on the moved point
+which one point of one table is moved 20 ps to the optimistic side (the
+rise setup of ``s_axis_tdata[0]`` against ``core_clk`` at SS in function
+mode). It times that view in its wrapper, compares it with the flat
+figures of the last ``make views-check``, and passes only when the
+comparison fails on that one point. ``make signoff`` does not run it, and
+it was not run on the views of run V1.
 
 What is not signed off
 ----------------------
 
-Release 1.3 is signed off by run E6, a clean checkout of commit 978d4af
-rebuilt with ``make signoff RECORD=1``: both sign-off configurations end
-in SIGNOFF PASS with nothing pending, and the project's own checks
+Release 2.0 is signed off by run V1 when the sign-off command ends in
+SIGNOFF PASS with nothing pending and the project's own checks
 (floorplan, slices, SLVT share, clock report, worst paths, four-state
-runs, scan shift and the views read-back) pass on both lanes. Setup slack
-of release 1.3 is 8.7 ps at SS. Hold slack is 3.3 ps at FF (22.0 ps at
-SS, 9.0 ps at TT).
+runs, scan shift and the views read-back) pass. Run V1 gave (V1). Setup
+slack is (V1) ps at SS. Hold slack is (V1) ps at FF ((V1) ps at SS,
+(V1) ps at TT).
 
 These points are weaker than the checks that passed:
 
-- Hold at FF is 3.3 ps, on the new scan link from ``u_timing``'s bit-34
-  settings stage to ``u_frame_sync/tilt_data_q[44]``. Flat timing inside
-  a receiver took 4 to 6 ps from a block's hold elsewhere, so time the
-  lane flat before you close hold at the chip level (release 1.2: 9.7 ps).
-- The DRC deck ran on 52 of the die's 256 windows in each sign-off run,
-  and on 52 more of the ECO'd lane with another draw. Markers in the 19
-  rules that stock blocks also break (49,446 on the ECO'd lane) are not
-  judged.
+- Hold at FF is (V1) ps, on (V1). The flow repairs hold on the routed
+  lane to 6 ps, because flat timing inside a receiver took 4 to 6 ps from
+  a block's hold elsewhere. Time the lane flat before you close hold at
+  the chip level.
+- The DRC deck ran on (V1) of the die's 256 windows. Markers in the (V1)
+  rules that stock blocks also break ((V1)) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
-- The final netlist is proved equal to the RTL with ``scan_en`` at 0 only,
-  and 15 of its 26,779 compare points rest on 20,000 random cycles instead
-  of a proof. The scan path is checked by the scan shift simulation.
+- The final netlist is proved equal to the synthesized netlist with
+  ``scan_en`` at 0 only. The scan path is checked by the scan shift
+  simulation.
 - Mutants: sign-off runs one draw, 30 over all modules and 20 in control
-  logic, and catches 96.7% and 90% of them on the patched RTL. The draws
-  ``--seed 1`` and ``--seed 2`` caught 93.3% and 75%, and 86.7% and 95%.
-  Their survivors were compared port by port and stay listed with their
-  reasons (*Gossan-DEMOD lane verification*, sections "Release 1.3" and
-  "Survivors").
+  logic, and catches (V1)% and (V1)% of them. The draws ``--seed 1`` and
+  ``--seed 2`` and their survivors are given in *Gossan-DEMOD lane
+  verification*, section "Release 2.0".
 - The Liberty views hold every other port at the specification's driver
-  or load, so the coupling of the AXI4-Lite outputs' loads into the read
-  decode (up to 17.4 ps at SS) is not in them, and at the specification's
-  drivers a timer that reads them finds up to 5.3 ps more hold slack on
-  ``scan_in[15]`` than the flat lane (see `Port timing`_). They were read
+  or load, so coupling between ports is not in them, and at the
+  specification's drivers a timer that reads them finds up to (V1) ps
+  more hold slack than the flat lane (see `Port timing`_). They were read
   only by OpenSTA.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
   route onto them was not tried.

@@ -326,10 +326,14 @@ it. Forced to 1, ``u_timing/u_edge_gate`` and ``u_strobe/u_block_gate``
 change the outputs. Reading the odd register file at every word also
 gives the same output and only costs power.
 
-Mutants of the release 2.0 RTL with the first packing, default draw (CI's): 29 of 30 over all
-modules, with 3 more proved equivalent, and 18 of 20 in control logic, the
-same survivors as release 1.3 (`Survivors`_). No mutant of the draw fell
-on a new enable.
+Mutants of the release 2.0 RTL, default draw (CI's, on a clean clone of
+commit e538a80): 96.7% over all modules (29 of 30, with 2 more proved
+equivalent) and 90% in control logic (18 of 20), with release 1.3's three
+survivors in ``unit_control`` (`Survivors`_). No mutant of the draw fell
+on a new enable. Coverage in the same run: 100% of 1,159 lines and 99.5%
+of 369 branches. The two branches left are the ``else`` of the read and
+write enables in the 128x64 register file's model, which the gated clock
+pins no longer clock with an enable low.
 
 The draws ``--seed 1`` and ``--seed 2`` ran on the release 2.0 RTL of
 commit 83d9e38 (``signoff run signoff/demod_lane.toml --only mutants
