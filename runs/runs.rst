@@ -207,3 +207,33 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's
      - 100,664 (19.9% SLVT); 291 added, 73 removed, 0 moved
      - 13,026 (sign-off cell area)
+   * - J1
+     - `Power measures judged at global route <j1_j3_power_judge.rst>`_ (BUFx6f leaves, power recovery)
+     - release 1.2's placed database of E6, clock tree to global route; estimate 91.08 mW (93.95 for E6 by the same script)
+     - +4.6 (global route)
+     - 0.0
+     - +24.9 FF (global route)
+     - 0
+     - n/a
+     - 100,226 (17.8% SLVT)
+     - not read
+   * - J2
+     - `Power measures judged at global route <j1_j3_power_judge.rst>`_ (BUFx6f leaves)
+     - as J1 without power recovery; estimate 91.26 mW
+     - +7.1 (repair)
+     - 0.0
+     - +23.9 FF (repair)
+     - 0
+     - n/a
+     - 100,271 (19.9% SLVT)
+     - not read
+   * - J3
+     - `Power measures judged at global route <j1_j3_power_judge.rst>`_ (release 2.0 RTL with the first packing, every flow measure)
+     - RTL of 6e7b922 to global route; estimate 86.36 mW; 55.34% utilization at the floorplan, outside 54% +/- 1
+     - +5.6 (global route)
+     - 0.0
+     - +24.7 FF (global route)
+     - 0
+     - n/a
+     - 107,140 (19.9% SLVT)
+     - 12,811 (synthesis)
