@@ -180,14 +180,15 @@ proc report_state {label} {
 report_state before
 
 # Stop here if nothing is violated
-# The routed database is then copied as it is, and dated now so that make sees it as new.
+# Hold counts as violated below its margin, not below zero. The routed database is then copied as
+# it is, and dated now so that make sees it as new.
 set misses [expr {$limit_misses + [llength $clock_misses]}]
 foreach corner {ss ff} {
-  if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
+  if {[sta::worst_slack -scene $corner -max] < $setup_margin || [sta::worst_slack -scene $corner -min] < $hold_margin} {
     incr misses
   }
 }
-if {$scan_hold < 0} {
+if {$scan_hold < $hold_margin} {
   incr misses
 }
 if {!$misses} {

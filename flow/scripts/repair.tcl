@@ -30,6 +30,27 @@ set setup_margin 5
 set hold_margin 25
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Keep hold buffers behind the scan gates
+# Hold repair buffers a path at its first driver with a failing load, which on a scan link is the
+# flop's QN, ahead of the gate, where the buffer follows the data in function. The nets into the
+# gates are held for a first pass, so it buffers behind the gates, and a second pass takes what
+# that left.
+set gate_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_gate_* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend gate_inputs $net
+    }
+  }
+}
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+foreach net $gate_inputs {
+  $net setDoNotTouch 0
+}
+puts "hold: [llength $gate_inputs] scan gate inputs held for the first hold pass"
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # Legalize
