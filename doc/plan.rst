@@ -1308,9 +1308,12 @@ first and last flops, while the lengths follow from the flop counts.
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` enters on the west edge and reaches 8,814 pins: the SE pin of
-each of the 8,802 scan flops and the SE pin of each of the 12 clock gates.
-It is distributed by a buffer tree of its own, which is built before
+``scan_en`` enters on the west edge. In release 2.0 (run V1) it reaches
+17,825 pins: the SE pin of each of the 8,902 scan flops, the SE pin of
+each of the 37 clock gates and the B pin of each of the 8,886 scan link
+gates (`Scan chains`_). Its tree has 645 buffers, and at the placement estimate its
+insertion is 190.7 to 397.1 ps and its worst transition 77.3 ps. In
+release 1.2 it reached 8,814 pins through 342 cells. It is distributed by a buffer tree of its own, which is built before
 repair and is then kept from it. In scan shift both clocks run at 10 ns,
 and ``scan_en`` is timed like every other shift input. It gets 40% of the
 period (4,000 ps) outside the lane, counted from the mean clock arrival at
