@@ -28,6 +28,22 @@ unset_case_analysis [get_ports scan_en]
 # timing of the lane inside the receiver.
 set setup_margin 5
 set hold_margin 25
+
+# Buffer the data input ports
+# Every switching input must meet a buffer before its logic. Hold repair used to put one there on
+# every AXI4-Lite input, but in run V1 it buffered only part of s_axil_araddr[2]'s loads and left
+# an inverter on the port. Each sample and AXI4-Lite input whose net reaches anything but a single
+# buffer gets a BUFx2 of its own here, ahead of the timing repair.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match s_axi* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set net [get_nets [[$bterm getNet] getName]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "repair: $port_buffers input ports buffered"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
