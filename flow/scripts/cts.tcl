@@ -422,6 +422,34 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size leaf buffers down where they drive little
+# A leaf buffer becomes a BUFx4f when, as one, the farthest clock pin that it drives still sees at
+# most 55 ps at SS on this estimate, about 37 ps at TT. On run V1's routed lane, BUFx4f leaves
+# would have saved 0.84 mW at TT, and 790 of 795 leaves kept every clock pin within 40 ps at TT
+# with it, while BUFx4f on every leaf took one pin to 59.3 ps, against the 60 ps limit.
+set small_leaf [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set large_leaf [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set leaves 0
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} continue
+  incr leaves
+  set cell [get_cells [$inst getName]]
+  replace_cell $cell $small_leaf
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 55.0} {
+    replace_cell $cell $large_leaf
+  } else {
+    incr sized
+  }
+}
+puts "clock: $sized of $leaves leaf buffers sized down to BUFx4f"
+
 # Mean tree latency over a set of registers
 # Arrivals count from the first cell on the clock pin's net, so the source latency that the SDC
 # gives cfg_clk drops out and both clocks compare on their trees alone.
