@@ -449,6 +449,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $sized of $leaves leaf buffers sized down to BUFx4f"
+estimate_parasitics -placement
 
 # Mean tree latency over a set of registers
 # Arrivals count from the first cell on the clock pin's net, so the source latency that the SDC
@@ -507,8 +508,10 @@ if {$added} {
   set offset [expr {$cfg_latency - $core_latency}]
   puts [format "crossing: core_clk tree %.1f ps, cfg_clk tree %.1f ps, offset %+.1f ps once legal" \
     $core_latency $cfg_latency $offset]
-  if {abs($offset) > $tolerance} {
-    error [format "crossing offset %+.1f ps is outside +/-%.0f ps once legal" $offset $tolerance]
+  # The flavour trim below moves the offset by up to 7 ps for each of the delay buffers, so an
+  # offset up to twice the tolerance is left to it. The check after the trim holds the tolerance.
+  if {abs($offset) > 2 * $tolerance} {
+    error [format "crossing offset %+.1f ps is outside +/-%.0f ps once legal" $offset [expr {2 * $tolerance}]]
   }
 }
 
