@@ -126,6 +126,35 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 -balance_levels \
   -repair_clock_nets -apply_ndr none
+# Fold gate copies back into their gates
+# A copy's name carries the hierarchy of its gate (clone_1_u_timing/u_unit_control/u_settings_gate/u_icg
+# in run V1), which no timing read of the SPEF can find, and its SE pin joined a scan_en leaf far
+# from it, where the leaf's slew rose to 192 ps at SS. The copy's loads move back to its gate.
+set folded 0
+foreach inst [$block getInsts] {
+  if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  regsub {^clone_[0-9]+_} [$inst getName] {} original_name
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "[$inst getName] copies no gate of this design"
+  }
+  set copy_net [[$inst findITerm GCLK] getNet]
+  set gate_net [[$original findITerm GCLK] getNet]
+  foreach iterm [$copy_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $copy_net
+  incr folded
+}
+puts "clock: $folded gate copies folded back into their gates"
+
 foreach net $held_nets {
   $net setDoNotTouch 1
 }

@@ -3,18 +3,23 @@
 read_db $::env(RELEASE_DB)
 set block [ord::get_db_block]
 
-# Remove cells, rows, wires and inner nets
-# The DEF then holds the die and every port with its pin shapes, which is what a drop-in
-# replacement must keep.
+# Remove cells, wires and inner nets
+# The DEF then holds the die and its rows, every port with its pin shapes and the four register
+# files, which is what a drop-in replacement must keep. The rows give the core outline, and the
+# register files stay because the frozen check needs a cell in its start.
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
 foreach net [$block getNets] {
   if {[llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
     odb::dbNet_destroy $net
     continue
   }
@@ -24,9 +29,6 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
-}
-foreach row [$block getRows] {
-  odb::dbRow_destroy $row
 }
 foreach grid [$block getTrackGrids] {
   odb::dbTrackGrid_destroy $grid
@@ -44,7 +46,8 @@ foreach bterm [$block getBTerms] {
   incr pins [llength [$bterm getBPins]]
 }
 set die [$block getDieArea]
-puts [format "pins: %d ports, %d pin shapes, die %.3f x %.3f um" [llength [$block getBTerms]] $pins \
+puts [format "pins: %d ports, %d pin shapes, %d register files, die %.3f x %.3f um" [llength [$block getBTerms]] $pins \
+  [llength [$block getInsts]] \
   [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 if {[llength [$block getBTerms]] == 0} {
   error "the database has no ports"
