@@ -948,8 +948,15 @@ both trees for the slow corner:
 - The tree builder uses BUFx12_ASAP7_75t_L buffers above the leaves and
   groups the sinks into leaf clusters of at most 10 sinks within 25 um,
   each driven by a BUFx6f_ASAP7_75t_L. A leaf loads its buffer with about
-  12 fF, which BUFx6f drives at 36 ps at TT. Clock wires are estimated on
-  M5 and routed on M4 to M7.
+  12 fF, which BUFx6f drives at 36 ps at TT. Each leaf buffer then becomes
+  a BUFx4f_ASAP7_75t_L where its farthest clock pin stays within 55 ps at
+  SS on the placement estimate. This lengthens the ``core_clk`` tree by
+  about 32 ps, which the crossing balance below takes up. Clock wires are
+  estimated on M5 and routed on M4 to M7.
+- The builder may copy a clock gate to split its sinks. Each copy is
+  folded back into its gate afterwards, because its SE pin would join a
+  ``scan_en`` leaf far from it and its name, which carries the gate's
+  hierarchy, is not found when the SPEF is read.
 - Each tree buffer that drives four or more tree buffers is moved to the
   centre of its loads and becomes a BUFx16f_ASAP7_75t_L. The builder stops
   dividing a region at 15 sinks and leaves the branch buffer at the branch
@@ -1517,6 +1524,25 @@ logic group is partly propagated and is not read as a measure; the scan
 link gates and the packing's cells sit in it. With the estimate's 2.0%
 excess on E6, J3 would sign off near 84.6 mW, above the goal. Setup at SS
 was +5.6 ps and hold at FF +24.7 ps at global route, with no overflow.
+
+Run V1, the first full run of release 2.0, signed off 83.30 mW, 0.30 mW
+over the goal and close to the corrected estimate (``runs/`` has its
+record). Two measures followed it into run V2:
+
+================================== ========= ====================================================
+measure                            estimate  basis
+================================== ========= ====================================================
+BUFx4f leaf buffers where they     0.84 mW   V1's routed lane with 790 of its 795 BUFx6f leaves
+drive little                                 swapped, every clock pin within 40 ps at TT; the tree
+                                             stage swaps a leaf where its farthest pin stays
+                                             within 55 ps at SS on the placement estimate
+hold buffers behind the scan link  0.15 mW   711 of a test build's scan link hold buffers sat
+gates                                        ahead of the gates and still switched; a first hold
+                                             pass with the gates' input nets held left none there
+================================== ========= ====================================================
+
+With the port buffers that V2 adds on 138 inputs (about 0.07 mW), the
+estimate for V2 is about 82.4 mW.
 
 The register files of the symbol delay and the power terms are written
 and read in every cycle of the workload with 48 and 64 bits, so packing
