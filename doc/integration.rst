@@ -18,10 +18,11 @@ These notes describe release 2.0, the lane that you integrate. Every
 figure comes from run V1 unless another run is named. Run V1 built
 release 2.0 from a clean checkout of commit 83d9e38 with ``make signoff
 RECORD=1 NUM_CORES=8``, which runs the flow to the hand-off views, then
-the sign-off command and the project's own checks. Each figure that the
-views give is printed again by ``make views-check`` (see `Views read
-back`_), so you can take the same figures from a later build with that
-one command.
+the sign-off command and the project's own checks. It did not sign the
+lane off (see `What is not signed off`_), and its record is *Runs V1 and
+V2: release 2.0 from clean checkouts*. Each figure that the views give
+is printed again by ``make views-check`` (see `Views read back`_), so you
+can take the same figures from a later build with that one command.
 
 Release 2.0
 -----------
@@ -29,11 +30,13 @@ Release 2.0
 Release 2.0 has the function and the registers of release 1.3,
 SPECTRUM_INVERT included, and was implemented again from the RTL to draw
 less power at the same clock. Its ports, pin shapes, pin order and
-outline are those of release 1.3. The sign-off configuration checks them
-in a frozen table against release 1.3's final database, so release 2.0
-takes the place of release 1.3 in all four lane positions with no change
-to your floorplan, pin routing or supply straps. Its views are in
-``build/flow/``, where release 1.3's were in ``build/eco/flow/``.
+outline are those of release 1.3, so release 2.0 takes the place of
+release 1.3 in all four lane positions with no change to your floorplan,
+pin routing or supply straps. The sign-off configuration checks them in
+a frozen table against release 1.3's final database, but in run V1 that
+check stopped before it compared anything (see `What is not signed
+off`_). Its views are in ``build/flow/``, where release 1.3's were in
+``build/eco/flow/``.
 
 Everything behind the pins was built again, so replace every view of
 release 1.3 with release 2.0's:
@@ -52,23 +55,30 @@ release 1.3 with release 2.0's:
   ``scan_en``. The chains were stitched again on the new placement, so
   their lengths, first and last flops and inversion have changed, and
   test patterns of release 1.3 do not fit release 2.0 (see `Scan`_).
-- The crossing offset between the two clock trees is trimmed on the
-  routed lane at SS, TT and FF by a stage of the flow (see `Clocks`_).
+- A stage of the flow can trim the crossing offset between the two clock
+  trees on the routed lane at SS, TT and FF. In run V1 it left the trees
+  as they were (see `Clocks`_).
+- The LEF's full-width obstruction now runs from y = 0.841 to 77.504 um,
+  where release 1.3's ran from 0.877 to 77.351 um. A block other than a
+  lane that keeps its own spacing to the north or south edge must check
+  it again (see `Edges`_).
 
 =================================== ===================== ======================
 figure                              release 1.3 (run E6)  release 2.0 (run V1)
 =================================== ===================== ======================
-power at TT, workload run           92.20 mW              (V1)
-static drop on VDD                  1.27%                 (V1)
-static drop on VSS                  1.28%                 (V1)
-setup slack at SS, function         8.7 ps                (V1)
-hold slack at FF                    3.3 ps                (V1)
+power at TT, workload run           92.20 mW              83.30 mW
+static drop on VDD                  1.27%                 1.27%
+static drop on VSS                  1.28%                 1.25%
+setup slack at SS, function         8.7 ps                12.6 ps
+hold slack at FF                    3.3 ps                5.8 ps
 scan flops                          8,813                 8,902
 ``core_clk`` chains                 10 of 582 flops and   9 of 588 flops and
                                     5 of 581              6 of 587
 ``cfg_clk`` chain                   88 flops              88 flops
-clock gates                         12                    (V1)
-routed cells                        100,664               (V1)
+clock gates                         12                    38, one of them a
+                                                          copy that the tree
+                                                          builder made
+routed cells                        100,664               105,813
 =================================== ===================== ======================
 
 Placement
@@ -86,8 +96,8 @@ rows                             282 rows of 0.27 um
 margins                          1.080 um north and south, 4.320 um east and
                                  west
 signal pins                      101 on the west edge, 154 on the east edge,
-                                 all on (V1), none on the north or south edge
-supply pins                      (V1) VDD and (V1) VSS stripes on M9
+                                 all on M4, none on the north or south edge
+supply pins                      14 VDD and 14 VSS stripes on M9
 ================================ ============================================
 
 Positions and orientation
@@ -101,12 +111,12 @@ lane's south edge on the north edge of the lane below. The column is
 
 The two positions of the second carrier receive the spectrum inverted,
 and your software must write SPECTRUM_INVERT = 1 in those two lanes and 0
-in the other two before each start. The lane cannot tell: with the wrong
-setting it still locks and counts markers, but every data symbol reaches
-the decoder mirrored (*Gossan-DEMOD lane specification*, section
-"Spectrum inversion"). A driver that must also serve release 1.2 can read
-0x30 first, which gives SLVERR on release 1.2 and OKAY on releases 1.3
-and 2.0.
+in the other two before each start. The lane cannot tell the difference.
+With the wrong setting it still locks and counts markers, but every data
+symbol reaches the decoder mirrored (*Gossan-DEMOD lane specification*,
+section "Spectrum inversion"). A driver that must also serve release 1.2
+can read 0x30 first, which gives SLVERR on release 1.2 and OKAY on
+releases 1.3 and 2.0.
 
 Use R0 or MX for every lane. Both keep the sample input and the clocks on
 the west edge, the symbol output and AXI4-Lite on the east edge, and the
@@ -121,7 +131,7 @@ orientation effect
 R0          reference placement
 MX          pins stay on their edges in mirrored order, stripes stay in line
 MY, R180    west and east pins change sides, against the data flow, and the
-            VDD and VSS stripes move (V1) and (V1) um off the R0
+            VDD and VSS stripes move 14.160 and 18.360 um off the R0
             stripes, so they no longer line up with the other lanes
 =========== ==================================================================
 
@@ -135,18 +145,18 @@ Edges
 ~~~~~
 
 The LEF blocks every layer from M1 to M9 over the full width from
-y = (V1) to (V1) um. Between two lanes abutted in R0 this leaves a band of
-(V1) um ((V1) um of the lower lane and (V1) um of the upper one) with no
-lane geometry in it.
+y = 0.841 to 77.504 um. Between two lanes abutted in R0 this leaves a band
+of 1.637 um (0.796 um of the lower lane and 0.841 um of the upper one)
+with no lane geometry in it.
 
 ====== ====================================== =====================================
 edge   what is on it                          what may sit next to it
 ====== ====================================== =====================================
 north  no pins, VSS rail inside the margin    another lane, abutted, or any block
                                               that keeps its own spacing to the
-                                              obstruction at y = (V1) um
+                                              obstruction at y = 77.504 um
 south  no pins, VSS rail inside the margin    as north, with the obstruction from
-                                              y = (V1) um
+                                              y = 0.841 um
 west   sample input, ``core_clk``,            the channelizer, abutted, with its
        ``cfg_clk``, ``core_rst_n``,           outputs on the lane's pin tracks
        ``scan_en``, ``scan_in``
@@ -163,24 +173,25 @@ south across the block.
 ====== ======= ========= ========= =============== =======================
 net    stripes width     pitch     first stripe    extent
 ====== ======= ========= ========= =============== =======================
-VDD    (V1)    (V1) um   (V1) um   x = (V1) um     y = (V1) to (V1) um
-VSS    (V1)    (V1) um   (V1) um   x = (V1) um     y = (V1) to (V1) um
+VDD    14      1.600 um  21.600 um x = 8.320 um    y = 1.071 to 77.229 um
+VSS    14      1.600 um  21.600 um x = 6.220 um    y = 1.071 to 77.229 um
 ====== ======= ========= ========= =============== =======================
 
 Run your M9 straps north to south on exactly these x positions over the
 whole column, so that each strap lands on one stripe of every lane. The
-stripes of two abutted lanes end (V1) um apart, and your strap bridges
+stripes of two abutted lanes end 2.142 um apart, and your strap bridges
 that gap. M8 and M9 are obstructed everywhere else, so the stripes are the
 only way in.
 
 The static drop was computed by sign-off at TT (0.7 V) with the workload
-run's activity and ideal supplies at the stripes. It is (V1)% on VDD
-((V1) mV), at (V1), and (V1)% on VSS ((V1) mV), at (V1), against the
+run's activity and ideal supplies at the 28 stripes. It is 1.27% on VDD
+(8.87 mV) and 1.25% on VSS (8.76 mV), both at the power-term register
+file ``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
 specification's 2% per rail. The lane's drop adds to the drop in your
-mesh, so the lane uses (V1)% of the 2% on VDD and (V1)% on VSS. Your mesh
-may drop at most (V1)% ((V1) mV) on VDD and (V1)% ((V1) mV) on VSS between
-the bumps and the lane's stripes. The lane draws (V1) mW at TT on the
-workload run, about (V1) mA.
+mesh, so the lane uses 63% of the 2% on each rail. Your mesh may drop at
+most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps
+and the lane's stripes. The lane draws 83.30 mW at TT on the workload
+run, about 119 mA.
 
 The drop counts each register file at the power of its Liberty plus the
 specification's 3 mW, so the drop and the power are estimates. The grid
@@ -190,20 +201,22 @@ specification*, section "Floorplan and clocking".
 Clocks
 ------
 
-``core_clk`` (909 ps) enters on (V1) at y = (V1) um of the west edge and
-``cfg_clk`` (1818 ps) at y = (V1) um. ``cfg_clk`` is ``core_clk`` divided
+``core_clk`` (909 ps) enters on M4 at y = 33.072 um of the west edge and
+``cfg_clk`` (1818 ps) at y = 33.840 um. ``cfg_clk`` is ``core_clk`` divided
 by two outside the lane. Your divider must deliver it at the lane's pin 0
 to 50 ps after ``core_clk``, because every constraint mode of the lane
 times the transfers between the two clocks across exactly that window.
-The flow trims the ``cfg_clk`` delay buffers on the routed lane, and in
-run V1 the two trees then reach their crossing registers with ``cfg_clk``
-(V1) to (V1) ps after ``core_clk`` at SS, (V1) to (V1) ps at TT and (V1)
-to (V1) ps at FF.
+In run V1 the two trees reach their crossing registers with ``cfg_clk``
+5.3 to 55.3 ps after ``core_clk`` at SS, 6.8 to 56.8 ps at TT and 5.5 to
+55.5 ps at FF (project clock report). The flow's trim stage can change
+the flavour of the ``cfg_clk`` delay buffers on the routed lane to bring
+the offset closer to 0. In run V1 it kept no change, because hold at FF
+was already 5.8 ps, below its 6 ps floor, while the untrimmed offsets lay
+within 15 ps.
 
-The ``core_clk`` pin loads its driver with (V1) fF, and ``cfg_clk`` with
-(V1) fF (SS Liberty view). With the specification's ``BUFx2_ASAP7_75t_L``
-at the pin, the driver adds (V1) to (V1) ps on ``core_clk`` at SS, early
-and late (flat timing of the views read-back).
+The ``core_clk`` pin loads its driver with 1.6 fF, and ``cfg_clk`` with
+1.0 fF (SS Liberty view). The delay that the specification's
+``BUFx2_ASAP7_75t_L`` adds at the pin was not measured in V1.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -212,25 +225,26 @@ For your clock balancing, the insertion delay runs from each clock pin to
 every register and register-file clock pin in function mode (project
 clock report with extracted parasitics). Each pin's arrival is taken
 midway between its early and late arrival with 5% on-chip variation. The
-figures count from the port, so the driver delay above is included.
+figures count from the port with the specification's driver in front of
+it, so the driver's delay is included.
 
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   (V1)           (V1)           (V1)         (V1)
-SS     cfg_clk    (V1)           (V1)           (V1)         (V1)
-TT     core_clk   (V1)           (V1)           (V1)         (V1)
-TT     cfg_clk    (V1)           (V1)           (V1)         (V1)
-FF     core_clk   (V1)           (V1)           (V1)         (V1)
-FF     cfg_clk    (V1)           (V1)           (V1)         (V1)
+SS     core_clk   385.7          423.5          485.2        8,822
+SS     cfg_clk    458.9          460.6          463.0        88
+TT     core_clk   290.4          320.3          366.0        8,822
+TT     cfg_clk    347.1          348.7          350.9        88
+FF     core_clk   236.4          261.9          298.3        8,822
+FF     cfg_clk    281.5          283.1          285.3        88
 ====== ========== ============== ============== ============ ==============
 
 With the early and late arrivals kept apart, the rising edge reaches the
-registers (V1) to (V1) ps after the pin on ``core_clk`` and (V1) to (V1)
-ps on ``cfg_clk`` at SS, with the specification's driver's transition at
-the pin (flat timing of the views read-back). The Liberty views carry
-each tree as clock tree path arcs indexed by the transition at the clock
-pin, within (V1) ps of these figures.
+registers 355.7 to 508.6 ps after the pin on ``core_clk`` and 428.7 to
+488.5 ps on ``cfg_clk`` at SS, with the specification's driver's
+transition at the pin (flat timing of the views read-back). The Liberty
+views carry each tree as clock tree path arcs indexed by the transition
+at the clock pin, within 0.01 ps of these figures.
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -242,9 +256,12 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-In the final layout of run V1 the worst pin of either tree reads (V1) ps
-at SS and (V1) ps at TT, and (V1) pins are over the limit at any corner
-in either mode (project clock report).
+In the final layout of run V1 no pin of either tree is over the limit,
+at any corner in either mode (project clock report). The worst is
+84.1 ps at SS and 76.2 ps at TT, at the input of ``clkbuf_regfile_0``,
+which clocks the power-term register file. After routing, the four clock
+pins of the sample-delay register files were at up to 122.3 ps, and the
+flow's repair on the routed lane put a BUFx12 in front of each of them.
 
 Scan shift
 ~~~~~~~~~~
@@ -296,7 +313,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion (V1) ps on ``core_clk`` at SS).
+registers (mean insertion 423.5 ps on ``core_clk`` at SS).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -322,11 +339,13 @@ The lane's own budgets assume ``BUFx2_ASAP7_75t_L`` driving every input,
 The Liberty views do not depend on these assumptions. You can time the
 lane with any driver and load in the ranges below.
 
-Every input goes first to a flip-flop, through hold buffers where the lane
-needs them. Every output comes straight from a flip-flop through one
-inverter or buffer, because the kit's scan flop has only an inverted
-output. This holds for ``m_axis_*``, every ``s_axil_*`` output and
-``scan_out``, so no path runs from an input port to an output port.
+Every input ends at a flip-flop inside the lane, through hold buffers
+where the lane needs them, and some AXI4-Lite inputs pass decode logic on
+the way. Every output is driven from a flip-flop through inverters and
+buffers only, because the kit's scan flop has only an inverted output,
+and the unused response and data bits come from tie cells. No path runs
+from an input port to an output port, and the Liberty views have no
+combinational arc.
 
 The Liberty views give setup and hold at the inputs, and clock-to-output
 delay and output transition at the outputs, counted from the clock at the
@@ -359,14 +378,15 @@ clock tree         transition at the clock pin
 The clock pin's transition is an index because it moves the arcs far more
 than the 1% or 0.5 ps that the read-back allows. Over the range below, it
 moves them by up to the following figures against their value at the
-specification's driver (both modes):
+specification's driver (both modes, views of run V1):
 
 ====== ========== ========== ========== ========== ================================
 corner setup (ps) hold (ps)  late (ps)  early (ps) largest move
 ====== ========== ========== ========== ========== ================================
-SS     (V1)       (V1)       (V1)       (V1)       (V1)
-TT     (V1)       (V1)       (V1)       (V1)       (V1)
-FF     (V1)       (V1)       (V1)       (V1)       (V1)
+SS     25.9       28.6       28.6       25.9       ``s_axil_awaddr[0]`` hold, fall
+TT     22.3       24.7       24.7       22.3       ``s_axil_awaddr[0]`` hold, fall
+FF     17.4       19.2       19.2       17.4       ``s_axil_awaddr[0]`` hold, fall,
+                                                   and ``scan_en`` (shift)
 ====== ========== ========== ========== ========== ================================
 
 The move comes from the clock trees' first stages, whose delay follows the
@@ -401,58 +421,61 @@ outside the lane are taken at the kit's signal wire capacitance,
 corner edge           ``s_axis_*``     other inputs      clock pins    loads
                       (ps)             (ps)              (ps)          (fF)
 ====== ============== ================ ================= ============= =============
-SS     rise           (V1)             (V1)              (V1)          (V1)
-SS     fall           (V1)             (V1)              (V1)
-TT     rise           (V1)             (V1)              (V1)          (V1)
-TT     fall           (V1)             (V1)              (V1)
-FF     rise           (V1)             (V1)              (V1)          (V1)
-FF     fall           (V1)             (V1)              (V1)
+SS     rise           6.4 to 22.2      5.2 to 320.0      6.6 to 90.0   0.51 to 56.63
+SS     fall           7.1 to 19.0      6.1 to 285.2      7.2 to 90.0
+TT     rise           4.7 to 14.1      3.7 to 251.5      4.8 to 90.0   0.53 to 56.83
+TT     fall           4.8 to 12.4      4.1 to 193.9      4.9 to 90.0
+FF     rise           3.8 to 10.1      3.0 to 172.6      3.9 to 90.0   0.58 to 57.12
+FF     fall           3.7 to 9.0       3.0 to 143.5      3.8 to 90.0
 ====== ============== ================ ================= ============= =============
 
-The fastest buffer at the pin alone is (V1) at SS, (V1) at TT and (V1) at
-FF. The slowest with the wire is (V1), which at SS gives (V1) ps on the
+The fastest buffer at the pin alone is ``BUFx12f_ASAP7_75t_SL`` at SS
+and TT and ``BUFx12f_ASAP7_75t_L`` at FF. The slowest with the wire is
+``BUFx2_ASAP7_75t_R`` at every corner, which at SS gives 405.3 ps on the
 slowest far input before the range is cut at 320 ps.
 
 Each input has an index of its own with 6 points for each edge: the low
 end, its own transition under the specification's driver, and four
 geometric steps up to the high end of its interface. Under the
-specification's driver the inputs see (V1) to (V1) ps (``s_axis_*``) and
-(V1) to (V1) ps (the others) rising at SS. Each clock pin has 5 points in
-the same way ((V1) ps on ``cfg_clk`` and (V1) ps on ``core_clk`` rising at
-SS). Every output shares one load index of 6 points, (V1) fF at SS.
-Outside a range your timer extrapolates, so keep your drivers, loads and
-clock tree inside it.
+specification's driver the inputs see 10.3 to 15.2 ps (``s_axis_*``) and
+6.0 to 65.8 ps (the others, ``scan_in[15]`` slowest, with its long pin
+wire) rising at SS. Each clock pin has 5 points in the same way (11.2 ps
+on ``cfg_clk`` and 14.7 ps on ``core_clk`` rising at SS). Every output
+shares one load index of 6 points, 0.51, 4, 8, 15.36, 29.49 and 56.63 fF
+at SS. Outside a range your timer extrapolates, so keep your drivers,
+loads and clock tree inside it.
 
-The worst arc of each group at the specification's transitions and loads:
+The worst arc of each group at the specification's transitions and loads,
+in the views of run V1:
 
 ======= ================ ========== ========== ==========
 arc     ports            SS (ps)    TT (ps)    FF (ps)
 ======= ================ ========== ========== ==========
-setup   ``s_axis_*``     (V1)       (V1)       (V1)
-setup   ``s_axil_*``     (V1)       (V1)       (V1)
-setup   resets           (V1)       (V1)       (V1)
-setup   ``scan_in``      (V1)       (V1)       (V1)
-setup   ``scan_en``      (V1)       (V1)       (V1)
-hold    ``s_axis_*``     (V1)       (V1)       (V1)
-hold    ``s_axil_*``     (V1)       (V1)       (V1)
-hold    resets           (V1)       (V1)       (V1)
-hold    ``scan_in``      (V1)       (V1)       (V1)
-hold    ``scan_en``      (V1)       (V1)       (V1)
-late    ``m_axis_*``     (V1)       (V1)       (V1)
-late    ``s_axil_*``     (V1)       (V1)       (V1)
-late    ``scan_out``     (V1)       (V1)       (V1)
-early   ``m_axis_*``     (V1)       (V1)       (V1)
-early   ``s_axil_*``     (V1)       (V1)       (V1)
-early   ``scan_out``     (V1)       (V1)       (V1)
+setup   ``s_axis_*``     -152.9     -141.5     -129.9
+setup   ``s_axil_*``     220.8      110.7      62.2
+setup   resets           -92.1      -102.4     -103.9
+setup   ``scan_in``      -162.2     -143.1     -130.3
+setup   ``scan_en``      214.0      166.1      140.5
+hold    ``s_axis_*``     289.1      234.2      202.4
+hold    ``s_axil_*``     225.1      191.6      173.5
+hold    resets           244.5      206.7      183.9
+hold    ``scan_in``      342.0      252.8      204.9
+hold    ``scan_en``      210.5      152.6      118.0
+late    ``m_axis_*``     697.6      500.0      387.4
+late    ``s_axil_*``     732.4      532.0      416.1
+late    ``scan_out``     704.1      522.1      418.8
+early   ``m_axis_*``     500.7      372.1      298.9
+early   ``s_axil_*``     593.5      439.7      349.2
+early   ``scan_out``     496.1      366.2      292.3
 ======= ================ ========== ========== ==========
 
 Setup and hold are the largest of the group and the output delays the
 largest late and smallest early delay. The ``scan_en`` rows come from the
-scan shift views and hold against either clock. The other rows are the
-same in both modes, because every arc counts from the clock edge at the
-pin. The clock driver is not in these figures, so they are (V1) to (V1)
-ps below those of a timer that puts ``BUFx2_ASAP7_75t_L`` on the clock
-pins.
+scan shift views and hold against either clock. The other rows are those
+of the function views, and the scan shift views differ from them by at
+most 1.9 ps (the hold of ``s_axil_*`` at SS). The clock driver is not in
+these figures, so a timer that puts ``BUFx2_ASAP7_75t_L`` on the clock
+pins adds its delay to every row.
 
 The output pins have no capacitance, so your timer reads each load table
 at your own load. The input pins carry the capacitance of their net inside
@@ -460,14 +483,21 @@ the lane. A timer loads your driver with all of it, while in the flat lane
 the pin wire shields part of it from the driver, so at a pin with a long
 wire your timer gives a slightly slower transition and a different driver
 delay. With ``BUFx2_ASAP7_75t_L`` on every input, this makes the views
-optimistic against the flat lane by up to (V1) ps, on (V1), and by up to
-(V1) ps elsewhere (see `Views read back`_).
+optimistic against the flat lane by up to 5.9 ps, on the hold of
+``scan_in[15]`` at SS, and by up to 2.6 ps elsewhere (see `Views read
+back`_).
 
-If a gate inside the lane reads an output's port net, the lane's flat
-timing takes the worst slew at that gate over all its inputs, so the
-setup of an input behind it moves a little with the load on that output.
-The tables hold the outputs at the specification's loads, and a view
-cannot carry such coupling between ports. In release 2.0, (V1).
+Some output port nets are also read inside the lane. In the final
+netlist of run V1 the write channel's logic reads the ``s_axil_awready``
+and ``s_axil_wready`` port nets at eight and seven gate inputs, one gate
+reads ``s_axil_rresp[1]``, and ``m_axis_tkeep[1]`` and
+``m_axis_tkeep[3]`` are buffered from the port nets of
+``m_axis_tkeep[0]`` and ``m_axis_tkeep[2]``. The load on such an output
+therefore moves the delay of ``m_axis_tkeep[1]`` or ``m_axis_tkeep[3]``
+and the paths behind those gates. The tables hold every other output at
+the specification's load, and a view cannot carry this coupling between
+ports. Its size was not measured in V1, so keep these outputs near the
+specification's loads, or time the lane flat.
 
 Scan
 ----
@@ -502,35 +532,38 @@ chain  clock     flops  first flop                                   last flop
 
 Every link from one flop of a chain to the next passes an AND2 gate
 (``scan_gate_<chain>_<stage>``, 8,886 in all) whose other input is
-``scan_en``. With ``scan_en`` low the gate holds the SI pin at 0, and with
-it the hold buffers that repair puts between the gate and SI, which would
-otherwise follow the data of the flop before in function mode. With
-``scan_en`` high the gate passes the chain. The link from a ``scan_in``
+``scan_en``. With ``scan_en`` low the gate holds its output at 0, so that
+the SI pin and the hold buffers behind the gate do not follow the data
+of the flop before in function mode. With ``scan_en`` high the gate
+passes the chain. The link from a ``scan_in``
 port to a chain's first flop has no gate, and neither has a ``scan_out``
 buffer.
 
 ``scan_in[0]`` to ``scan_in[15]`` sit in chain order, south to north, at
-the north end of the west edge (y = (V1) to (V1) um). ``scan_out[0]`` to
-``scan_out[15]`` sit in chain order on the east edge (y = (V1) to (V1)
-um). Every ``scan_out`` is known from the first cycle after the minimum
-resets (see `Gate-level simulation`_), and each has its own buffer. The
-kit's scan flop has only an inverted output and the link gates do not
-invert, so a chain inverts from ``scan_in`` to ``scan_out`` when it has an
-odd number of inverting stages. In release 2.0, chains (V1) invert and
-chains (V1) do not. Generate your patterns from release 2.0's netlist,
-because patterns made for release 1.3 do not fit.
+the north end of the west edge (y = 65.520 to 76.800 um). ``scan_out[0]``
+to ``scan_out[15]`` sit in chain order on the east edge (y = 20.592 to
+27.984 um). Every ``scan_out`` is known from the first cycle after the
+minimum resets (see `Gate-level simulation`_), and each has its own
+buffer. The kit's scan flop has only an inverted output and the link
+gates do not invert, so a chain inverts from ``scan_in`` to ``scan_out``
+when it has an odd number of inverting stages. In release 2.0, chains 0,
+2, 5, 7, 10 and 12 (587 flops each) invert and the other ten do not.
+Generate your patterns from release 2.0's netlist, because patterns made
+for release 1.3 do not fit.
 
 ``scan_en`` is held at 0 in function mode. In scan shift it is timed as
 an input against both clocks, with 40% of the 10 ns period (4.0 ns)
 outside the lane, counted from the mean clock arrival at the lane's
 registers. Drive it from a register of your test controller so that it
-changes between 0 and 4.0 ns after that clock edge. A buffer tree of (V1)
-cells from the pin takes it to (V1) pins: the SE pins of the 8,902 scan
-flops and of the (V1) clock gates, and the 8,886 link gates
+changes between 0 and 4.0 ns after that clock edge. A buffer tree of 645
+cells from the pin takes it to 17,826 pins: the SE pins of the 8,902 scan
+flops and of the 38 clock gates, and the 8,886 link gates
 (*Gossan-DEMOD lane specification*, section "Floorplan and clocking").
-The tree reaches its pins (V1) to (V1) ps after the pin at SS, (V1) to
-(V1) ps at TT and (V1) to (V1) ps at FF, with at most (V1) ps of
-transition at SS (project clock report).
+The tree reaches its pins 278.1 to 412.6 ps after the pin at SS, 212.1
+to 328.2 ps at TT and 175.2 to 280.9 ps at FF (project clock report). Its
+worst transition, 192.1 ps at SS, is at the SE pin of the ``u_timing``
+settings gate and misses the tree's own target of 120 ps (see `What is
+not signed off`_).
 
 Gate-level simulation
 ---------------------
@@ -552,17 +585,24 @@ netlist:
 ====================================== ===================================================
 check                                  result in run V1
 ====================================== ===================================================
-``scripts/scan_shift/run.sh``          (V1)
-``tests/four_state/run.sh --netlist``  (V1)
+``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (748
+                                       shifts of 10 ns), every compared bit right and none
+                                       unknown, chains 0, 2, 5, 7, 10 and 12 inverting
+                                       and the others not
+``tests/four_state/run.sh --netlist``  passes: 1,363 ``core_clk`` cycles checked from the
+                                       end of the resets, through 400 idle cycles and a
+                                       stream of 512 words, with no unknown sample on any
+                                       control output or ``scan_out``, and 402 output
+                                       beats as on the RTL
 ====================================== ===================================================
 
 The four-state check runs Icarus from an unknown start with both resets
-at their minimum lengths. In run V1 it also ran on the RTL and on the
-synthesized netlist, with (V1). It was added after the final netlist of
-run R4 turned ``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and
-``scan_out`` unknown from cycle 624, and since then the timing
-estimator's block sums and serial arg clear on reset (*Gossan-DEMOD lane
-specification*, section "RTL freeze").
+at their minimum lengths. In run V1 it also passed on the RTL and on the
+synthesized netlist. On the final netlist of run R4 it once failed, with
+``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
+unknown from cycle 624, and since then the timing estimator's block sums
+and serial arg clear on reset (*Gossan-DEMOD lane specification*, section
+"RTL freeze").
 
 Views
 -----
@@ -638,15 +678,15 @@ buses and input capacitances from it, and writes every arc from the lane's
 own tables. ``VDD`` and ``VSS`` are supply pins (``primary_power`` and
 ``primary_ground``), and their ``voltage_map`` takes the voltages of that
 corner's kit libraries: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, and
-0 V on ``VSS``. The cell's area is the die's, (V1) um2, read from the
+0 V on ``VSS``. The cell's area is the die's, 24,523.56 um2, read from the
 database. The view is read back in OpenSTA as the session's last step.
 
 The Liberty rules rerun when the content of the final database, its SDC,
 SPEF or netlist, the constraint files or the view scripts changes. The
 views run side by side, ``VIEWS_JOBS`` sessions of one thread at a time
-(3 by default). In run V1 with 3 sessions, ``make views`` took (V1) s:
-(V1) s for each corner's index session, (V1) to (V1) s for each table
-session and (V1) s for each view.
+(3 by default). In run V1 with 3 sessions, ``make views`` took 734 s:
+29 s for each corner's index session, 217 to 354 s for each table
+session and at most 1 s for each view.
 
 The register files have a typical view only. The lane's sign-off derates
 them by 10% at every corner, so every path to or from them, the power and
@@ -666,16 +706,33 @@ at a time. The table below is from run V1.
 ============== ==========================================================================
 view           what was read and what it showed (run V1)
 ============== ==========================================================================
-LEF            read by OpenROAD with the technology LEF. (V1)
+LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
+               die. 101 signal pins on the west edge and 154 on the east edge, none on the
+               north or south edge. VDD and VSS on M9 only, 14 stripes each at one pitch.
+               M1 to M7 blocked over every row.
 four lanes     four instances of the LEF's macro in one OpenROAD block, north to south,
-               once all in R0 and once alternating R0 and MX. (V1)
-GDS            read by KLayout. (V1)
+               once all in R0 and once alternating R0 and MX. In both stacks the lanes abut
+               without overlap over 313.200 x 313.200 um, no signal pin lies on an
+               abutting edge, and the VDD and VSS stripes of all four lanes share their
+               x positions.
+GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die exactly.
+               The only empty cells are the two register-file masters, with four
+               instances.
 netlist        read and linked by OpenSTA with the SS cell libraries and the register
-               files' Liberty. (V1)
-SPEF           read by OpenSTA on that netlist. (V1)
+               files' Liberty, with no message. 105,817 instances, 106,063 nets, 255
+               ports. No input floats. The 18,007 open pins are all of the listed kinds:
+               17,842 internal pins of scan flops and clock gates, and the outputs of the
+               165 dummy loads (``clkload*``) that the clock tree adds.
+SPEF           read by OpenSTA on that netlist with no message. It holds 105,985 nets.
+               Every netlist net is in it except 78 nets with a single connection, which
+               need no wire.
 SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``, each read
-               on the final netlist and parasitics. (V1)
-Liberty        the six views. (V1)
+               on the final netlist and parasitics. ``check_setup`` is clean for all three
+               files.
+Liberty        the six views. ``VDD`` and ``VSS`` are supply pins with the kit's voltages,
+               and the area is the die's. There is an arc at every port but the 36 unused
+               bits that the sign-off configuration lists, and in function mode
+               ``scan_en`` (held by case analysis).
 ============== ==========================================================================
 
 Each Liberty view is compared with the flat lane at every point of every
@@ -695,23 +752,32 @@ and latest insertion at each clock point.
 mode   corner table points clock tree   most optimistic (ps)
                            points
 ====== ====== ============ ============ ============================
-func   SS     (V1)         (V1)         (V1)
-func   TT     (V1)         (V1)         (V1)
-func   FF     (V1)         (V1)         (V1)
-shift  SS     (V1)         (V1)         (V1)
-shift  TT     (V1)         (V1)         (V1)
-shift  FF     (V1)         (V1)         (V1)
+func   SS     35,280       40           0.000
+func   TT     35,280       40           0.000
+func   FF     35,280       40           0.001
+shift  SS     35,520       40           0.001
+shift  TT     35,520       40           0.001
+shift  FF     35,520       40           0.001
 ====== ====== ============ ============ ============================
+
+Every table point of all six views therefore agrees with the flat lane
+within 0.01 ps on the optimistic side, and the read-back passes. Where a
+view gives more than the flat lane, the difference stays under 0.4 ps
+(0.382 ps at FF).
 
 The read-back also times both sides with the specification's drivers and
 loads (``set_driving_cell`` and ``set_load`` as the constraints set them)
 and prints that comparison without failing on it, because a timer loads a
 driver with the whole capacitance of the view's pin (see `Port timing`_).
-At the specification's drivers the views are optimistic by up to (V1) ps
-at SS, (V1) ps at TT and (V1) ps at FF.
+At the specification's drivers the views are optimistic by up to 5.9 ps
+at SS, 4.8 ps at TT and 3.8 ps at FF, all on the hold of ``scan_in[15]``
+(26 of 1,176 points over the limit at SS in function mode, 35 of 1,184 in
+shift mode, 2 to 6 at TT and FF). Elsewhere they are optimistic by up to
+2.6 ps, on the hold of ``scan_en`` at SS. The output delays agree within
+1.4 ps there.
 
-In run V1 the read-back took (V1) s with 3 sessions, and together with
-``make views`` (V1) minutes for the lane.
+In run V1 the read-back took 800 s in 31 sessions, 3 at a time, and
+together with ``make views`` 1,534 s (26 minutes) for the lane.
 
 ``make views-check-broken`` feeds the comparison a copy of the views in
 which one point of one table is moved 20 ps to the optimistic side (the
@@ -724,34 +790,57 @@ it was not run on the views of run V1.
 What is not signed off
 ----------------------
 
-Release 2.0 is signed off by run V1 when the sign-off command ends in
-SIGNOFF PASS with nothing pending and the project's own checks
-(floorplan, slices, SLVT share, clock report, worst paths, four-state
-runs, scan shift and the views read-back) pass. Run V1 gave (V1). Setup
-slack is (V1) ps at SS. Hold slack is (V1) ps at FF ((V1) ps at SS,
-(V1) ps at TT).
+Release 2.0 is not signed off. The sign-off command of run V1 ended in
+SIGNOFF FAIL with 26 checks passing, and two of the project's own checks
+failed:
+
+======================== ==================================================================
+check                    what failed in run V1
+======================== ==================================================================
+frozen (sign-off)        stopped before comparing, because its start, a DEF of release
+                         1.3's die, ports and pins, holds no cell
+electrical (sign-off)    the input ``s_axil_araddr[2]`` meets logic with no buffer
+                         between the port and the logic
+goals (sign-off)         83.30 mW at TT against the goal of 83.0 mW
+clock report (project)   ``scan_en`` transition of 192.1 ps at SS, 160.9 ps at TT and
+                         147.0 ps at FF at the SE pin of the ``u_timing`` settings gate,
+                         against the tree's 120 ps
+worst paths (project)    stopped while reading the SPEF, whose names for the tree
+                         builder's copy of that gate the timing session does not find
+======================== ==================================================================
+
+Every other check passed, among them the bench, coverage, mutants,
+equivalence, crossings, setup and hold in both modes at every corner,
+slew and capacitance, routing, the static drop, DRC and LVS, and the
+project's floorplan, slice, SLVT share, four-state and scan shift checks
+and the views read-back. Setup slack is 12.6 ps at SS (5,210.1 ps in scan
+shift). Hold slack is 5.8 ps at FF (37.2 ps at SS, 23.3 ps at TT).
 
 These points are weaker than the checks that passed:
 
-- Hold at FF is (V1) ps, on (V1). The flow repairs hold on the routed
-  lane to 6 ps, because flat timing inside a receiver took 4 to 6 ps from
-  a block's hold elsewhere. Time the lane flat before you close hold at
-  the chip level.
-- The DRC deck ran on (V1) of the die's 256 windows. Markers in the (V1)
-  rules that stock blocks also break ((V1)) are not judged.
+- Hold at FF is 5.8 ps, on the path from ``u_sample_delay/write_addr_q[6]``
+  to a write address pin of ``u_sample_delay/u_ram_odd``, which rests on
+  the register file's typical timing. It is below the 6 ps to which the
+  flow repairs hold on the routed lane, a margin kept because flat timing
+  inside a receiver took 4 to 6 ps from a block's hold elsewhere. Time the
+  lane flat before you close hold at the chip level.
+- The DRC deck ran on 52 of the die's 256 windows. Markers in the 20
+  rules that stock blocks also break (49,108) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the synthesized netlist with
-  ``scan_en`` at 0 only. The scan path is checked by the scan shift
-  simulation.
+  ``scan_en`` at 0 only, and in the comparison with the RTL 9 of its
+  26,906 compare points rest on 20,000 random cycles instead of a proof.
+  The scan path is checked by the scan shift simulation.
 - Mutants: sign-off runs one draw, 30 over all modules and 20 in control
-  logic, and catches (V1)% and (V1)% of them. The draws ``--seed 1`` and
+  logic, and catches 96.7% and 95% of them. The draws ``--seed 1`` and
   ``--seed 2`` and their survivors are given in *Gossan-DEMOD lane
   verification*, section "Release 2.0".
 - The Liberty views hold every other port at the specification's driver
-  or load, so coupling between ports is not in them, and at the
-  specification's drivers a timer that reads them finds up to (V1) ps
-  more hold slack than the flat lane (see `Port timing`_). They were read
-  only by OpenSTA.
+  or load, so the coupling between ports described in `Port timing`_ is
+  not in them, and at the specification's drivers a timer that reads them
+  finds up to 5.9 ps more hold slack on ``scan_in[15]`` than the flat
+  lane. They were read only by OpenSTA, and ``make views-check-broken``
+  was not run on them.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
   route onto them was not tried.

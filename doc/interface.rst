@@ -51,10 +51,12 @@ too carry meaning only with ``m_axis_tvalid`` high.
 
 Every ``s_axil_*`` output comes straight from a flip-flop, because the
 1.0 ns budgets outside leave no time for a path from an input port to an
-output port. Every data and control input goes first to a flip-flop, and
-every output leaves from one. The clocks and ``scan_en`` are the
-exceptions: ``scan_en`` drives the scan select of every flip-flop and the
-test enable of every clock gate directly.
+output port. Every data and control input reaches a flip-flop through a
+buffer at its port and the logic of at most one cycle, and every output
+leaves from a flip-flop. The clocks and ``scan_en`` are the exceptions:
+``scan_en`` drives, through a buffer tree of its own, the scan select of
+every flip-flop, the test enable of every clock gate and one input of the
+AND gate on every scan link between two flip-flops.
 
 Registers
 ---------
@@ -85,7 +87,7 @@ address name               access bits       reset   meaning
 0x2C    MARKERS            RO     [15:0]     0       marker hits (in search, and at the expected
                                                      end in lock), modulo 65536
 0x30    SPECTRUM_INVERT    RW     [0]        0       1: conjugate every sample before the
-                                                     interpolator (ECO'd lane, release 1.3)
+                                                     interpolator (from release 1.3)
 ======= ================== ====== ========== ======= ===============================================
 
 A write outside a setting's range is clamped to the nearest end, and the

@@ -599,7 +599,7 @@ Settings and registers
 The register map, reset values and access rules are in *Gossan-DEMOD lane
 interface*, section Registers. Settings that change the meaning of a
 running sum or a stream position (M, N, T, F, L), and the spectrum
-inversion of the ECO'd lane, are copied into the core only when the lane
+inversion, are copied into the core only when the lane
 starts. A write while the lane runs is held in the
 register file until the next start.
 
@@ -1526,7 +1526,7 @@ excess on E6, J3 would sign off near 84.6 mW, above the goal. Setup at SS
 was +5.6 ps and hold at FF +24.7 ps at global route, with no overflow.
 
 Run V1, the first full run of release 2.0, signed off 83.30 mW, 0.30 mW
-over the goal and close to the corrected estimate (``runs/`` has its
+over the goal and close to the corrected estimate (see its run
 record). Two measures followed it into run V2:
 
 ================================== ========= ====================================================

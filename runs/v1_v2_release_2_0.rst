@@ -10,7 +10,7 @@ that V1's failures and its power figure called for.
 V1
 --
 
-V1 ran 3 hours 10 minutes to the end of the project's checks, and the
+V1 ran 137 minutes to the end of the project's checks (make exited 2), and the
 command gave SIGNOFF FAIL with 26 checks passing:
 
 ::
