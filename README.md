@@ -9,151 +9,116 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![ECO'd lane of release 1.3, run E6, with the ECO's cells in red](runs/e6_eco_layout.png)
+![Routed lane of release 2.0, run V1](runs/v1_routed.png)
 
-This is **release 1.3** of the lane: release 1.2's routed lane with a
-spectrum inversion setting (SPECTRUM_INVERT, register 0x30), made as an
-ECO on release 1.2's final database. Release 1.2 (commit 354b26f, run R10)
-is its start: its RTL, bench and flow scripts are unchanged, and `make
-signoff` rebuilds it and signs it off with `signoff/demod_lane.toml`. The
-ECO is the scripted stages in `eco/` on that database, with its own
-sign-off configuration, `signoff/demod_lane_invert.toml`.
+This is **release 2.0** of the lane: release 1.3's function, implemented
+again from the RTL for lower power, with release 1.3's pins, pin shapes,
+pin order and outline, so that it replaces release 1.3 in all four lane
+positions. Its figures come from run V1, one clean-checkout run of `make
+signoff RECORD=1 NUM_CORES=8` on commit 83d9e38 with the specification's
+limits beside it (`runs/v1_v2_release_2_0.rst`).
 
-Release 1.3 is **signed off by run E6**: one clean-checkout run of `make
-signoff RECORD=1 NUM_CORES=8` on commit 978d4af, with the specification's
-limits beside it. It rebuilt release 1.2 from its sources (byte for byte
-run R10's database), applied the ECO, and ended in SIGNOFF PASS on both
-configurations with every project check passing on both lanes and
-nothing in `signoff/pending`. The run took 199 minutes and exited 0. The Liberty writer and its
-read-back were replaced after E6 started (commit e27fefb, tables in both
-modes): their views and read-back were run on release 1.2's database of
-run R10 and on the ECO'd lane of run E5, which are byte for byte E6's
-databases, and passed.
+Release 2.0 is **not signed off**. Run V1 gave SIGNOFF FAIL: 26 checks
+passed, and three failed (a port without a buffer, the frozen check's
+start, and power at 83.30 mW against the goal of 83.0 mW), and two of the
+project's checks failed on a clock gate copy of the tree builder. `main`
+carries a fix for each, and run V2 builds them (see the run record). The
+table gives V1's figures, against release 1.3's of run E6.
 
-The figures below come from run E6 (`runs/e4_e6_release_1_3_signoff.rst`)
-unless a row names another run.
-
-| target | specification | measured | run | state |
+| target | specification | release 2.0, run V1 | release 1.3, run E6 | state |
 |---|---|---|---|---|
-| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | E6, bench `test=workload` | met |
-| function | bit-exact to the model | every bench run passes on the patched RTL and on the synthesized and final netlists; final netlist proved equal to the patched synthesis, and to the patched RTL but 15 of 26,779 points on random cycles | E6 | met |
-| coverage | 90% lines and branches | 100% of lines and branches of the patched RTL | E6 | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw); seed 1: 93.3%, 75%; seed 2: 86.7%, 95% | E6; seeds 1 and 2 on the patched RTL of commits c97bd46 and 481c253 | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +8.7 ps (function; release 1.2: +23.6), +5,190.7 ps (scan shift) | E6 | met |
-| hold at SS, TT and FF | slack >= 0 | +3.3 ps at FF (release 1.2: +9.7), +9.0 ps at TT, +22.0 ps at SS | E6 | met |
-| port budgets and skew | 364 ps in, 410 ps out, 1.0 ns AXI4-Lite, skew 5% of the period | port registers within 9.2 ps on `core_clk` (limit 45 ps) and 2.5 ps on `cfg_clk` | E6 (`make clock-report`) | met |
-| `scan_en` tree in scan shift | tree targets of the specification (Floorplan and clocking, Scan enable) | insertion 261.4 to 376.5 ps at SS (at least 170, at most 1,000), 168.0 ps earliest at FF (at least 130), transition 109.1 ps (at most 120) | E6 (`make clock-report`) | met |
-| clock slew at register pins | 60 ps at TT | 32.1 ps | E6 | met |
-| clock transition on every tree pin | 90 ps at SS (specification, Floorplan and clocking) | 75.6 ps at SS, 70.1 at TT | E6 (`make clock-report`) | met |
-| crossing offset | within +/-15 ps (specification, Floorplan and clocking) | -0.8 ps at SS, +2.8 at TT, +4.0 at FF after the ECO's trim (+14.0, +11.1, +7.5 before it) | E6 (`make clock-report`) | met |
-| scan chains | equal lengths (specification, Scan chains) | `core_clk` chains of 582 and 581 flops, `cfg_clk` chain of 88; every chain's ends kept | E6 (`make check-floorplan` on the ECO's final database) | met |
-| ECO: cells added, removed, moved | at most 300, at most 73, none (specification, Release 1.3 ECO) | 291, 73, 0 (4 delay buffers changed flavour by the trim) | E6 (sign-off `frozen`) | met |
-| ECO: nets rerouted | at most 600 (specification, Release 1.3 ECO) | 587 | E6 (sign-off `frozen`) | met |
-| ECO: frozen start | ports, pins, pin order, outline and placement of release 1.2 kept | frozen check passes with the 73 removed cells excepted | E6 | met |
-| Liberty views | optimistic at no table point by more than 1% or 0.5 ps | every point of the six views (function and scan shift, SS, TT, FF) within 0.01 ps of the flat lane, both releases | R10 and E5 databases with commit e27fefb (`make views-check`) | met |
-| static IR drop | 2% per rail | 1.27% VDD, 1.28% VSS | E6 | met |
-| DRC | no class of error beyond a stock block's | none on the 52 windows of each sign-off run, nor on 52 other windows of the ECO'd lane drawn with `--seed 3` | E6 | met |
-| LVS | pins and ports on their nets | 7 of 7 items pass | E6 | met |
-| layers | signals M1 to M7, M8 and M9 power | routing check passes | E6 | met |
-| power | estimate at TT | 92.20 mW on the workload run (release 1.2: 92.09) | E6 | reported |
-| SLVT share | at most 28% of cells | 19.93% | E6 (`make check-vt`) | met |
-| cells | about 92,000 synthesized and 100,000 routed planned, 100,000 synthesized ceiling | 91,953 synthesized (sign-off counts 91,949), 100,664 routed | E6 | met |
-| starting utilization | 54% | 54.14% at the floorplan of release 1.2 | E6 | met |
-| outline | 4:1 die, long axis east-west, fixed at RTL freeze | 313.200 x 78.300 um (24,524 um2), 4.0000 | E6 | met |
-| no unknown control output after reset | four-state simulation | passes on the patched RTL, its synthesized netlist and the ECO's final netlist | E6 | met |
-| CI time | aim of 20 minutes | 921 s (15.4 minutes) on a clean clone of commit 0b3e057 with an empty HOME, the patched bench and its mutants included (927 s on e27fefb beside run E6) | CI runs of 0b3e057 and e27fefb | met |
+| power at TT, workload run | at most 83.0 mW (10% below release 1.3: 82.98) | 83.30 mW | 92.20 mW | missed |
+| throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | 2.0 | met |
+| function | locked bench passes on RTL, synthesized and final netlists; equivalence | bench 15 of 15; gate simulation, equivalence and RTL checks pass | passes | met |
+| coverage | 90% lines and branches | 100.0% lines, 99.5% branches | 100%, 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% (default draw); seed 1: 93.3%, 70%; seed 2: 86.7%, 95% | 96.7%, 90% | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +12.6 ps (function), +5210.1 ps (scan shift) | +8.7 ps, +5,190.7 ps | met |
+| hold at SS, TT and FF | slack >= 0; 6 ps at FF for flat timing in the receiver (specification, Hold margins) | +5.8 ps at FF, +23.3 ps at TT, +37.2 ps at SS | +3.3, +9.0, +22.0 ps | met at 0, 6 ps margin missed |
+| port skew | 5% of the period | port registers within 10.1 ps on core_clk outputs at SS, 5.4 ps on inputs | 9.2 ps, 2.5 ps | met |
+| `scan_en` tree in scan shift | insertion at least 170/150/130 ps, at most 1,000 ps; transition at most 120 ps | insertion 278.1 ps to 412.6 ps at SS, transition 192.1 ps at SS | 261.4 to 376.5 ps, 109.1 ps | missed |
+| clock transition on every tree pin | 90 ps at SS | 84.1 ps at SS | 75.6 ps | met |
+| crossing offset | within +/-15 ps | +5.3 ps at SS, +6.8 ps at TT, +5.5 ps at FF | -0.8, +2.8, +4.0 ps | met |
+| scan chains | equal lengths, one clock each | 16 chains (core_clk 587 588, cfg_clk 88 flops each), one clock each, 8886 links gated by scan_en | 582 and 581, 88 | met |
+| drop-in | release 1.3's ports, pins, pin order, outline (frozen start) | frozen check error | n/a | missed |
+| static IR drop | 2% per rail | 1.27% | 1.28% | met |
+| DRC | no class of error beyond a stock block's | 0 beyond stock (49,108 stock markers) | 0 | met |
+| LVS | pins and ports on their nets | pass | pass | met |
+| SLVT share | at most 28% of cells | 18.76% | 19.93% | met |
+| cells | 100,000 synthesized ceiling | 92,680 synthesized, 105,813 placed | 91,949, 100,664 | met |
+| utilization at the floorplan | 54% +/- 1 | 54.56% | 54.14% | met |
+| outline | 313.200 x 78.300 um, 4:1 | 313.200 x 78.300 um | same | met |
+| four-state reset check | no unknown control output after reset | passes on RTL, synthesized and final netlists | passes | met |
+| scan shift | every chain shifts | passes | passes | met |
+| Liberty views | read back within 1% or 0.5 ps at every point | passes | passes | met |
 
-## Release 1.3
+Setup at SS by release: 1.2 +23.6 ps on the flow's own final timing and
++12.4 ps at sign-off (run R10), 1.3 +8.7 ps (run E6, the copied read
+decode of the ECO), 2.0 +12.6 ps (run V1, worst path not reported, the report stopped on the gate copy).
 
-- SPECTRUM_INVERT (0x30, bit 0, reset 0) conjugates every sample at the
-  sample delay's input register, behind the timing estimator, so that the
-  lanes in the two positions of the receiver's second carrier, which
-  receive the spectrum inverted, deliver what the others do. It is copied
-  at a start with the other settings and travels with the enable stages
-  (bit 34 of the settings word). The specification says where the step
-  sits, why there, and which outputs can differ where Q is -512. Note
-  that the lane locks on an inverted signal at either setting, so your
-  software must write the setting from the lane's position.
-- The change is an ECO: `make` applies the RTL and bench patches of
-  `eco/` to a copy, synthesizes it with the release's settings, and
-  `eco/netlist_patch.py` keeps only the endpoints whose function changed
-  (43; 645 restructured cones proved equal by z3). The functional stage
-  adds 11 scan flops and 253 gates to the routed lane near their drivers
-  and loads, removes 73 cells that then drive nothing (the 43 unread
-  settings inverters of release 1.2 among them), joins each new flop to
-  the shortest chain of its clock at the link nearest it, takes its scan
-  enable from the nearest leaf of the `scan_en` tree, and routes
-  incrementally. The release's repair stage follows, then a trim of the
-  crossing offset on the routed, extracted lane at SS, TT and FF by delay
-  buffer flavour (design review R37), then the release's final stage.
-  `make eco-broken` feeds the functional stage five broken inputs and
-  sees it stop on each.
-- The Liberty views of both releases are tables: setup and hold by clock
-  and data transition, output delay and transition by clock transition
-  and load, over ranges derived from the kit's buffers, and scan shift
-  views beside the function views (*Gossan-DEMOD lane integration notes*,
-  Port timing and Views). `make views-check` compares every table point
-  with the flat lane.
-- The bench gains the invert tests and a clipped input, in eleven runs
-  (`+test` takes a list). CI also runs the patched bench and mutants.
-- The ECO was reviewed against the requirements (design review R42 to
-  R46).
+## Release 2.0
 
-## Release 1.2
+- Power breakdown of release 1.3 (run E6) by kind of cell and by unit
+  (`make power-breakdown`), and a power estimate of a placed or routed
+  stage (`make power-estimate`), both in *Gossan-DEMOD lane
+  specification*, section Power, with each measure's estimate and the
+  judge runs J1 to J3 (`runs/j1_j3_power_judge.rst`).
+- The sample delay packs the top 16 bits of four words into one word of
+  its odd register file, which is then clocked one cycle in four; every
+  register-file clock pin of the sample delay has its own clock gate.
+- 21 clock gates below the unit gates, for registers that hold their
+  value in nearly every cycle (the settings stages of all ten units, the
+  event counters, per-block state), each with its enable's duty on the
+  workload.
+- BUFx6f leaf buffers in the clock tree in place of BUFx12, sized down
+  to BUFx4f where the farthest clock pin stays within 55 ps at SS; the
+  tree builder's copies of clock gates are folded back into their gates.
+- An AND gate with `scan_en` on every scan link, so that in function the
+  SI pins and the hold buffers behind the gates stay at 0; it also halved
+  the hold buffers (5,656 in run J3 against 10,686 in J2). Hold repair
+  runs first with the gates' inputs held, so that its buffers go behind
+  the gates.
+- Every sample and AXI4-Lite input that reaches logic has a buffer of its
+  own at the port, put in by the repair stage.
+- The read decode that release 1.3's ECO copied is synthesized with the
+  rest, and the conjugation select is the sample delay's own settings
+  stage.
+- The crossing offset trim of release 1.3's ECO is now flow stage
+  `5_5_trim`, after the routed ECO stage, kept only if hold stays at
+  6 ps or more; the routed ECO stage repairs hold to 6 ps (release 1.3's
+  ECO used 2 ps).
+- Release 1.3's RTL and bench patches are part of `rtl/` and `tb/`. The
+  ECO scripts are not on this branch: the method of release 1.3's ECO
+  is kept at its commit, 0b3e057, for the next ECO to start from.
+- The changes were reviewed against the requirements (design review R47
+  to R55).
 
-Release 1.2 is commit 354b26f, signed off by run R10 from a clean
-checkout (SIGNOFF PASS, every project check passing). Its changes since
-release 1.1 (commit b96cd8a, run R8):
+## Earlier releases
 
-- Global placement takes out the 5,863 synthesis buffers that are not on
-  a port net before it starts, as the stock flow does. The placer no
-  longer takes them apart on one thread in its first timing-driven pass,
-  so the stage runs in about 3 minutes instead of 22, and CI in 13
-  minutes instead of 29. Setup at SS came out 5 ps better, and hold at FF
-  6 ps worse on one input path (see Open items).
-- The tree stage trims the crossing offset after the delay loop by
-  changing delay buffers between the LVT, RVT and SLVT flavours of
-  BUFx4, which share one footprint, until the offset at SS lies within
-  4 ps on the placement estimate.
+| release | commit | signed off by | build it |
+|---|---|---|---|
+| 1.3 | 0b3e057 | run E6 | `git checkout 0b3e057 && make signoff` (builds release 1.2 and the ECO'd lane; views in `build/eco/flow/`) |
+| 1.2 | 354b26f | run R10 | `git checkout 354b26f && make signoff` |
+| 1.1 | b96cd8a | run R8 | `git checkout b96cd8a && make signoff` |
+| 1.0 | ab06c88 | run R6 | `git checkout ab06c88 && make signoff` |
 
-## Release 1.1
+Release 1.3 was release 1.2's routed lane with SPECTRUM_INVERT (register
+0x30) added as an ECO on its final database. Release 1.2 added the
+removal of synthesis buffers before global placement and the crossing
+offset trim in the tree stage; release 1.1 the lane's own derated
+Liberty views, the designed `scan_en` tree and the clock roots.
 
-Release 1.1 is commit b96cd8a, signed off by run R8. Its changes since
-release 1.0 (commit ab06c88, run R6):
-
-- Liberty views carry the lane's own derated timing. The writer's
-  arcs left out every derate and counted the clock port's driver, so the
-  views of release 1.0 were optimistic by up to 69.6 ps at SS. The flow
-  now measures each port flat and writes the arcs to match, with early
-  and late output arcs, `VDD` and `VSS` as supply pins and the die's
-  area. `make views-check` compares every arc at each corner and is part
-  of `make signoff`.
-- `scan_en` reaches the 8,802 scan flops and 12 clock gates through a
-  designed buffer tree of 342 cells, clustered by placement, with its
-  targets derived in the specification. Scan shift times `scan_en`
-  instead of holding it at 1, so the shift constraints leave no endpoint
-  unconstrained, and the clock report holds the tree to its targets.
-- Both clock roots are a buffer beside the pin and a trunk of
-  BUFx12 repeaters. No resizer buffer is left in either tree, and the
-  clock report lists each root path and fails on such a buffer.
-- The specification's section "Floorplan and clocking" derives the bands,
-  register files, pins, power grid, clock trees, sliced registers, scan
-  chains and the `scan_en` tree as built.
-- `make worst-paths` reports the five worst setup paths at SS and hold
-  paths at FF, and is part of `make signoff`.
-
-Hand-off views of release 1.3, built by `make signoff` or `make eco-views`,
-in `build/eco/flow/` (release 1.2's are in `build/flow/`):
+Hand-off views of release 2.0, built by `make signoff` or `make views`,
+in `build/flow/`:
 
 | view | file | target |
 |---|---|---|
-| GDS | `6_final.gds` | `make eco` |
-| LEF abstract | `6_final.lef` | `make eco-views` |
-| Liberty at SS, TT, FF, function mode | `demod_lane_ss.lib`, `demod_lane_tt.lib`, `demod_lane_ff.lib` | `make eco-views` |
-| Liberty at SS, TT, FF, scan shift | `demod_lane_shift_ss.lib`, `demod_lane_shift_tt.lib`, `demod_lane_shift_ff.lib` | `make eco-views` |
-| netlist | `6_final.v` | `make eco-views` |
-| SPEF | `6_final.spef` | `make eco-views` |
-| SDC | `6_final.sdc` (functional mode as read), `flow/sdc/func.sdc` and `flow/sdc/shift.sdc` | `make eco-views` |
+| GDS | `6_final.gds` | `make final` |
+| LEF abstract | `6_final.lef` | `make views` |
+| Liberty at SS, TT, FF, function mode | `demod_lane_ss.lib`, `demod_lane_tt.lib`, `demod_lane_ff.lib` | `make views` |
+| Liberty at SS, TT, FF, scan shift | `demod_lane_shift_ss.lib`, `demod_lane_shift_tt.lib`, `demod_lane_shift_ff.lib` | `make views` |
+| netlist | `6_final.v` | `make views` |
+| SPEF | `6_final.spef` | `make views` |
+| SDC | `6_final.sdc` (functional mode as read), `flow/sdc/func.sdc` and `flow/sdc/shift.sdc` | `make views` |
 
 ## Running it
 
@@ -168,33 +133,25 @@ the other half, synthesis and the flow through global placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the
 placed database, the floorplan and scan target check, and the slice check.
-The first half also applies the ECO's patches and runs `signoff run
-signoff/demod_lane_invert.toml --only design,bench,mutants` on the
-patched RTL. CI fails when either half fails.
+CI fails when either half fails.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, release 1.2 and then the ECO'd lane of release 1.3 from
-it, runs `signoff run` in full on `signoff/demod_lane.toml` and
-`signoff/demod_lane_invert.toml` (side by side on half the cores each, or
-one after the other with `RECORD=1`), then the project's own checks on
-each lane (floorplan, slices on the final database, SLVT
-share, the clock report with port skew, crossing offset and the
-transition at every clock tree pin at SS, TT and FF in both modes, the
-root paths and the `scan_en` tree, the five worst paths, the four-state
-reset simulation on the RTL and the synthesized and final netlists, scan
-shift through every chain, and the read-back of every view), and fails
-when one fails. `make signoff RECORD=1` also writes the run's figures to
-`runs/signoff.csv`. Other targets: `make synth`, `make place`, `make
-route`, `make final`, `make views`, `make eco-src` (the patched RTL and
-bench), `make eco` (the ECO'd lane to GDS), `make eco-views`, `make
-eco-checks`, `make views-check` (read
-every view back), `make worst-paths`, `make check-broken` and `make
-check-broken-final` (feed each project check a broken input and expect
-it to fail), `make eco-broken` (feed the ECO's functional stage five
-broken inputs and expect it to stop) and `make views-check-broken` (move
-one table point of a view and expect the read-back to fail on it). The
-vectors are
-regenerated with `python3 tests/gen_cases.py`.
+hand-off views, runs `signoff run` in full on `signoff/demod_lane.toml`,
+then the project's own checks (floorplan and scan, slices on the final
+database, SLVT share, the clock report with port skew, crossing offset
+and the transition at every clock tree pin at SS, TT and FF in both
+modes, the root paths and the `scan_en` tree, the five worst paths, the
+four-state reset simulation on the RTL and the synthesized and final
+netlists, scan shift through every chain, and the read-back of every
+view), and fails when one fails. `make signoff RECORD=1` also writes the
+run's figures to `runs/signoff.csv`. Other targets: `make synth`, `make
+place`, `make route`, `make final`, `make views`, `make views-check`,
+`make worst-paths`, `make power-breakdown`, `make power-estimate
+ACTIVITY=...`, `make frozen-pins RELEASE_DB=...` (write release 1.3's
+die, ports and pins for the drop-in check), `make check-broken` and `make
+check-broken-final` (feed each project check a broken input and expect it
+to fail) and `make views-check-broken`. The vectors are regenerated with
+`python3 tests/gen_cases.py`.
 
 ## Tools
 
@@ -210,52 +167,38 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 | `tb/` | the lane testbench and the register-file simulation models |
 | `model/` | the bit-exact reference model and the test-signal synthesizer |
 | `tests/` | model tests, the vector generator and its vectors, the four-state simulation |
-| `flow/` | SDC by mode, synthesis settings and the flow's Tcl stages, the timing ECO stage included |
-| `eco/` | release 1.3: the RTL and bench patches, the netlist patch, the functional ECO, trim and picture stages, their make rules and the patched design file |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, clock report, scan shift, views read back, broken inputs) |
+| `flow/` | SDC by mode, synthesis settings and the flow's Tcl stages, the routed timing ECO and the crossing trim included |
+| `signoff/` | sign-off configuration, the specification's limits and release 1.3's die, ports and pins |
+| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, clock report, scan shift, views read back, broken inputs), the power breakdown and the pin DEF writer |
 | `doc/` | specification (`plan.rst`), interface, integration notes, verification, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- Hold at FF is +3.3 ps, on the new scan link from `u_timing`'s bit-34
-  settings stage to `u_frame_sync/tilt_data_q[44]`, where the repair
-  stage stopped after its hold buffers. Flat timing in a receiver can
-  take 4 to 6 ps of a block's hold, so release 1.2's margin (+9.7 ps on
-  `scan_in[15]`) is not kept. A hold margin in the ECO's repair would
-  restore it.
-- The worst setup path (+8.7 ps at SS) is the copied read decode of
-  `u_control`, from `s_axil_araddr[5]` to `s_axil_rdata[0]`: 15 levels
-  of mostly RVT gates as the patched synthesis mapped them, within 12 um
-  of the east edge. The repair stage leaves positive slack as it finds
-  it; a move of those gates to a faster flavour of the same footprint
-  would recover it (run record E4 to E6).
-- The select of the 40 conjugation muxes comes from the settings stage of
-  `u_sample_delay`, which release 1.2 placed with the other settings
-  stages at the east end, so it crosses 265 um through five repeaters.
-  It meets timing, but a stage near the sample delay would be shorter.
+- Release 2.0 is not signed off by run V1: the command gave SIGNOFF
+  FAIL on a port buffer (`s_axil_araddr[2]` met an inverter), on its
+  frozen start (a DEF without cells), and on power (83.30 mW against
+  83.0). The project's clock report failed on the `scan_en` slew at a
+  gate copy of the tree builder (192.1 ps at SS), and the worst path
+  report stopped on that copy's name. Each has a fix on `main` (run
+  record V1), and run V2 builds them; see the run record for its state.
+- Hold at FF was +5.8 ps in V1, under the 6 ps that the specification
+  keeps for flat timing in the receiver; the routed ECO stage now
+  repairs to 6 ps.
+- Chain 15 (`cfg_clk`) still starts 300 um from its pin `scan_in[15]`
+  on the west edge: every `cfg_clk` register sits at the east end, so a
+  first flop near the pin needs a scan-only register there or a chain
+  that mixes clocks. Neither was made.
 - The Liberty views hold every other port at the specification's driver
-  or load. A few gates of the read decode also read AXI4-Lite output
-  port nets, so with those outputs loaded far above 8 fF flat timing of
-  the lane gives up to 17.4 ps more setup on slow AXI4-Lite inputs than
-  the views. At the specification's drivers a timer that reads the views
-  finds up to 5.3 ps more hold slack on `scan_in[15]` than flat timing,
-  because it loads the driver with the whole pin capacitance. The views
-  were read only by OpenSTA.
-- Mutant survivors stay listed with their reasons in
-  *Gossan-DEMOD lane verification*, compared port by port and argued
-  from the RTL, not proved.
-- The DRC deck is judged on sampled windows. Markers in the rules that
-  stock blocks also break (49,446 on the ECO'd lane) are not judged.
-- The 8PSK power terms round to zero for inputs 9 dB below nominal, so the
-  input level range is stated in the specification (design review R23).
-- The register files' power is 6.06 mW each in their Liberty on the
-  workload run; sign-off adds the specification's 3 mW each for the drop
-  analysis, so power and drop are estimates.
+  or load; output-load coupling into the read decode and the lumped pin
+  capacitance of `scan_in[15]` are as described in *Gossan-DEMOD lane
+  integration notes*. The views were read only by OpenSTA.
+- Mutant survivors of the draws with seeds 1 and 2 on the new RTL are
+  listed in *Gossan-DEMOD lane verification*; those outside the new
+  enables were not compared port by port. The bench is locked, so none
+  was answered by a new test.
+- The DRC deck is judged on sampled windows. The 8PSK input range is
+  limited (design review R23). Register-file power rests on the kit's
+  Liberty and the specification's fixed 3 mW each, so power and drop
+  are estimates.
 
-Closed by release 1.3: the crossing offset trim on the routed lane at
-all three corners (design review R37), the 43 inverters that drove
-nothing, the balance of the scan chains (design review R44), the
-Liberty views' tables and scan shift views, and one clean-checkout run
-that builds and signs off both releases.
