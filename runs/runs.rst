@@ -237,3 +237,13 @@ One row per run that decided something. Times are at the SS corner with
      - n/a
      - 107,140 (19.9% SLVT)
      - 12,811 (synthesis)
+   * - V1
+     - `Release 2.0 from a clean checkout <v1_v2_release_2_0.rst>`_
+     - 83d9e38, clean clone, ``make signoff RECORD=1 NUM_CORES=8``: SIGNOFF FAIL (26 passed; electrical port buffer, frozen start, power 83.30 mW); clock report and worst paths fail on a gate copy; 137 minutes
+     - +12.6 (sign-off)
+     - 0.0
+     - +5.8 FF (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's (49,108 stock markers)
+     - 105,813 (18.8% SLVT)
+     - 13,539 (sign-off cell area, 63.2%)

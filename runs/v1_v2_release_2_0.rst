@@ -122,4 +122,5 @@ stock block's.
 V2
 --
 
-@V2@
+V2 started from a clean clone of commit d746e2a at 00:20 UTC. Its result
+is not part of this record yet.
