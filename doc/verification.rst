@@ -346,7 +346,9 @@ seed 1   93.3% (28 of 30)   70% (14 of 20)
 seed 2   86.7% (26 of 30)   95% (19 of 20)
 ======== ================== ==================
 
-Both pass their bars (85% and 70%). Two survivors of ``--seed 1`` fall on
+Both pass their bars (85% and 70%). The DRC deck ran on another draw of
+windows, ``--seed 3``, on run V1's final GDS: 52 of the die's 256 windows,
+no marker beyond those in the 18 rules that stock blocks break too. Two survivors of ``--seed 1`` fall on
 new enables and only open a gate more often: mutant 93 holds the
 settings gate of ``u_frame_sync`` open, and mutant 97 opens the counter
 gate of ``u_control`` in every cycle. Each loads values that are equal to
