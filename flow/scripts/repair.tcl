@@ -33,11 +33,13 @@ set hold_margin 25
 # Every switching input must meet a buffer before its logic. Hold repair used to put one there on
 # every AXI4-Lite input, but in run V1 it buffered only part of s_axil_araddr[2]'s loads and left
 # an inverter on the port. Each sample and AXI4-Lite input whose net reaches anything but a single
-# buffer gets a BUFx2 of its own here, ahead of the timing repair.
+# buffer gets a BUFx2 of its own here, ahead of the timing repair. The unread data bits above 15
+# get none.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![string match s_axi* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
   set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set net [get_nets [[$bterm getNet] getName]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -buffer_name port_buffer_$port_buffers

@@ -207,7 +207,14 @@ if {$mode eq "func"} {
     set pins {}
     foreach pin $found {
       if {[get_property $pin is_port]} continue
-      dict set pins [get_full_name [get_cells -of_objects $pin]] [clock_pin [get_cells -of_objects $pin]]
+      set cell [get_cells -of_objects $pin]
+      # Name a cell that ends a port's fanout without being a register
+      # An input buffer whose port is not read drives nothing, and has no clock to report.
+      if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+        puts "$corner: $label, [get_full_name $cell] ([get_property $cell ref_name]) ends the fanout of a port but is no register"
+        continue
+      }
+      dict set pins [get_full_name $cell] [clock_pin $cell]
     }
     lappend port_skews $label $clock [dict get [report_group $label $clock [dict values $pins]] skew]
   }
