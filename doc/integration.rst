@@ -20,7 +20,31 @@ release 2.0 from a clean checkout of commit 83d9e38 with ``make signoff
 RECORD=1 NUM_CORES=8``, which runs the flow to the hand-off views, then
 the sign-off command and the project's own checks. It did not sign the
 lane off (see `What is not signed off`_), and its record is *Runs V1 and
-V2: release 2.0 from clean checkouts*. Each figure that the views give
+V2: release 2.0 from clean checkouts*.
+
+Run V2 built commit d746e2a, which carries the fixes of V1's failures,
+BUFx4f leaf buffers and hold buffers behind the scan link gates. Its
+figures replace V1's where they differ for you:
+
+================================== ================== ==================
+figure                             run V1             run V2
+================================== ================== ==================
+power at TT, workload run          83.30 mW           82.35 mW
+setup at SS, function              +12.6 ps           +9.0 ps
+hold at FF, function               +5.8 ps            +7.8 ps
+hold in scan shift at SS           met                -8.1 ps (scan_en)
+static drop                        1.27%              1.27%
+placed cells                       105,813            106,973
+frozen check against release 1.3   stopped            passes
+================================== ================== ==================
+
+V2 did not sign the lane off either: hold in scan shift misses by 8.1 ps
+at SS from ``scan_en`` to the SE pins of 33 settings registers of
+``u_timing``. Until that is fixed, ``scan_en`` must change at least
+10 ps later after a clock edge than the port budget's minimum input
+delay of 0 allows. Clock tree insertion in V2 is
+about 32 ps longer than the figures below, which are V1's, because most
+leaf buffers are BUFx4f. Take the views of V2's build for timing. Each figure that the views give
 is printed again by ``make views-check`` (see `Views read back`_), so you
 can take the same figures from a later build with that one command.
 
@@ -33,9 +57,8 @@ less power at the same clock. Its ports, pin shapes, pin order and
 outline are those of release 1.3, so release 2.0 takes the place of
 release 1.3 in all four lane positions with no change to your floorplan,
 pin routing or supply straps. The sign-off configuration checks them in
-a frozen table against release 1.3's final database, but in run V1 that
-check stopped before it compared anything (see `What is not signed
-off`_). Its views are in ``build/flow/``, where release 1.3's were in
+a frozen table against release 1.3's die, ports and pins. In run V1 that
+check stopped before it compared anything, and in run V2 it passes. Its views are in ``build/flow/``, where release 1.3's were in
 ``build/eco/flow/``.
 
 Everything behind the pins was built again, so replace every view of

@@ -247,3 +247,13 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's (49,108 stock markers)
      - 105,813 (18.8% SLVT)
      - 13,539 (sign-off cell area, 63.2%)
+   * - V2
+     - `Release 2.0 from a clean checkout <v1_v2_release_2_0.rst>`_
+     - d746e2a, clean clone, ``make signoff RECORD=1 NUM_CORES=8``: SIGNOFF FAIL (28 passed; hold in scan shift, scan_en to 33 SE pins of u_timing's settings registers); power 82.35 mW, goal met
+     - +9.0 (sign-off)
+     - 0.0
+     - +7.8 FF function, -8.1 SS shift (sign-off)
+     - 0
+     - 0 router; none beyond a stock block's (49,173 stock markers)
+     - 106,973 (18.6% SLVT)
+     - 13,601 (sign-off cell area, 63.5%)

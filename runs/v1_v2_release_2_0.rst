@@ -122,5 +122,71 @@ stock block's.
 V2
 --
 
-V2 started from a clean clone of commit d746e2a at 00:20 UTC. Its result
-is not part of this record yet.
+V2 built commit d746e2a from a clean clone. Power met the goal, and every
+check of the command passed but one: hold in scan shift.
+
+::
+
+    PASS  power        4 of 4 items passed, 641 s
+    FAIL  slack        33 of 36 items passed, 198 s
+            fail hold/shift/SS: -0.008103 ns (at least 0), scan_en to u_timing/u_unit_control/settings_out[10]$_DFF_P_/SE; 33 of 27075 endpoints miss, by 0.1607 ns in all
+            fail hold/shift/TT: -0.007843 ns (at least 0), scan_en to u_timing/u_unit_control/settings_out[10]$_DFF_P_/SE; 33 of 27075 endpoints miss, by 0.1387 ns in all
+            fail hold/shift/FF: -0.005142 ns (at least 0), scan_en to u_timing/u_unit_control/settings_out[10]$_DFF_P_/SE; 24 of 27075 endpoints miss, by 0.045 ns in all
+
+Every failing endpoint is an SE pin of a settings register of
+``u_timing``, behind its settings gate and at the far end of the
+``core_clk`` tree. The BUFx4f leaves made the ``core_clk`` tree about
+32 ps longer, so its latest clock pins arrive later after the mean than
+the ``scan_en`` tree's minimum insertion was derived for
+(*Gossan-DEMOD lane specification*, section Scan enable, from run R5's
+latencies). No stage repairs hold on ``scan_en``, since the functional
+constraints hold it low and the flow's repair frees it without an input
+delay, so the miss reached sign-off. The fix, not run, is to derive the
+minimum insertion again from the longer tree, or to repair ``scan_en``
+hold with the shift constraints, and the last 8 ps could be taken by a
+delay buffer ahead of those SE pins in an ECO on V2's routed database.
+
+The fixes of V1's failures held: the electrical check (13 of 13), the
+frozen check against release 1.3's die, ports and pins (4 of 4), and the
+clock report and the worst paths on the folded gate copy. The routed ECO
+stage repaired hold at FF from 1.3 ps in its second round, and the
+crossing trim was kept with hold at 7.8 ps at FF after it. The ECO also
+buffered the two gated clock pins of each sample-delay register file,
+whose transition was 121 ps at SS against 90 ps.
+
+Power, 82.35 mW against the goal of 83.0 mW (and 82.98 mW, 10% below
+release 1.3's 92.20 mW):
+
+============================ ============ ============ ============
+kind                         E6 (mW)      V1 (mW)      V2 (mW)
+============================ ============ ============ ============
+register files, Liberty      24.25        19.83        19.83
+register files, fixed        12.00        12.00        12.00
+registers                    18.67        18.10        18.17
+logic                        18.64        18.72        18.71
+clock tree buffers           11.57        8.82         7.99
+other buffers and inverters  4.12         4.29         4.30
+hold buffers                 2.91         1.48         1.30
+clock gates                  0.03         0.06         0.05
+total                        92.20        83.30        82.35
+============================ ============ ============ ============
+
+The BUFx4f leaves took 0.84 mW from the tree, as estimated on V1 (0.84),
+and the second hold pass 0.18 mW from the hold buffers (estimate 0.15),
+although there were 6,734 of them against 5,714, because the ones
+behind the gates do not switch. By unit, V2 gives ``u_phase`` 18.20 mW,
+``u_farrow`` 11.99, ``u_sample_delay`` 9.13, ``u_derotator`` 7.34,
+``u_symbol_delay`` 6.69, ``u_frame_sync`` 6.14, ``u_timing`` 5.91,
+``u_strobe`` 2.39, the top level 2.06, ``u_output`` 0.37 and
+``u_control`` 0.14, with the fixed 12.00.
+
+V2's timing at sign-off: setup +9.0 ps at SS in function, on the read
+decode from ``s_axil_araddr[7]`` through its port buffer to
+``u_control/s_axil_rdata[15]`` (1.2 +12.4 ps at sign-off in R10, 1.3
++8.7 ps in E6, V1 +12.6 ps), and +5,008.2 ps in shift; hold in function
++7.8 ps at FF, +22.5 at TT and +39.2 at SS; hold in shift -8.1 ps at SS
+and -5.1 ps at FF. 106,973 placed cells (92,680 synthesized), utilization
+63.5%, SLVT 18.6%, static drop 1.27%, 0 router violations, no DRC marker
+beyond a stock block's (49,173 stock markers), mutants 96.7% and 95%,
+coverage 100% of lines and 99.5% of branches.
+
