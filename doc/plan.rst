@@ -1367,7 +1367,13 @@ FF     cfg_clk  1.05 x 291.5 - 0.95 x 240.4 = 78   17 ps   8 ps        25 ps  12
 ====== ======== ================================== ======= =========== ====== ==========
 
 The ``core_clk`` figures are the maximum and mean insertions of run R5 at
-each corner. The ``cfg_clk`` figures at SS are those of run R6 with the
+each corner. They no longer hold in release 2.0: the BUFx4f leaf buffers
+make the ``core_clk`` tree about 32 ps longer, and the settings registers
+of ``u_timing`` behind their gate are the latest clock pins. Run V2 missed
+hold in scan shift by 8.1 ps at SS from ``scan_en`` to 33 of their SE
+pins, because no stage repairs ``scan_en`` hold and the minimum insertion
+below was not derived again. The table must be derived again from the
+longer tree before the next run. The ``cfg_clk`` figures at SS are those of run R6 with the
 50 ps added, and at TT and FF they are scaled from SS by the ``core_clk``
 ratios (0.76 and 0.62), because run R6 reported that tree at SS only.
 
@@ -1542,7 +1548,9 @@ gates                                        ahead of the gates and still switch
 ================================== ========= ====================================================
 
 With the port buffers that V2 adds on 138 inputs (about 0.07 mW), the
-estimate for V2 is about 82.4 mW.
+estimate for V2 is about 82.4 mW. Run V2 signed off 82.35 mW, which meets
+the goal and is 10.7% below release 1.3: the leaves took 0.84 mW from the
+clock tree and the second hold pass 0.18 mW from the hold buffers.
 
 The register files of the symbol delay and the power terms are written
 and read in every cycle of the workload with 48 and 64 bits, so packing
