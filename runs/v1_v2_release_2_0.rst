@@ -146,9 +146,24 @@ minimum insertion again from the longer tree, or to repair ``scan_en``
 hold with the shift constraints, and the last 8 ps could be taken by a
 delay buffer ahead of those SE pins in an ECO on V2's routed database.
 
+The project's clock report stopped on a BUFx2 that the repair stage had
+put on an unread AXI4-Lite input, where it drives nothing (18 such cells,
+on ``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]``). The repair stage
+now skips inputs with no load, and the report names such a cell instead
+of stopping; run again on V2's database with that script, it failed on
+one limit:
+
+::
+
+    ss: limit scan enable slew worst 161.0 ps at u_sample_delay/u_unit_control/u_settings_gate/u_icg/SE, at most 120 ps, FAIL
+
+Every other limit of the report was met at SS, TT and FF. The cause of
+the slow ``scan_en`` edge at that gate was not found in this release.
+
 The fixes of V1's failures held: the electrical check (13 of 13), the
 frozen check against release 1.3's die, ports and pins (4 of 4), and the
-clock report and the worst paths on the folded gate copy. The routed ECO
+worst path report on the folded gate copy (setup worst +9.0 ps at SS,
+hold worst +7.8 ps at FF). The routed ECO
 stage repaired hold at FF from 1.3 ps in its second round, and the
 crossing trim was kept with hold at 7.8 ps at FF after it. The ECO also
 buffered the two gated clock pins of each sample-delay register file,
