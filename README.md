@@ -9,51 +9,52 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![Routed lane of release 2.0, run V1](runs/v1_routed.png)
+![Routed lane of release 2.0, run V2](runs/v2_routed.png)
 
 This is **release 2.0** of the lane: release 1.3's function, implemented
 again from the RTL for lower power, with release 1.3's pins, pin shapes,
 pin order and outline, so that it replaces release 1.3 in all four lane
-positions. Its figures come from run V1, one clean-checkout run of `make
-signoff RECORD=1 NUM_CORES=8` on commit 83d9e38 with the specification's
+positions. Its figures come from run V2, one clean-checkout run of `make
+signoff RECORD=1 NUM_CORES=8` on commit d746e2a with the specification's
 limits beside it (`runs/v1_v2_release_2_0.rst`).
 
-Release 2.0 is **not signed off**. Run V1 gave SIGNOFF FAIL: 26 checks
-passed, and three failed (a port without a buffer, the frozen check's
-start, and power at 83.30 mW against the goal of 83.0 mW), and two of the
-project's checks failed on a clock gate copy of the tree builder. `main`
-carries a fix for each, and run V2 builds them (see the run record). The
-table gives V1's figures, against release 1.3's of run E6.
+Release 2.0 is **not signed off**. Run V2 (commit d746e2a) met the power
+goal, 82.35 mW against 83.0 mW, 10.7% below release 1.3, and the command
+passed 28 checks and failed one: hold in scan shift misses by 8.1 ps at
+SS from `scan_en` to the SE pins of 33 settings registers of `u_timing`
+(see Open items). Run V1 (commit 83d9e38) came first and failed on a
+port buffer, its frozen start and power (83.30 mW); the run record gives
+both. The table gives V2's figures, against release 1.3's of run E6.
 
-| target | specification | release 2.0, run V1 | release 1.3, run E6 | state |
+| target | specification | release 2.0, run V2 | release 1.3, run E6 | state |
 |---|---|---|---|---|
-| power at TT, workload run | at most 83.0 mW (10% below release 1.3: 82.98) | 83.30 mW | 92.20 mW | missed |
+| power at TT, workload run | at most 83.0 mW (10% below release 1.3: 82.98) | 82.35 mW | 92.20 mW | met |
 | throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | 2.0 | met |
 | function | locked bench passes on RTL, synthesized and final netlists; equivalence | bench 15 of 15; gate simulation, equivalence and RTL checks pass | passes | met |
 | coverage | 90% lines and branches | 100.0% lines, 99.5% branches | 100%, 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% (default draw); seed 1: 93.3%, 70%; seed 2: 86.7%, 95% | 96.7%, 90% | met |
-| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +12.6 ps (function), +5210.1 ps (scan shift) | +8.7 ps, +5,190.7 ps | met |
-| hold at SS, TT and FF | slack >= 0; 6 ps at FF for flat timing in the receiver (specification, Hold margins) | +5.8 ps at FF, +23.3 ps at TT, +37.2 ps at SS | +3.3, +9.0, +22.0 ps | met at 0, 6 ps margin missed |
-| port skew | 5% of the period | port registers within 10.1 ps on core_clk outputs at SS, 5.4 ps on inputs | 9.2 ps, 2.5 ps | met |
-| `scan_en` tree in scan shift | insertion at least 170/150/130 ps, at most 1,000 ps; transition at most 120 ps | insertion 278.1 ps to 412.6 ps at SS, transition 192.1 ps at SS | 261.4 to 376.5 ps, 109.1 ps | missed |
-| clock transition on every tree pin | 90 ps at SS | 84.1 ps at SS | 75.6 ps | met |
-| crossing offset | within +/-15 ps | +5.3 ps at SS, +6.8 ps at TT, +5.5 ps at FF | -0.8, +2.8, +4.0 ps | met |
+| setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +9.0 ps (function), +5008.2 ps (scan shift) | +8.7 ps, +5,190.7 ps | met |
+| hold at SS, TT and FF | slack >= 0; 6 ps at FF for flat timing in the receiver (specification, Hold margins) | +7.8 ps at FF, +22.5 ps at TT, +39.2 ps at SS | +3.3, +9.0, +22.0 ps | met |
+| port skew | 5% of the period | port registers within 16.6 ps on core_clk outputs at SS, 5.4 ps on inputs | 9.2 ps, 2.5 ps | met |
+| `scan_en` tree in scan shift | insertion at least 170/150/130 ps, at most 1,000 ps; transition at most 120 ps | insertion 275.8 ps to 411.8 ps at SS, transition 161.0 ps at SS | 261.4 to 376.5 ps, 109.1 ps | missed |
+| clock transition on every tree pin | 90 ps at SS | 79.7 ps at SS | 75.6 ps | met |
+| crossing offset | within +/-15 ps | -3.3 ps at SS, +1.7 ps at TT, +2.6 ps at FF | -0.8, +2.8, +4.0 ps | met |
 | scan chains | equal lengths, one clock each | 16 chains (core_clk 587 588, cfg_clk 88 flops each), one clock each, 8886 links gated by scan_en | 582 and 581, 88 | met |
-| drop-in | release 1.3's ports, pins, pin order, outline (frozen start) | frozen check error | n/a | missed |
+| drop-in | release 1.3's ports, pins, pin order, outline (frozen start) | frozen check pass | n/a | met |
 | static IR drop | 2% per rail | 1.27% | 1.28% | met |
-| DRC | no class of error beyond a stock block's | 0 beyond stock (49,108 stock markers) | 0 | met |
+| DRC | no class of error beyond a stock block's | 0 beyond stock (49,173 stock markers) | 0 | met |
 | LVS | pins and ports on their nets | pass | pass | met |
-| SLVT share | at most 28% of cells | 18.76% | 19.93% | met |
-| cells | 100,000 synthesized ceiling | 92,680 synthesized, 105,813 placed | 91,949, 100,664 | met |
+| SLVT share | at most 28% of cells | 18.56% | 19.93% | met |
+| cells | 100,000 synthesized ceiling | 92,680 synthesized, 106,973 placed | 91,949, 100,664 | met |
 | utilization at the floorplan | 54% +/- 1 | 54.56% | 54.14% | met |
 | outline | 313.200 x 78.300 um, 4:1 | 313.200 x 78.300 um | same | met |
 | four-state reset check | no unknown control output after reset | passes on RTL, synthesized and final netlists | passes | met |
 | scan shift | every chain shifts | passes | passes | met |
-| Liberty views | read back within 1% or 0.5 ps at every point | passes | passes | met |
+| Liberty views | read back within 1% or 0.5 ps at every point | see run record | passes | see run record |
 
 Setup at SS by release: 1.2 +23.6 ps on the flow's own final timing and
 +12.4 ps at sign-off (run R10), 1.3 +8.7 ps (run E6, the copied read
-decode of the ECO), 2.0 +12.6 ps (run V1, worst path not reported, the report stopped on the gate copy).
+decode of the ECO), 2.0 +9.0 ps (run V2, the read decode from `s_axil_araddr[7]` through its port buffer to `u_control/s_axil_rdata[15]`).
 
 ## Release 2.0
 
@@ -175,30 +176,39 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- Release 2.0 is not signed off by run V1: the command gave SIGNOFF
-  FAIL on a port buffer (`s_axil_araddr[2]` met an inverter), on its
-  frozen start (a DEF without cells), and on power (83.30 mW against
-  83.0). The project's clock report failed on the `scan_en` slew at a
-  gate copy of the tree builder (192.1 ps at SS), and the worst path
-  report stopped on that copy's name. Each has a fix on `main` (run
-  record V1), and run V2 builds them; see the run record for its state.
-- Hold at FF was +5.8 ps in V1, under the 6 ps that the specification
-  keeps for flat timing in the receiver; the routed ECO stage now
-  repairs to 6 ps.
-- Chain 15 (`cfg_clk`) still starts 300 um from its pin `scan_in[15]`
-  on the west edge: every `cfg_clk` register sits at the east end, so a
+- Hold in scan shift, -8.1 ps at SS and -5.1 ps at FF (run V2), from
+  `scan_en` to 33 SE pins of `u_timing`'s settings registers, behind
+  their clock gate. The BUFx4f leaf buffers made the `core_clk` tree about
+  32 ps longer than the one from which the `scan_en` tree's minimum
+  insertion was derived, and no stage repairs `scan_en` hold, since the
+  functional constraints hold it low. The fix, not yet run, is to derive
+  the minimum insertion again, or to repair hold with the shift
+  constraints; the miss stands in `signoff/pending`.
+- The `scan_en` transition at the SE pin of `u_sample_delay`'s settings
+  gate is 161.0 ps at SS in V2 against the tree's 120 ps, so the
+  project's clock report fails there. The cause was not found in this
+  release; V1's miss of the same kind was at a gate copy of the tree
+  builder, which the tree stage now folds back.
+- V2's database has 18 BUFx2 cells that drive nothing, at the unread
+  AXI4-Lite data and strobe bits above 15: the repair stage buffered
+  ports with no load. The stage now skips them (not yet run), and the
+  clock report, which stopped on the first of them in V2, was run again
+  on V2's database with the script that names such cells instead.
+- Chain 15 (`cfg_clk`) still starts 300 um from its pin `scan_in[15]` on
+  the west edge: every `cfg_clk` register sits at the east end, so a
   first flop near the pin needs a scan-only register there or a chain
   that mixes clocks. Neither was made.
+- The integration notes give run V2's figures for the clock trees, ports
+  and views, with a table of where V2 differs; V2's views were built and
+  read back but the notes were not rewritten from them.
 - The Liberty views hold every other port at the specification's driver
-  or load; output-load coupling into the read decode and the lumped pin
-  capacitance of `scan_in[15]` are as described in *Gossan-DEMOD lane
-  integration notes*. The views were read only by OpenSTA.
+  or load, and were read only by OpenSTA.
 - Mutant survivors of the draws with seeds 1 and 2 on the new RTL are
   listed in *Gossan-DEMOD lane verification*; those outside the new
   enables were not compared port by port. The bench is locked, so none
   was answered by a new test.
-- The DRC deck is judged on sampled windows. The 8PSK input range is
-  limited (design review R23). Register-file power rests on the kit's
-  Liberty and the specification's fixed 3 mW each, so power and drop
-  are estimates.
+- The DRC deck is judged on sampled windows (seed 3 ran on V1's GDS, not
+  on V2's). The 8PSK input range is limited (design review R23).
+  Register-file power rests on the kit's Liberty and the specification's
+  fixed 3 mW each, so power and drop are estimates.
 
