@@ -34,7 +34,7 @@ both. The table gives V2's figures, against release 1.3's of run E6.
 | coverage | 90% lines and branches | 100.0% lines, 99.5% branches | 100%, 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% (default draw); seed 1: 93.3%, 70%; seed 2: 86.7%, 95% | 96.7%, 90% | met |
 | setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +9.0 ps (function), +5008.2 ps (scan shift) | +8.7 ps, +5,190.7 ps | met |
-| hold at SS, TT and FF | slack >= 0; 6 ps at FF for flat timing in the receiver (specification, Hold margins) | +7.8 ps at FF, +22.5 ps at TT, +39.2 ps at SS | +3.3, +9.0, +22.0 ps | met |
+| hold at SS, TT and FF | slack >= 0 every mode; 6 ps at FF for flat timing in the receiver (specification, Hold margins) | function: +7.8 ps at FF, +22.5 ps at TT, +39.2 ps at SS; scan shift: -8.1 ps at SS, -5.1 ps at FF (scan_en to 33 SE pins) | +3.3, +9.0, +22.0 ps | missed in scan shift |
 | port skew | 5% of the period | port registers within 16.6 ps on core_clk outputs at SS, 5.4 ps on inputs | 9.2 ps, 2.5 ps | met |
 | `scan_en` tree in scan shift | insertion at least 170/150/130 ps, at most 1,000 ps; transition at most 120 ps | insertion 275.8 ps to 411.8 ps at SS, transition 161.0 ps at SS | 261.4 to 376.5 ps, 109.1 ps | missed |
 | clock transition on every tree pin | 90 ps at SS | 79.7 ps at SS | 75.6 ps | met |
