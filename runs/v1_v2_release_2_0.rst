@@ -122,8 +122,12 @@ stock block's.
 V2
 --
 
-V2 built commit d746e2a from a clean clone. Power met the goal, and every
-check of the command passed but one: hold in scan shift.
+V2 built commit d746e2a from a clean clone and ran 163 minutes to the end
+of the project's checks (make exited 2). Power met the goal, and every
+check of the command passed but one: hold in scan shift. Of the project's
+checks, the floorplan, slices, SLVT share, worst paths, four-state (RTL,
+synthesized and final), scan shift and the views' read-back (every point
+of the six views) passed, and the clock report failed (below).
 
 ::
 

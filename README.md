@@ -50,7 +50,7 @@ both. The table gives V2's figures, against release 1.3's of run E6.
 | outline | 313.200 x 78.300 um, 4:1 | 313.200 x 78.300 um | same | met |
 | four-state reset check | no unknown control output after reset | passes on RTL, synthesized and final netlists | passes | met |
 | scan shift | every chain shifts | passes | passes | met |
-| Liberty views | read back within 1% or 0.5 ps at every point | see run record | passes | see run record |
+| Liberty views | read back within 1% or 0.5 ps at every point | every point of the six views read back clean (`make views-check`) | passes | met |
 
 Setup at SS by release: 1.2 +23.6 ps on the flow's own final timing and
 +12.4 ps at sign-off (run R10), 1.3 +8.7 ps (run E6, the copied read
