@@ -541,6 +541,19 @@ A hit at ``j`` is ``max count_r >= T`` (the threshold setting), and its
 rotation ``r*`` is the lowest ``r`` with the largest count. Decisions
 before the start count as no match.
 
+T is at least 24, so that the first hit of a search is the marker's last
+symbol. The marker agrees with itself shifted by one symbol in 20 of 31
+places, so the window that ends one symbol before the marker's end
+reaches 21 whenever the data symbol in it matches by chance. Two symbols
+early it reaches 19, and seven symbols early, in the inverted rotation,
+22 when all seven data symbols match. A threshold of 24 keeps three
+matches above the sidelobe at one symbol, so three symbol errors cannot
+lift it to a hit, and a marker with up to eight wrong symbols still hits.
+With uniformly random data, the chance that a search locks anywhere but
+on a marker's end, within a frame of 256 symbols, is about 6e-6 in QPSK
+and 6e-11 in 8PSK at T = 24, and about 2e-10 and 4e-17 at the reset
+value of 28.
+
 Frame lock and flywheel
 ~~~~~~~~~~~~~~~~~~~~~~~
 

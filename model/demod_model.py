@@ -28,7 +28,7 @@ DIAGONAL_SCALE = 2896
 
 SETTING_RANGES = {
     "window": (16, 64),
-    "threshold": (1, 32),
+    "threshold": (24, 32),
     "frame_length": (64, 65535),
     "lock_misses": (1, 15),
     "phase_estimates": (1, 2),
