@@ -24,7 +24,8 @@ endef
 # Stages
 $(eval $(call back_stage,4_1_cts,flow/scripts/cts.tcl,$(STAGES)/3_3_detail_place.odb,$(SDC_FILES)))
 $(eval $(call back_stage,4_2_repair,flow/scripts/repair.tcl,$(STAGES)/4_1_cts.odb,$(SDC_FILES)))
-$(eval $(call back_stage,5_1_global_route,flow/scripts/global_route.tcl,$(STAGES)/4_2_repair.odb,$(SDC_FILES)))
+$(eval $(call back_stage,4_3_scan_enable,flow/scripts/scan_enable_hold.tcl,$(STAGES)/4_2_repair.odb,$(SDC_FILES)))
+$(eval $(call back_stage,5_1_global_route,flow/scripts/global_route.tcl,$(STAGES)/4_3_scan_enable.odb,$(SDC_FILES)))
 $(eval $(call back_stage,5_2_fill,flow/scripts/fill.tcl,$(STAGES)/5_1_global_route.odb))
 $(eval $(call back_stage,5_3_detail_route,flow/scripts/detail_route.tcl,$(STAGES)/5_2_fill.odb))
 $(eval $(call back_stage,5_4_eco,flow/scripts/eco.tcl,$(STAGES)/5_3_detail_route.odb,$(SDC_FILES)))
