@@ -43,6 +43,7 @@
       "+test=window",
       "+test=slips",
       "+test=frame",
+      "+test=sidelobe",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+17",
       "+test=axil",
       "+test=R1 +seed=3",

@@ -33,7 +33,11 @@ run            what it shows
                at threshold 32, a search hit on symbol 1 one symbol ahead of
                the end expected before a loss, markers with one wrong symbol
                through every rotation and correlator position at thresholds
-               32 and 31, a restart at threshold 1 (R3, R19, R22, R27)
+               32 and 31, a restart into the last 23 symbols of a marker at
+               threshold 24 (R3, R19, R22, R27)
+``sidelobe``   MARKER_THRESHOLD written as 20 and 16 reads back 24, and in
+               clean QPSK and 8PSK frames of 256 symbols every frame start
+               is the symbol right after a marker
 ``resets``     core and configuration resets alone and together at their
                minimum lengths, mid-traffic, from a random start, an access in
                the first cycle after each, a core reset in each cycle of the
@@ -53,9 +57,11 @@ run            what it shows
 ============== ===================================================================
 
 Run with ``signoff run signoff/demod_lane.toml --only lock,design,bench``.
-All twelve runs pass on the RTL, and on the synthesized and final
-netlists of run R10 (sign-off's ``bench`` and ``gatesim`` checks). The RTL
-runs take about 23 s including the build.
+Every run passes on the release 2.0 RTL. The bench check takes about 37 s
+at ``-j 4``, most of it the build. The bench took its present form with the marker
+threshold range of 24 to 32 (`Marker threshold`_) and has run on the RTL
+only. Its earlier form passed on the synthesized and final netlists of run
+R10 (sign-off's ``bench`` and ``gatesim`` checks).
 
 Coverage and mutants
 --------------------
@@ -123,18 +129,16 @@ unaligned addresses   ``axil``   every address 4k + 1 to 4k + 3 of the     ``s_a
                                  the wrong symbol in each group of four    count stuck at 0 (seed 3)
                                  positions. Every one must hit.
 ``restart_tail``      ``frame``  then ``restart_first``: a restart at      clear-address constants of
-                                 threshold 1 after a run of the points 0   ``history_q`` (seeds 1 and 2)
-                                 and 2, with the first symbol in rotation
-                                 3. One decision left in the marker
-                                 history would tie with it and take a
-                                 lower rotation for the first frame.
+                                 threshold 24 after a run of the points 0  ``history_q`` (seeds 1 and 2
+                                 and 2. The second run starts with the     at threshold 1, seed 2 at 24,
+                                 last 23 symbols of a marker in rotation   `Marker threshold`_)
+                                 0, so the window that ends on them counts
+                                 23 and misses. A decision of the first
+                                 run left in 7 of its 9 older positions
+                                 would add a match and give a false hit.
 ``unwrap_edges``      ``R11``    steps of theta' within 16 of +2048 and    ``previous_prime_q[4]``
                                  -2048, on both sides of each threshold    inverted (seed 2)
 ===================== ========== ========================================= =============================
-
-In seed 2 the clear-address mutant of ``history_q`` first fails in
-``clamp_low``, which runs at threshold 1 right after ``full_scale``, and
-``restart_first`` catches it as well.
 
 Earlier draws left two survivors that ``frame`` catches:
 ``u_frame_sync.match[52]`` stuck at 1 (case ``marker_bit_error``) and
@@ -285,6 +289,12 @@ seed 3      ``SE`` stuck at 1 on the clock gate of       As for the first ``u_fa
                                                          Only ``m_axis_tdata`` differs, in 6 cycles
                                                          with ``m_axis_tvalid`` low (random start
                                                          71).
+2.0 seed 1  bit 3 of the clear address of entry 24 of    Unobservable at a threshold of 24 or more. The
+            ``u_frame_sync.history_q`` inverted, so a    decision left in entry 24 leaves the window
+            start clears entry 16 twice and leaves 24    after four pairs, with at most eight new
+                                                         decisions beside it, and a hit needs 24
+                                                         matches. Argued from the RTL, not compared
+                                                         port by port.
 =========== ============================================ =============================================
 
 The reasons are argued from the RTL and the port comparison, not proved,
@@ -293,12 +303,14 @@ so the mutants stay listed as survivors.
 Release 2.0
 -----------
 
-Release 2.0 runs the locked bench of release 1.3 unchanged: ``tb/`` and
-``tests/cases/`` equal the lock, and ``design.json`` lists release 1.3's
-eleven runs, the SPECTRUM_INVERT tests among them (see below). The bench
-passes on the release 2.0 RTL (design 14 of 14, bench 15 of 15). Since the
-bench cannot change, the new logic was also compared with release 1.3's
-RTL outside it, with scratch benches that are not part of the repository.
+Release 2.0 runs the bench of release 1.3 with the changes that the
+marker threshold range of 24 to 32 needs (`Marker threshold`_). Every
+other file of ``tests/cases/`` equals the lock, and ``design.json`` lists
+twelve runs, release 1.3's eleven (the SPECTRUM_INVERT tests among them,
+see below) and ``sidelobe``. The bench passes on the release 2.0 RTL
+(lock, design 14 of 14, bench 16 of 16). While the bench was locked, the
+new logic was also compared with release 1.3's RTL outside it, with
+scratch benches that are not part of the repository.
 
 ================================== ========================================================================
 comparison                         what was run
@@ -362,15 +374,107 @@ forward slip counter stuck at 0, which needs 16,384 slips) and 111
 (``u_strobe/select_valid_q`` held at 1), and ``--seed 2`` mutants 3
 (a test enable held at 1), 4 (one adder input bit of the timing arg), 7
 and 101 (reset terms of the unit gates of ``u_strobe`` and ``u_farrow``)
-and 23 (one product bit of the Farrow stuck at 0). The bench is locked,
-so none of them was answered by a new test in this release.
+and 23 (one product bit of the Farrow stuck at 0). The bench was locked
+at the time, so none of them was answered by a new test.
+
+Marker threshold
+~~~~~~~~~~~~~~~~
+
+Release 2.0 clamps MARKER_THRESHOLD to 24 to 32, so that a search locks
+on a marker's last symbol and not on its sidelobe (*Gossan-DEMOD lane
+specification*, section Marker). The bench changed with it:
+
+- The register checks of ``window``, ``axil`` and ``invert_register``
+  expect a write of 0, 1 or 23 to read back 24, and 24 or 25 to read back
+  as written.
+- ``clamp_low`` runs at the clamped threshold of 24.
+- ``restart_first`` shows at threshold 24 that a start clears the marker
+  history (`New cases`_).
+- The run ``sidelobe`` is new.
+
+``sidelobe`` writes MARKER_THRESHOLD as 20 and as 16, in QPSK and in 8PSK,
+with N = 32, F = 256 and L = 3. Each of its four cases is a clean stream
+of frames of 256 symbols at two samples per symbol: raised-cosine pulses
+with a roll-off of 0.35, symbols of magnitude 256, a constant carrier
+phase, and no drift or noise. Data replaces the first marker, so the
+search starts in data, and the carrier phase puts the cases in rotations
+1, 2, 3 and 6. ``tests/gen_cases.py`` writes a case only if the model
+gives a frame start right after every marker sent and nowhere else (16
+in each case) and corrects every kept symbol to the point sent. It also
+runs the model at the threshold as written and requires every frame start
+to come early there, by 1 symbol at 20 and by 7 at 16 in these streams.
+The testbench compares ``tdata``, ``tkeep`` and ``tuser`` of every
+transfer with the model's, and checks that the frame starts lie F
+symbols apart.
+
+On a copy of the RTL with release 1.3's clamp (1 to 32), ``sidelobe``
+fails in all four cases. ``window``, ``axil`` and the SPECTRUM_INVERT run
+fail on the register checks, and ``window`` also in ``clamp_low``, which
+there runs at threshold 1 and starts a frame on symbol 1. The first case
+of ``sidelobe`` gives::
+
+    ERROR [cycle 92] MARKER_THRESHOLD: register 0c reads 00000014, expected 00000018
+    ERROR [cycle 2930] sidelobe_qpsk_20: transfer 143 of 2190 differs (cycle 484)
+      expected tdata d32b2bd6 tkeep 0000 tuser 00 (symbol 0: -42 43, symbol 1: 43 -45)
+      received tdata d5d32bd6 tkeep 1100 tuser 10 (symbol 0: -42 43, symbol 1: -45 -43)
+
+==================== ============================================ ==========================
+case                 release 1.3 clamp                            release 2.0 RTL
+==================== ============================================ ==========================
+``sidelobe_qpsk_20`` 16 frame starts, each on a marker's last     all 2190 transfers match,
+                     symbol, the first on symbol 287 (transfer    16 frame starts
+                     143)
+``sidelobe_qpsk_16`` 17 frame starts, each 7 symbols early, the   the same
+                     first on symbol 281 (transfer 140), MARKERS
+                     15 for 16
+``sidelobe_psk8_20`` as ``sidelobe_qpsk_20``                      the same
+``sidelobe_psk8_16`` as ``sidelobe_qpsk_16``, MARKERS 12 for 16   the same
+==================== ============================================ ==========================
+
+On copies of the release 2.0 RTL whose frame sync leaves its decision
+history uncleared at a start, whole or in entry 0 or 8 only, ``frame``
+fails in ``restart_first``, and ``sidelobe`` fails as well where the whole
+history is left. The stale decisions turn the window that ends on symbol
+22, the marker's last, into a hit::
+
+    ERROR [cycle 24694] restart_first: transfer 11 of 194 differs (cycle 24112)
+      expected tdata d42cd3d5 tkeep 0000 tuser 00 (symbol 0: -43 -45, symbol 1: 44 -44)
+      received tdata d42cd3d5 tkeep 1100 tuser 10 (symbol 0: -43 -45, symbol 1: 44 -44)
+    ERROR [cycle 24724] restart_first: MARKERS 6, expected 5
+
+Coverage and the default draw of mutants give the same figures as before
+on this bench (``signoff run signoff/demod_lane.toml --only
+coverage,mutants -j 4`` on the working tree on top of commit b8a321f):
+100% of the lines, 99.5% of the branches, 96.7% over all modules (29 of
+30, with 2 more proved equivalent) and 90% in control logic (18 of 20),
+with release 1.3's three survivors in ``unit_control``. The draws
+``--seed 1`` and ``--seed 2`` (``--only mutants -j 4``) give:
+
+======== ================== ==================
+draw     all modules        control logic
+======== ================== ==================
+seed 1   90.0% (27 of 30)   70% (14 of 20)
+seed 2   86.7% (26 of 30)   95% (19 of 20)
+======== ================== ==================
+
+Seed 2 keeps its figures, and its clear-address mutant of ``history_q``,
+which leaves entry 4 uncleared at a start, now fails in ``restart_first``.
+Seed 1 has one survivor more than with the earlier bench, mutant 26,
+which leaves entry 24 uncleared (`Survivors`_). The earlier
+``restart_first`` caught it at threshold 1, but at 24 no test can. A hit
+needs 23 new decisions beside a stale one, and by then only what was left
+in entries 0 to 8 is still in the window. ``restart_first`` covers seven
+of those nine entries. The other two, entries 2 and 7, hold a decision of
+``restart_tail`` that does not match the marker there. Copies of the RTL
+that leave only entry 2, 7 or 9 uncleared pass the whole bench.
 
 Release 1.3
 -----------
 
-Release 1.3's bench and its runs are now those of ``tb/`` and
-``design.json``. What follows is the record of their first use, on the
-ECO'd lane.
+Release 1.3's bench and its runs are those of ``tb/`` and
+``design.json``, with the changes of release 2.0 for the marker threshold
+(`Marker threshold`_). What follows is the record of their first use, on
+the ECO'd lane.
 
 
 The ECO'd lane of release 1.3 is verified with the patched bench
@@ -567,4 +671,4 @@ Own checks
   ``s_axis_tvalid`` moved to the north edge made the check fail on nine
   LEF findings, and the Liberty views of release 1.0 made it fail at
   every corner.
-- ``python3 tests/test_model.py``: the model's own tests (24).
+- ``python3 tests/test_model.py``: the model's own tests (28).

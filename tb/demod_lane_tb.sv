@@ -848,10 +848,13 @@ module demod_lane_tb;
     write_and_expect(ADDR_WINDOW, 32'd15, 4'hF, 32'd16, "WINDOW 15");
     write_and_expect(ADDR_WINDOW, 32'd65, 4'hF, 32'd64, "WINDOW 65");
     write_and_expect(ADDR_WINDOW, 32'd17, 4'hF, 32'd17, "WINDOW 17");
-    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd0, 4'hF, 32'd1, "MARKER_THRESHOLD 0");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd0, 4'hF, 32'd24, "MARKER_THRESHOLD 0");
     write_and_expect(ADDR_MARKER_THRESHOLD, 32'd33, 4'hF, 32'd32, "MARKER_THRESHOLD 33");
     write_and_expect(ADDR_MARKER_THRESHOLD, 32'd63, 4'hF, 32'd32, "MARKER_THRESHOLD 63");
-    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd1, 4'hF, 32'd1, "MARKER_THRESHOLD 1");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd1, 4'hF, 32'd24, "MARKER_THRESHOLD 1");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd23, 4'hF, 32'd24, "MARKER_THRESHOLD 23");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd24, 4'hF, 32'd24, "MARKER_THRESHOLD 24");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd25, 4'hF, 32'd25, "MARKER_THRESHOLD 25");
     write_and_expect(ADDR_FRAME_LENGTH, 32'd0, 4'hF, 32'd64, "FRAME_LENGTH 0");
     write_and_expect(ADDR_FRAME_LENGTH, 32'd63, 4'hF, 32'd64, "FRAME_LENGTH 63");
     write_and_expect(ADDR_FRAME_LENGTH, 32'd65535, 4'hF, 32'd65535, "FRAME_LENGTH 65535");
@@ -945,9 +948,42 @@ module demod_lane_tb;
     run_case("marker_sweep");
     $display("the same markers at threshold 31 all hit, searched again after each loss");
     run_case("marker_sweep_hits");
-    $display("decisions from before a restart match nothing: threshold 1 after a run of points 0 and 2");
+    $display("decisions from before a restart match nothing: the next run starts with a marker's last 23 symbols, threshold 24");
     run_case("restart_tail");
     run_case("restart_first");
+  endtask
+
+  // Frame starts must come exactly one frame length apart
+  task automatic check_frame_starts(string what, int minimum);
+    int starts;
+    int previous;
+    int symbol;
+    starts = 0;
+    previous = -1;
+    for (int i = 0; i < received.size(); i++) begin
+      for (int j = 0; j < 2; j++) begin
+        if (received[i][36 + j]) begin
+          symbol = 2 * i + j;
+          if (previous >= 0)
+            check(symbol - previous == int'(header[H_FRAME_READ]),
+                  $sformatf("%s: frame start at symbol %0d, %0d after the one before", what, symbol, symbol - previous));
+          previous = symbol;
+          starts++;
+        end
+      end
+    end
+    check(starts >= minimum, $sformatf("%s: %0d frame starts, at least %0d expected", what, starts, minimum));
+    $display("  %s: %0d frame starts, %0d symbols apart", what, starts, header[H_FRAME_READ]);
+  endtask
+
+  // A threshold written below 24 reads back 24, so the search passes over the marker's sidelobe
+  task automatic test_sidelobe();
+    string names [4] = '{"sidelobe_qpsk_20", "sidelobe_qpsk_16", "sidelobe_psk8_20", "sidelobe_psk8_16"};
+    $display("MARKER_THRESHOLD written as 20 and 16 reads back 24, and every frame starts after the marker's last symbol");
+    foreach (names[i]) begin
+      run_case(names[i]);
+      check_frame_starts(names[i], 15);
+    end
   endtask
 
   task automatic test_r1();
@@ -1689,6 +1725,7 @@ module demod_lane_tb;
       "window":          test_window();
       "slips":           test_slips();
       "frame":           test_frame();
+      "sidelobe":        test_sidelobe();
       "R1":              test_r1();
       "R5":              test_r5();
       "R6":              test_r6();

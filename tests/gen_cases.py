@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.demod_model import (LaneConfig, run_lane, pack_word, marker_counts, marker_hit, marker_point,  # noqa: E402
-                               conjugate, BLOCK_WORDS, SAMPLE_DELAY, MARKER_LENGTH)
+                               conjugate, decision, BLOCK_WORDS, SAMPLE_DELAY, MARKER_LENGTH)
 from model import demod_model  # noqa: E402
 from model import signal as synthesizer  # noqa: E402
 from model.signal import make_stream  # noqa: E402
@@ -279,7 +279,8 @@ def build_cases(phase_estimates):
         require(case, result.counters["markers"] >= 1, "marker lock")
     case = Case("clamp_low", "every setting written below its range", False,
                 dict(window=0, threshold=0, frame_length=0, lock_misses=0))
-    add(case, plain(stream(False, 350, 30, 64, timing_offset=0.5, carrier_phase=0.2, snr_db=25)))
+    result = add(case, plain(stream(False, 350, 30, 64, timing_offset=0.5, carrier_phase=0.2, snr_db=25)))
+    require(case, result.counters["markers"] >= 2, "marker lock at the lowest threshold, 24")
     case = Case("clamp_high", "every setting written above its range", True,
                 dict(window=100, threshold=40, frame_length=65535, lock_misses=15))
     add(case, plain(stream(True, 350, 31, 128, timing_offset=0.5, carrier_phase=0.2, snr_db=25)))
@@ -403,36 +404,47 @@ def build_cases(phase_estimates):
     require(case, len(tested) == hit_markers, "%d of %d rotations, groups and symbols hit"
             % (len(tested), hit_markers))
 
-    # A restart clears the marker history. The first run sends only the points 0 and 2, so each
-    # decision that it leaves behind matches a rotation below 3 wherever it sits in the window. The
-    # second run has threshold 1 and its first symbol in rotation 3, so one decision left over would
-    # tie with it at the first symbol and take the lower rotation for the whole first frame.
+    # A restart clears the marker history. The second run starts with the last 23 symbols of a marker in
+    # rotation 0, so the window that ends on them counts 23 from new decisions and misses at threshold 24.
+    # A decision of the first run left in any of the window's first nine positions adds a match where it
+    # equals the marker point there, and turns that window into a false hit.
     def two_points(symbols, marker_starts):
         for k, s in enumerate(symbols):
             symbols[k] = s // 2 * 2
 
-    def first_point(symbols, marker_starts):
-        symbols[0] = 1
+    stale = 9
+
+    def marker_tail(symbols, marker_starts):
+        symbols[:] = symbols[stale:] + [0] * stale
 
     restart = dict(frame_length=64, window=16)
     case = Case("restart_tail", "QPSK of the points 0 and 2 only, ahead of a restart", False, restart)
     result = add(case, plain(edited_stream(False, 300, 143, 64, two_points, timing_offset=0.6, carrier_phase=0.02,
                                            snr_db=28)))
-    tail = set(result.trace["decisions"][-2 * MARKER_LENGTH:])
-    require(case, tail <= {0, 2}, "decisions 0 and 2 at the end, saw %s" % sorted(tail))
-    case = Case("restart_first", "QPSK at threshold 1 after the restart, first symbol in rotation 3", False,
-                dict(restart, threshold=1))
-    result = add(case, plain(edited_stream(False, 300, 144, 64, first_point, timing_offset=0.6, carrier_phase=0.02,
+    tail = result.trace["decisions"][-stale:]
+    case = Case("restart_first", "QPSK at threshold 24 after the restart, starting with the last %d symbols of a "
+                "marker in rotation 0" % (MARKER_LENGTH - stale), False, dict(restart, threshold=24))
+    result = add(case, plain(edited_stream(False, 300, 144, 64, marker_tail, timing_offset=0.6, carrier_phase=0.02,
                                            snr_db=28)))
-    require(case, result.trace["hits"][0] == (0, 3), "first hit on symbol 0 in rotation 3, saw %s"
-            % result.trace["hits"][:1])
-    first = result.trace["decisions"][0]
-    for position in range(MARKER_LENGTH - 1):
-        for value in tail:
-            window = [None] * (MARKER_LENGTH - 1) + [first]
-            window[position] = value
-            require(case, marker_hit(marker_counts(window, False), 1) != 3,
-                    "a stale decision %d at position %d changes the first rotation" % (value, position))
+    threshold = case.config_used.threshold
+    end = MARKER_LENGTH - stale - 1
+    fresh = result.trace["decisions"][:end + 1]
+    counts = marker_counts([None] * stale + fresh, False)
+    require(case, counts[0] == end + 1, "%d new decisions matching in rotation 0, saw %s" % (end + 1, counts))
+    require(case, marker_hit(counts, threshold) is None, "no hit at symbol %d, counts %s" % (end, counts))
+    first_end = restart["frame_length"] - stale + MARKER_LENGTH - 1
+    require(case, result.trace["hits"][0] == (first_end, 0), "first hit at the next marker's end %d in rotation 0, "
+            "saw %s" % (first_end, result.trace["hits"][:1]))
+
+    # Put the first run's last decisions in the stale positions, all together and one at a time
+    counts = marker_counts(tail + fresh, False)
+    require(case, marker_hit(counts, threshold) is not None, "a hit with the stale decisions %s, counts %s"
+            % (tail, counts))
+    lifting = [position for position in range(stale)
+               if marker_hit(marker_counts([tail[position] if k == position else None for k in range(stale)] + fresh,
+                                           False), threshold) is not None]
+    require(case, lifting, "a stale decision that alone gives a hit, stale decisions %s" % tail)
+    case.purpose += ", %d of the %d stale decisions each give a false hit at symbol %d" % (len(lifting), stale, end)
 
     # Ambiguity in every rotation, with empty cycles right after each marker
     for psk8, name in ((False, "rotations_qpsk"), (True, "rotations_psk8")):
@@ -449,6 +461,67 @@ def build_cases(phase_estimates):
         result = add(case, gaps_after(words, marks))
         taken = {rotation for _, rotation in result.trace["hits"]}
         require(case, taken == set(range(points)), "every rotation taken, saw %s" % sorted(taken))
+
+    # A search must lock on a marker's last symbol, not on its sidelobe one or more symbols before it.
+    # MARKER_THRESHOLD is written below its range and reads back 24. The streams are clean frames of
+    # 256 symbols whose first marker is replaced by data, so the search starts in data, and the carrier
+    # phase puts each in its own rotation.
+    def data_ahead(psk8, seed, sent):
+        points = 8 if psk8 else 4
+        generator = random.Random(seed)
+
+        def edit(symbols, marker_starts):
+            symbols[:MARKER_LENGTH] = [generator.randrange(points) for _ in range(MARKER_LENGTH)]
+            sent["symbols"] = list(symbols)
+            sent["starts"] = [start + MARKER_LENGTH for start in marker_starts[1:]]
+
+        return edit
+
+    frame = 256
+    for psk8, written, rotation, timing_offset, seed in ((False, 20, 1, 0.6, 210), (False, 16, 2, 1.3, 211),
+                                                        (True, 20, 3, 0.6, 212), (True, 16, 6, 1.3, 213)):
+        points = 8 if psk8 else 4
+        name = "sidelobe_%s_%d" % ("psk8" if psk8 else "qpsk", written)
+        case = Case(name, "%s frames of %d symbols without noise, MARKER_THRESHOLD written as %d, rotation %d"
+                    % ("8PSK" if psk8 else "QPSK", frame, written, rotation), psk8,
+                    dict(frame_length=frame, threshold=written, window=32, lock_misses=3))
+        sent = {}
+        words = edited_stream(psk8, 2300, seed, frame, data_ahead(psk8, seed, sent), timing_offset=timing_offset,
+                              carrier_phase=0.03 + rotation / points)
+        result = add(case, plain(words))
+        require(case, case.config_used.threshold == 24, "MARKER_THRESHOLD read back as 24")
+        require(case, result.counters["forward_slips"] == 0 and result.counters["backward_slips"] == 0, "no slip")
+
+        # Check every frame start against the markers sent
+        decisions = result.trace["decisions"]
+        starts = [j for j, start in enumerate(result.trace["frame_start"]) if start]
+        expected = [j for j in sent["starts"] if j < len(decisions)]
+        require(case, starts == expected, "a frame start right after every marker sent, at %s, saw %s"
+                % (expected[:3], starts[:3]))
+        require(case, len(starts) >= 15, "15 frame starts, saw %d" % len(starts))
+        require(case, {taken for _, taken in result.trace["hits"]} == {rotation},
+                "hits in rotation %d, saw %s" % (rotation, result.trace["hits"][:3]))
+        wrong = [j for j, keep in enumerate(result.trace["keep"])
+                 if keep and decision(*result.trace["corrected"][j], psk8) != sent["symbols"][j]]
+        require(case, not wrong, "every kept symbol corrected to the point sent, %d differ from symbol %s"
+                % (len(wrong), wrong[:1]))
+
+        # Run again at the threshold as written, which release 1.3 accepted, to show that the case meets
+        # the sidelobe
+        ranges = demod_model.SETTING_RANGES["threshold"]
+        demod_model.SETTING_RANGES["threshold"] = (1, 32)
+        try:
+            unclamped = dataclasses.replace(case.config_used, threshold=written)
+        finally:
+            demod_model.SETTING_RANGES["threshold"] = ranges
+        early = run_lane(unclamped, words)
+        early_starts = [j for j, start in enumerate(early.trace["frame_start"]) if start]
+        leads = sorted({min(f for f in sent["starts"] if f >= j) - j for j in early_starts})
+        moved = sum(1 for j in early_starts if j not in expected)
+        require(case, early_starts and moved == len(early_starts), "every frame start early at threshold %d, "
+                "saw %s against %s" % (written, early_starts[:3], expected[:3]))
+        case.purpose += ", %d frame starts, which come %s symbol%s early at a threshold of %d" % (
+            len(starts), " or ".join(str(lead) for lead in leads), "" if leads == [1] else "s", written)
 
     # R1: gaps, a long gap inside a block, forward slips at an empty buffer
     case = Case("r1_gaps_empty", "forward drift to the empty limit with gaps", gap_percent=8)
