@@ -71,7 +71,7 @@ address name               access bits       reset   meaning
 0x00    CTRL               RW     [0]        0       ENABLE: the lane runs while set
 0x04    MODULATION         RW     [0]        0       0: QPSK (M = 4), 1: 8PSK (M = 8)
 0x08    WINDOW             RW     [6:0]      32      window length N, 16 to 64
-0x0C    MARKER_THRESHOLD   RW     [5:0]      28      marker hit threshold T, 24 to 32
+0x0C    MARKER_THRESHOLD   RW     [5:0]      28      marker hit threshold T, 1 to 32
 0x10    FRAME_LENGTH       RW     [15:0]     1024    frame length F in symbols, marker included,
                                                      64 to 65535
 0x14    LOCK_MISSES        RW     [3:0]      3       missed markers L that lose the lock, 1 to 15
@@ -98,11 +98,13 @@ value, so a write of 0x80 to WINDOW gives a field of 0 and reads back 16.
 Write a multi-byte setting in one access with all its strobes set: a
 byte-wise write is clamped at each step.
 
-MARKER_THRESHOLD starts at 24 because a lower threshold lets a search
-lock on the marker's own sidelobe, one or more symbols before its end
-(*Gossan-DEMOD lane specification*, section Marker). Release 1.3
-accepted 1 to 32, and there a threshold of 21 or less could mark every
-frame start one symbol early.
+A search for the marker needs at least 24 matches, whatever
+MARKER_THRESHOLD holds, because a lower count can lock on the marker's own
+sidelobe, one or more symbols before its end (*Gossan-DEMOD lane
+specification*, section Marker). A threshold below 24 applies only to the
+test at the expected end in lock. In release 1.3 it applied to the search
+too, and there a threshold of 21 could lock one symbol early and one of 20
+or less always did.
 
 The settings MODULATION, WINDOW, MARKER_THRESHOLD, FRAME_LENGTH,
 LOCK_MISSES and SPECTRUM_INVERT take effect at the next start. They are copied once, at the

@@ -538,28 +538,44 @@ every rotation ``r`` (0 to M - 1)::
     count_r = number of i with s[j - 31 + i] = (marker_i + r) mod M
 
 A hit at ``j`` is ``max count_r >= T`` (the threshold setting), and its
-rotation ``r*`` is the lowest ``r`` with the largest count. Decisions
-before the start count as no match.
+rotation ``r*`` is the lowest ``r`` with the largest count. A search hit
+needs ``max count_r >= max(T, 24)`` as well. Decisions before the start
+count as no match.
 
-T is at least 24, so that the first hit of a search is the marker's last
-symbol. The marker agrees with itself shifted by one symbol in 20 of 31
-places, so the window that ends one symbol before the marker's end
-reaches 21 whenever the data symbol in it matches by chance. Two symbols
-early it reaches 19, and seven symbols early, in the inverted rotation,
-22 when all seven data symbols match. A threshold of 24 keeps three
-matches above the sidelobe at one symbol, so three symbol errors cannot
-lift it to a hit, and a marker with up to eight wrong symbols still hits.
-With uniformly random data, the chance that a search locks anywhere but
-on a marker's end, within a frame of 256 symbols, is about 6e-6 in QPSK
-and 6e-11 in 8PSK at T = 24, and about 2e-10 and 4e-17 at the reset
-value of 28.
+The floor of 24 makes the first hit of a search in a clean stream the
+marker's last symbol. The marker agrees with itself shifted by one symbol
+in 20 of 31 places, so the window that ends one symbol before the marker's
+end reaches 21 whenever the data symbol in it matches by chance. Two
+symbols early it reaches 19, and seven symbols early, in the inverted
+rotation, 22 when all seven data symbols match. With the floor, two
+symbol errors in those windows cannot make them hit, and a marker with up
+to eight wrong symbols still hits. A threshold below 24 still applies to
+the test at the expected end in lock, where no sidelobe can move the
+frame.
+
+Random data can still reach the threshold. The table gives the chance
+that a search locks anywhere but on a marker's end, for uniformly random
+data, in a search that starts after a loss of lock (the 62 windows that
+overlap a marker, then data). Each data window adds its own share, so the
+chance grows with F. For QPSK frames longer than about 8,192 symbols, use
+a threshold of 27 or more.
+
+========= ============ ============= ============= ============== ===============
+M         T            F = 256       F = 1,024     F = 8,192      F = 65,535
+========= ============ ============= ============= ============== ===============
+4 (QPSK)  24           9e-6          2e-5          1.4e-4         1.1e-3
+4 (QPSK)  26           8e-8          2e-7          1.3e-6         1e-5
+4 (QPSK)  28 (reset)   3e-10         8e-10         6e-9           4e-8
+8 (8PSK)  24           1.1e-10       1.2e-10       1.6e-10        5e-10
+8 (8PSK)  28 (reset)   9e-17         1e-16         1.6e-16        7e-16
+========= ============ ============= ============= ============== ===============
 
 Frame lock and flywheel
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The frame length ``F`` (a setting, in symbols) includes the marker.
 
-- In search, a hit at ``j`` locks the frame: the rotation ``C = r*`` is
+- In search, a search hit at ``j`` locks the frame: the rotation ``C = r*`` is
   taken, the next marker is expected to end at ``j + F``, and the miss
   count is cleared.
 - In lock, only the expected end is tested. A hit there takes ``C = r*``

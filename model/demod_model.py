@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 
 MARKER = 0x1ACFFC1D
 MARKER_LENGTH = 32
+SEARCH_FLOOR = 24
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 FARROW_MATRIX = (
     (0, 1024, 0, 0),
@@ -28,7 +29,7 @@ DIAGONAL_SCALE = 2896
 
 SETTING_RANGES = {
     "window": (16, 64),
-    "threshold": (24, 32),
+    "threshold": (1, 32),
     "frame_length": (64, 65535),
     "lock_misses": (1, 15),
     "phase_estimates": (1, 2),
@@ -407,11 +408,12 @@ class FrameSync:
         rotation = self.rotation
         counts = self.correlator.push(s)
         hit = marker_hit(counts, self.config.threshold)
+        search_hit = marker_hit(counts, max(self.config.threshold, SEARCH_FLOOR))
         self.start_next = False
         taken = None
         if not self.locked:
-            if hit is not None:
-                taken = hit
+            if search_hit is not None:
+                taken = search_hit
                 self.locked = True
                 self.expected = j + self.config.frame_length
                 self.misses = 0

@@ -186,8 +186,8 @@ module u_control (
       window_clamped = merged[6:0];
     end
 
-    if (merged[5:0] < 6'd24) begin
-      threshold_clamped = 6'd24;
+    if (merged[5:0] == 6'd0) begin
+      threshold_clamped = 6'd1;
     end else if (merged[5:0] > 6'd32) begin
       threshold_clamped = 6'd32;
     end else begin

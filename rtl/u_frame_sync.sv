@@ -255,6 +255,7 @@ module u_frame_sync (
   logic        hit_valid_q;
   logic [47:0] hit_data_q;
   logic [1:0]  hit_q;
+  logic [1:0]  search_hit_q;
   logic [2:0]  found_q [2];
 
   always_ff @(posedge gclk) begin
@@ -267,9 +268,12 @@ module u_frame_sync (
 
   always_ff @(posedge gclk) begin
     hit_data_q <= count_data_q;
+    // A search needs at least 24 matches whatever the threshold, because the marker's own
+    // sidelobe reaches 21 one symbol before its end.
     for (int w = 0; w < 2; w++) begin
-      hit_q[w]   <= (best_count[w] >= threshold);
-      found_q[w] <= best_rotation[w];
+      hit_q[w]        <= (best_count[w] >= threshold);
+      search_hit_q[w] <= (best_count[w] >= threshold) & (best_count[w] >= 6'd24);
+      found_q[w]      <= best_rotation[w];
     end
   end
 
@@ -324,7 +328,7 @@ module u_frame_sync (
   // Compare the counter a cycle ahead, because a 16-bit compare in the loop misses timing.
   always_comb begin
     at_end0   = lock_q & end_now_q;
-    take0     = hit_q[0] & (~lock_q | at_end0);
+    take0     = (search_hit_q[0] & ~lock_q) | (hit_q[0] & at_end0);
     miss0     = at_end0 & ~hit_q[0];
     lose0     = miss0 & (misses_q + 4'd1 >= lock_misses);
     lock0     = take0 | (lock_q & ~lose0);
@@ -333,7 +337,7 @@ module u_frame_sync (
     rotation0 = take0 ? found_q[0] : rotation_q;
 
     at_end1   = lock0 & ~end0 & end_next_q;
-    take1     = hit_q[1] & (~lock0 | at_end1);
+    take1     = (search_hit_q[1] & ~lock0) | (hit_q[1] & at_end1);
     miss1     = at_end1 & ~hit_q[1];
     lose1     = miss1 & (misses0 + 4'd1 >= lock_misses);
     lock1     = take1 | (lock0 & ~lose1);

@@ -63,6 +63,13 @@ foreach corner {ss ff} {
   read_spef -corner $corner $before_spef
 }
 
+# Time scan_en for hold as shift mode does
+# The functional SDC holds scan_en at 0 and gives it no input delay, so with the case analysis
+# lifted its paths were untimed here. It gets shift mode's minimum input delay, counted from the
+# mean clock arrival, so that hold at its sinks is judged and repaired on the extraction too.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay [get_ports scan_en]
+
 # Read the clock transition limits
 # The SDC as written gives each clock its set_max_transition on clock paths, if it has one.
 write_sdc $::env(REPORTS)/5_4_eco.sdc
@@ -294,9 +301,20 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Repair hold at both corners
-# scan_en is freed so that shift paths get hold repair too.
+# scan_en is freed so that shift paths get hold repair too. The scan enable tree's nets lose their
+# dont_touch marks for this repair only, so that a sink under the margin can get a buffer.
 unset_case_analysis [get_ports scan_en]
+set scan_enable_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [string match scan_en* [$net getName]]} {
+    $net setDoNotTouch 0
+    lappend scan_enable_nets $net
+  }
+}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+foreach net $scan_enable_nets {
+  $net setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # List new, resized and removed cells

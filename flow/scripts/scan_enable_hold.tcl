@@ -91,9 +91,18 @@ proc report_tree {label} {
       incr under
     }
   }
+  foreach inst $tree_buffers {
+    set iterm [$inst findITerm A]
+    set slew [sink_slew $iterm]
+    if {$slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew [pin_name $iterm]]
+    }
+  }
+  set ::worst_slack $worst_slack
+  set ::worst_slew $worst_slew
   puts [format "scan enable: %s, %d buffers, %d sinks, %d under the hold margin" $label \
     [llength $tree_buffers] [llength $sinks] $under]
-  puts [format "scan enable: %s, worst hold slack %.1f ps at %s, worst slew %.1f ps at %s" $label \
+  puts [format "scan enable: %s, worst sink hold slack %.1f ps at %s, worst slew %.1f ps at %s" $label \
     {*}$worst_slack {*}$worst_slew]
   foreach corner {ss ff} {
     puts [format "timing: %s, shift %s hold worst %.1f ps, TNS %.1f ps" $label $corner \
@@ -246,7 +255,13 @@ foreach inst $tree_buffers {
 }
 
 # Report after legalization
+# The stage stops where the tree still breaks a limit of sign-off or of the clock report, since
+# no later stage builds it again: hold below zero at a sink, or a transition over 120 ps.
 estimate_parasitics -placement
 report_tree after
+if {[lindex $::worst_slack 0] < 0 || [lindex $::worst_slew 0] > 120} {
+  error [format "scan_en tree misses a limit: hold %.1f ps at %s, transition %.1f ps at %s" \
+    {*}$::worst_slack {*}$::worst_slew]
+}
 
 write_db $::env(DB_OUT)
