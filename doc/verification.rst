@@ -33,8 +33,8 @@ run            what it shows
                at threshold 32, a search hit on symbol 1 one symbol ahead of
                the end expected before a loss, markers with one wrong symbol
                through every rotation and correlator position at thresholds
-               32 and 31, a restart into the last 23 symbols of a marker at
-               threshold 24 (R3, R19, R22, R27)
+               32 and 31, two restarts into the last 23 symbols of a marker
+               at threshold 24 (R3, R19, R22, R27)
 ``sidelobe``   MARKER_THRESHOLD written as 20 and 16 reads back 24, and in
                clean QPSK and 8PSK frames of 256 symbols every frame start
                is the symbol right after a marker
@@ -466,7 +466,70 @@ needs 23 new decisions beside a stale one, and by then only what was left
 in entries 0 to 8 is still in the window. ``restart_first`` covers seven
 of those nine entries. The other two, entries 2 and 7, hold a decision of
 ``restart_tail`` that does not match the marker there. Copies of the RTL
-that leave only entry 2, 7 or 9 uncleared pass the whole bench.
+that left only entry 2, 7 or 9 uncleared passed that bench. The case
+``restart_second`` now covers entries 2 and 7 (`Decision history at a
+start`_).
+
+Decision history at a start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start clears the 33 entries of ``u_frame_sync.history_q``. Entry 0
+holds the newest decision, and each pair moves every decision two entries
+on. A decision left in one entry adds at most one match, so with a
+threshold of 24 or more a window needs 23 new decisions beside it to
+hit. The first such window ends on symbol 22 and reads entries 1 to 32,
+with the new decisions in entries 1 to 23 and what was left in entries 0
+to 8 in entries 24 to 32. Every later window holds more new decisions and
+fewer old ones. A decision left in entry 9 or above has therefore moved
+out of every window before 23 new decisions arrive, so it can never give
+a hit and no test can catch a start that leaves it uncleared.
+
+The bench covers entries 0 to 8 with three runs in a row, all with
+F = 64 and N = 16:
+
+==================== ======================================================
+case                 stream
+==================== ======================================================
+``restart_tail``     QPSK of the points 0 and 2 only, at threshold 28
+``restart_first``    threshold 24, starting with the last 23 symbols of a
+                     marker in rotation 0 and ending with its first 9
+``restart_second``   threshold 24, starting with the last 23 symbols of a
+                     marker in rotation 0
+==================== ======================================================
+
+The window that ends on symbol 22 of ``restart_first`` or
+``restart_second`` counts 23 and misses. A decision left from the run
+before in entry ``e`` (0 to 8) sits at marker position ``8 - e`` of that
+window, and gives a false hit where it equals the marker point there.
+``restart_first`` ends on the marker's first nine symbols, so every
+decision that it leaves equals the marker point at its position in
+``restart_second``. ``tests/gen_cases.py`` works out from the model's
+decisions which entries give a false hit in each case, and refuses to
+write the cases unless together they cover entries 0 to 8.
+
+===================== ================================ ======================
+entry left            ``restart_first``                ``restart_second``
+===================== ================================ ======================
+0, 1, 3 to 6 and 8    false hit at symbol 22           false hit at symbol 22
+2 and 7               no hit, because the decision of  false hit at symbol 22
+                      ``restart_tail`` there does not
+                      match
+9 to 32               not observable                   not observable
+===================== ================================ ======================
+
+This was confirmed on scratch copies of the RTL, each of which leaves one
+entry uncleared, with the run ``frame`` alone. The unchanged RTL passes.
+Each copy for entries 0 to 8 fails, in ``restart_first`` and
+``restart_second`` or, for entries 2 and 7, in ``restart_second`` only.
+For entry 2 the run gives::
+
+    ERROR [cycle 25694] restart_second: transfer 11 of 194 differs (cycle 25112)
+      expected tdata 2cd3d3d4 tkeep 0000 tuser 00 (symbol 0: -44 -45, symbol 1: -45 44)
+      received tdata 2cd3d3d4 tkeep 1100 tuser 10 (symbol 0: -44 -45, symbol 1: -45 44)
+    ERROR [cycle 25724] restart_second: MARKERS 6, expected 5
+
+The copy that leaves entry 9 uncleared passes, as the count above predicts.
+Coverage and mutants were not run again with ``restart_second``.
 
 Release 1.3
 -----------

@@ -951,6 +951,8 @@ module demod_lane_tb;
     $display("decisions from before a restart match nothing: the next run starts with a marker's last 23 symbols, threshold 24");
     run_case("restart_tail");
     run_case("restart_first");
+    $display("again after a run that ends with the marker's first 9 symbols, so every stale position would match");
+    run_case("restart_second");
   endtask
 
   // Frame starts must come exactly one frame length apart

@@ -404,47 +404,78 @@ def build_cases(phase_estimates):
     require(case, len(tested) == hit_markers, "%d of %d rotations, groups and symbols hit"
             % (len(tested), hit_markers))
 
-    # A restart clears the marker history. The second run starts with the last 23 symbols of a marker in
-    # rotation 0, so the window that ends on them counts 23 from new decisions and misses at threshold 24.
-    # A decision of the first run left in any of the window's first nine positions adds a match where it
-    # equals the marker point there, and turns that window into a false hit.
+    # A restart clears the marker history. Each run after a restart starts with the last 23 symbols of a
+    # marker in rotation 0, so the window that ends on them counts 23 from new decisions and misses at
+    # threshold 24. A decision of the run before left in any of the window's first nine positions adds a
+    # match where it equals the marker point there, and turns that window into a false hit. Older
+    # decisions leave every window before 23 new ones arrive, so no threshold in range can see them.
     def two_points(symbols, marker_starts):
         for k, s in enumerate(symbols):
             symbols[k] = s // 2 * 2
 
-    stale = 9
+    threshold = 24
+    stale = MARKER_LENGTH + 1 - threshold
+    head = [marker_point(i, False) for i in range(stale)]
 
     def marker_tail(symbols, marker_starts):
         symbols[:] = symbols[stale:] + [0] * stale
+
+    def marker_tail_and_head(last):
+        def edit(symbols, marker_starts):
+            marker_tail(symbols, marker_starts)
+            symbols[last - stale + 1:last + 1] = head
+
+        return edit
+
+    # Find the history entries whose decision alone lifts the first window to a hit. Window position p
+    # holds entry stale - 1 - p of the history left at the restart.
+    def stale_hits(case, result, tail):
+        end = MARKER_LENGTH - stale - 1
+        fresh = result.trace["decisions"][:end + 1]
+        counts = marker_counts([None] * stale + fresh, False)
+        require(case, counts[0] == end + 1, "%d new decisions matching in rotation 0, saw %s" % (end + 1, counts))
+        require(case, marker_hit(counts, threshold) is None, "no hit at symbol %d, counts %s" % (end, counts))
+        first_end = restart["frame_length"] - stale + MARKER_LENGTH - 1
+        require(case, result.trace["hits"][0] == (first_end, 0), "first hit at the next marker's end %d in "
+                "rotation 0, saw %s" % (first_end, result.trace["hits"][:1]))
+        counts = marker_counts(tail + fresh, False)
+        require(case, marker_hit(counts, threshold) is not None, "a hit with the stale decisions %s, counts %s"
+                % (tail, counts))
+        entries = []
+        for position in range(stale):
+            alone = [tail[position] if k == position else None for k in range(stale)]
+            if marker_hit(marker_counts(alone + fresh, False), threshold) is not None:
+                entries.append(stale - 1 - position)
+        listed = [str(e) for e in sorted(entries)]
+        case.purpose += ", a decision left in any one of history entries %s and %s gives a false hit at symbol %d" % (
+            ", ".join(listed[:-1]), listed[-1], end)
+        return set(entries)
 
     restart = dict(frame_length=64, window=16)
     case = Case("restart_tail", "QPSK of the points 0 and 2 only, ahead of a restart", False, restart)
     result = add(case, plain(edited_stream(False, 300, 143, 64, two_points, timing_offset=0.6, carrier_phase=0.02,
                                            snr_db=28)))
     tail = result.trace["decisions"][-stale:]
-    case = Case("restart_first", "QPSK at threshold 24 after the restart, starting with the last %d symbols of a "
-                "marker in rotation 0" % (MARKER_LENGTH - stale), False, dict(restart, threshold=24))
-    result = add(case, plain(edited_stream(False, 300, 144, 64, marker_tail, timing_offset=0.6, carrier_phase=0.02,
-                                           snr_db=28)))
-    threshold = case.config_used.threshold
-    end = MARKER_LENGTH - stale - 1
-    fresh = result.trace["decisions"][:end + 1]
-    counts = marker_counts([None] * stale + fresh, False)
-    require(case, counts[0] == end + 1, "%d new decisions matching in rotation 0, saw %s" % (end + 1, counts))
-    require(case, marker_hit(counts, threshold) is None, "no hit at symbol %d, counts %s" % (end, counts))
-    first_end = restart["frame_length"] - stale + MARKER_LENGTH - 1
-    require(case, result.trace["hits"][0] == (first_end, 0), "first hit at the next marker's end %d in rotation 0, "
-            "saw %s" % (first_end, result.trace["hits"][:1]))
 
-    # Put the first run's last decisions in the stale positions, all together and one at a time
-    counts = marker_counts(tail + fresh, False)
-    require(case, marker_hit(counts, threshold) is not None, "a hit with the stale decisions %s, counts %s"
-            % (tail, counts))
-    lifting = [position for position in range(stale)
-               if marker_hit(marker_counts([tail[position] if k == position else None for k in range(stale)] + fresh,
-                                           False), threshold) is not None]
-    require(case, lifting, "a stale decision that alone gives a hit, stale decisions %s" % tail)
-    case.purpose += ", %d of the %d stale decisions each give a false hit at symbol %d" % (len(lifting), stale, end)
+    # End the first run on the marker's first nine symbols, so that each of its last decisions matches
+    # in the second run's window
+    signal = dict(timing_offset=0.6, carrier_phase=0.02, snr_db=28)
+    case = Case("restart_first", "QPSK at threshold 24 after the restart, starting with the last %d symbols of a "
+                "marker in rotation 0 and ending with its first %d" % (MARKER_LENGTH - stale, stale), False,
+                dict(restart, threshold=threshold))
+    probe = run_lane(case.config(phase_estimates), edited_stream(False, 300, 144, 64, marker_tail, **signal))
+    last = len(probe.trace["decisions"]) - 1
+    result = add(case, plain(edited_stream(False, 300, 144, 64, marker_tail_and_head(last), **signal)))
+    covered = stale_hits(case, result, tail)
+    tail = result.trace["decisions"][-stale:]
+    require(case, tail == head, "last decisions %s equal to the marker's first %d symbols" % (tail, stale))
+
+    case = Case("restart_second", "QPSK at threshold 24 after a second restart, starting with the last %d symbols "
+                "of a marker in rotation 0" % (MARKER_LENGTH - stale), False, dict(restart, threshold=threshold))
+    result = add(case, plain(edited_stream(False, 300, 146, 64, marker_tail, **signal)))
+    covered |= stale_hits(case, result, tail)
+    require(case, covered == set(range(stale)), "a false hit from each of history entries 0 to %d left alone, "
+            "entries %s missed" % (stale - 1, sorted(set(range(stale)) - covered)))
 
     # Ambiguity in every rotation, with empty cycles right after each marker
     for psk8, name in ((False, "rotations_qpsk"), (True, "rotations_psk8")):
