@@ -35,9 +35,9 @@ run            what it shows
                through every rotation and correlator position at thresholds
                32 and 31, two restarts into the last 23 symbols of a marker
                at threshold 24 (R3, R19, R22, R27)
-``sidelobe``   MARKER_THRESHOLD written as 20 and 16 reads back 24, and in
-               clean QPSK and 8PSK frames of 256 symbols every frame start
-               is the symbol right after a marker
+``sidelobe``   MARKER_THRESHOLD written as 20 and 16, and in clean QPSK and
+               8PSK frames of 256 symbols every frame start is the symbol
+               right after a marker
 ``resets``     core and configuration resets alone and together at their
                minimum lengths, mid-traffic, from a random start, an access in
                the first cycle after each, a core reset in each cycle of the
@@ -58,9 +58,8 @@ run            what it shows
 
 Run with ``signoff run signoff/demod_lane.toml --only lock,design,bench``.
 Every run passes on the release 2.0 RTL. The bench check takes about 37 s
-at ``-j 4``, most of it the build. The bench took its present form with the marker
-threshold range of 24 to 32 (`Marker threshold`_) and has run on the RTL
-only. Its earlier form passed on the synthesized and final netlists of run
+at ``-j 4``, most of it the build. The bench took its present form with the search
+floor of 24 matches (`Marker threshold`_) and has run on the RTL only. Its earlier form passed on the synthesized and final netlists of run
 R10 (sign-off's ``bench`` and ``gatesim`` checks).
 
 Coverage and mutants
@@ -304,7 +303,7 @@ Release 2.0
 -----------
 
 Release 2.0 runs the bench of release 1.3 with the changes that the
-marker threshold range of 24 to 32 needs (`Marker threshold`_). Every
+search floor of 24 matches needs (`Marker threshold`_). Every
 other file of ``tests/cases/`` equals the lock, and ``design.json`` lists
 twelve runs, release 1.3's eleven (the SPECTRUM_INVERT tests among them,
 see below) and ``sidelobe``. The bench passes on the release 2.0 RTL
@@ -380,14 +379,17 @@ at the time, so none of them was answered by a new test.
 Marker threshold
 ~~~~~~~~~~~~~~~~
 
-Release 2.0 clamps MARKER_THRESHOLD to 24 to 32, so that a search locks
-on a marker's last symbol and not on its sidelobe (*Gossan-DEMOD lane
-specification*, section Marker). The bench changed with it:
+In release 2.0 a search hit needs at least 24 matches whatever
+MARKER_THRESHOLD holds, so that a search locks on a marker's last symbol
+and not on its sidelobe (*Gossan-DEMOD lane specification*, section
+Marker). The register still accepts 1 to 32, and a threshold below 24
+applies to the test at the expected end in lock. The bench changed with
+it:
 
-- The register checks of ``window``, ``axil`` and ``invert_register``
-  expect a write of 0, 1 or 23 to read back 24, and 24 or 25 to read back
-  as written.
-- ``clamp_low`` runs at the clamped threshold of 24.
+- The register checks of ``window`` also write 23, 24 and 25, which read
+  back as written.
+- ``clamp_low`` runs at threshold 1, so its search is at the floor and
+  its test in lock at 1.
 - ``restart_first`` shows at threshold 24 that a start clears the marker
   history (`New cases`_).
 - The run ``sidelobe`` is new.
@@ -401,25 +403,30 @@ search starts in data, and the carrier phase puts the cases in rotations
 1, 2, 3 and 6. ``tests/gen_cases.py`` writes a case only if the model
 gives a frame start right after every marker sent and nowhere else (16
 in each case) and corrects every kept symbol to the point sent. It also
-runs the model at the threshold as written and requires every frame start
-to come early there, by 1 symbol at 20 and by 7 at 16 in these streams.
+runs the model without the floor, as release 1.3 searched, and requires
+every frame start to come early there, by 1 symbol at 20 and by 7 at 16
+in these streams.
 The testbench compares ``tdata``, ``tkeep`` and ``tuser`` of every
 transfer with the model's, and checks that the frame starts lie F
 symbols apart.
 
-On a copy of the RTL with release 1.3's clamp (1 to 32), ``sidelobe``
-fails in all four cases. ``window``, ``axil`` and the SPECTRUM_INVERT run
-fail on the register checks, and ``window`` also in ``clamp_low``, which
-there runs at threshold 1 and starts a frame on symbol 1. The first case
-of ``sidelobe`` gives::
+On a copy of the RTL with release 1.3's frame sync and register file
+(no floor), the bench passes 14 of 16 runs. ``sidelobe`` fails in all
+four cases, and ``window`` fails in ``clamp_low``, which there starts a
+frame on symbol 1::
 
-    ERROR [cycle 92] MARKER_THRESHOLD: register 0c reads 00000014, expected 00000018
     ERROR [cycle 2930] sidelobe_qpsk_20: transfer 143 of 2190 differs (cycle 484)
       expected tdata d32b2bd6 tkeep 0000 tuser 00 (symbol 0: -42 43, symbol 1: 43 -45)
       received tdata d5d32bd6 tkeep 1100 tuser 10 (symbol 0: -42 43, symbol 1: -45 -43)
+    ERROR [cycle 5930] sidelobe_qpsk_16: transfer 140 of 2190 differs (cycle 3481)
+    ERROR [cycle 5960] sidelobe_qpsk_16: MARKERS 15, expected 16
+    ERROR [cycle 8933] sidelobe_psk8_20: transfer 143 of 2190 differs (cycle 6487)
+    ERROR [cycle 11935] sidelobe_psk8_16: transfer 140 of 2190 differs (cycle 9486)
+    ERROR [cycle 11964] sidelobe_psk8_16: MARKERS 12, expected 16
+    ERROR [cycle 8514] clamp_low: transfer 0 of 244 differs (cycle 7871)
 
 ==================== ============================================ ==========================
-case                 release 1.3 clamp                            release 2.0 RTL
+case                 release 1.3 search                           release 2.0 RTL
 ==================== ============================================ ==========================
 ``sidelobe_qpsk_20`` 16 frame starts, each on a marker's last     all 2190 transfers match,
                      symbol, the first on symbol 287 (transfer    16 frame starts

@@ -848,11 +848,11 @@ module demod_lane_tb;
     write_and_expect(ADDR_WINDOW, 32'd15, 4'hF, 32'd16, "WINDOW 15");
     write_and_expect(ADDR_WINDOW, 32'd65, 4'hF, 32'd64, "WINDOW 65");
     write_and_expect(ADDR_WINDOW, 32'd17, 4'hF, 32'd17, "WINDOW 17");
-    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd0, 4'hF, 32'd24, "MARKER_THRESHOLD 0");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd0, 4'hF, 32'd1, "MARKER_THRESHOLD 0");
     write_and_expect(ADDR_MARKER_THRESHOLD, 32'd33, 4'hF, 32'd32, "MARKER_THRESHOLD 33");
     write_and_expect(ADDR_MARKER_THRESHOLD, 32'd63, 4'hF, 32'd32, "MARKER_THRESHOLD 63");
-    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd1, 4'hF, 32'd24, "MARKER_THRESHOLD 1");
-    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd23, 4'hF, 32'd24, "MARKER_THRESHOLD 23");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd1, 4'hF, 32'd1, "MARKER_THRESHOLD 1");
+    write_and_expect(ADDR_MARKER_THRESHOLD, 32'd23, 4'hF, 32'd23, "MARKER_THRESHOLD 23");
     write_and_expect(ADDR_MARKER_THRESHOLD, 32'd24, 4'hF, 32'd24, "MARKER_THRESHOLD 24");
     write_and_expect(ADDR_MARKER_THRESHOLD, 32'd25, 4'hF, 32'd25, "MARKER_THRESHOLD 25");
     write_and_expect(ADDR_FRAME_LENGTH, 32'd0, 4'hF, 32'd64, "FRAME_LENGTH 0");
@@ -978,10 +978,10 @@ module demod_lane_tb;
     $display("  %s: %0d frame starts, %0d symbols apart", what, starts, header[H_FRAME_READ]);
   endtask
 
-  // A threshold written below 24 reads back 24, so the search passes over the marker's sidelobe
+  // A search needs 24 matches whatever the threshold, so it passes over the marker's sidelobe
   task automatic test_sidelobe();
     string names [4] = '{"sidelobe_qpsk_20", "sidelobe_qpsk_16", "sidelobe_psk8_20", "sidelobe_psk8_16"};
-    $display("MARKER_THRESHOLD written as 20 and 16 reads back 24, and every frame starts after the marker's last symbol");
+    $display("MARKER_THRESHOLD written as 20 and 16, and every frame starts after the marker's last symbol");
     foreach (names[i]) begin
       run_case(names[i]);
       check_frame_starts(names[i], 15);

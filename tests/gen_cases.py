@@ -280,7 +280,7 @@ def build_cases(phase_estimates):
     case = Case("clamp_low", "every setting written below its range", False,
                 dict(window=0, threshold=0, frame_length=0, lock_misses=0))
     result = add(case, plain(stream(False, 350, 30, 64, timing_offset=0.5, carrier_phase=0.2, snr_db=25)))
-    require(case, result.counters["markers"] >= 2, "marker lock at the lowest threshold, 24")
+    require(case, result.counters["markers"] >= 2, "marker lock at the lowest threshold, 1, with the search at 24")
     case = Case("clamp_high", "every setting written above its range", True,
                 dict(window=100, threshold=40, frame_length=65535, lock_misses=15))
     add(case, plain(stream(True, 350, 31, 128, timing_offset=0.5, carrier_phase=0.2, snr_db=25)))
@@ -494,7 +494,7 @@ def build_cases(phase_estimates):
         require(case, taken == set(range(points)), "every rotation taken, saw %s" % sorted(taken))
 
     # A search must lock on a marker's last symbol, not on its sidelobe one or more symbols before it.
-    # MARKER_THRESHOLD is written below its range and reads back 24. The streams are clean frames of
+    # MARKER_THRESHOLD is written below the search floor of 24 and reads back as written. The streams are clean frames of
     # 256 symbols whose first marker is replaced by data, so the search starts in data, and the carrier
     # phase puts each in its own rotation.
     def data_ahead(psk8, seed, sent):
@@ -520,7 +520,7 @@ def build_cases(phase_estimates):
         words = edited_stream(psk8, 2300, seed, frame, data_ahead(psk8, seed, sent), timing_offset=timing_offset,
                               carrier_phase=0.03 + rotation / points)
         result = add(case, plain(words))
-        require(case, case.config_used.threshold == 24, "MARKER_THRESHOLD read back as 24")
+        require(case, case.config_used.threshold == written, "MARKER_THRESHOLD read back as written")
         require(case, result.counters["forward_slips"] == 0 and result.counters["backward_slips"] == 0, "no slip")
 
         # Check every frame start against the markers sent
@@ -537,15 +537,14 @@ def build_cases(phase_estimates):
         require(case, not wrong, "every kept symbol corrected to the point sent, %d differ from symbol %s"
                 % (len(wrong), wrong[:1]))
 
-        # Run again at the threshold as written, which release 1.3 accepted, to show that the case meets
-        # the sidelobe
-        ranges = demod_model.SETTING_RANGES["threshold"]
-        demod_model.SETTING_RANGES["threshold"] = (1, 32)
+        # Run again without the search floor, as release 1.3 searched, to show that the case meets the
+        # sidelobe
+        floor = demod_model.SEARCH_FLOOR
+        demod_model.SEARCH_FLOOR = 1
         try:
-            unclamped = dataclasses.replace(case.config_used, threshold=written)
+            early = run_lane(case.config_used, words)
         finally:
-            demod_model.SETTING_RANGES["threshold"] = ranges
-        early = run_lane(unclamped, words)
+            demod_model.SEARCH_FLOOR = floor
         early_starts = [j for j, start in enumerate(early.trace["frame_start"]) if start]
         leads = sorted({min(f for f in sent["starts"] if f >= j) - j for j in early_starts})
         moved = sum(1 for j in early_starts if j not in expected)
