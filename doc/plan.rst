@@ -1396,13 +1396,14 @@ FF     cfg_clk  1.05 x 291.5 - 0.95 x 240.4 = 78   17 ps   8 ps        25 ps  12
 ====== ======== ================================== ======= =========== ====== ==========
 
 The ``core_clk`` figures are the maximum and mean insertions of run R5 at
-each corner. They no longer hold in release 2.0: the BUFx4f leaf buffers
-make the ``core_clk`` tree about 32 ps longer, and the settings registers
-of ``u_timing`` behind their gate are the latest clock pins. Run V2 missed
-hold in scan shift by 8.1 ps at SS from ``scan_en`` to 33 of their SE
-pins, because no stage repairs ``scan_en`` hold and the minimum insertion
-below was not derived again. The table must be derived again from the
-longer tree before the next run. The ``cfg_clk`` figures at SS are those of run R6 with the
+each corner. Release 2.0's tree is longer: the BUFx4f leaf buffers add
+about 32 ps, and the settings registers of ``u_timing``, behind two clock
+gates, are the latest clock pins. Run V2 missed hold in scan shift by
+8.1 ps at SS from ``scan_en`` to 33 of their SE pins. The minimum
+insertion below is therefore not relied on alone. The stage
+``4_3_scan_enable`` times ``scan_en`` with the shift constraints against
+the built trees and delays the sinks that need it (`Scan enable after
+the clock tree`_). The ``cfg_clk`` figures at SS are those of run R6 with the
 50 ps added, and at TT and FF they are scaled from SS by the ``core_clk``
 ratios (0.76 and 0.62), because run R6 reported that tree at SS only.
 
@@ -1448,9 +1449,35 @@ level  cell         buffers   grouping
 trunk  BUFx16f      4         from the pin to the root
 ====== ============ ========= ======================================
 
-Every tree net and cell is marked dont_touch, so repair and the ECO stage
-leave it as it is built, and the placement stage stops if the tree misses
-a target on legal sites.
+Every tree net and cell is marked dont_touch, so repair leaves it as it
+is built, and the placement stage stops if the tree misses a target on
+legal sites.
+
+Scan enable after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built before the clock trees, and two things change under it.
+The tree builder moves each clock gate towards its registers, up to
+130 um from the leaf that the gate's SE pin was given, and in run V2 one
+such pin saw 161 ps. Registers behind two gates are clocked later than the
+minimum insertion above allows. The stage ``4_3_scan_enable`` runs after
+repair and reads the shift constraints on the built trees:
+
+1. Every sink more than 30 um from its driver moves to the nearest leaf
+   buffer.
+2. Each sink with less than 25 ps of hold slack, the repair stage's
+   margin, gets a ``BUFx2`` (RVT) delay buffer ahead of it, at most 8
+   sinks to a buffer. Rounds repeat, up to six, until every sink has the
+   margin.
+3. A net whose sinks still see more than 100 ps gets a ``BUFx4f`` for
+   those sinks.
+
+The stage stops where a sink still has negative hold or a tree pin more
+than 120 ps. A sink can then pass up to six delay buffers and a split
+buffer more than the tree's levels, and a leaf can take a few moved pins
+beyond 32. The routed ECO stage gives ``scan_en`` the same minimum input
+delay as shift mode, so hold at its sinks is judged again on the
+extraction and repaired there with the tree's dont_touch marks lifted.
 
 Power
 -----
