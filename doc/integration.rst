@@ -317,9 +317,11 @@ reset          minimum       what it does alone
                              reaches it. The core keeps running until then.
 ============== ============= ================================================
 
-You may assert the resets in any order or together, and release them in
-any order. At power-up, hold both for at least their minimum lengths. The
-lane then stays stopped until software writes ENABLE = 1.
+At power-up, assert both resets, the configuration reset no later than the
+release of the core reset, and hold each for at least its minimum length.
+You may then release them in any order. The lane stays stopped until
+software writes ENABLE = 1. After that you may assert the resets in any
+order or together, and release them in any order.
 
 No port accepts a transfer while the logic behind it is in reset. The
 AXI4-Lite READY and VALID outputs are low from the second ``cfg_clk`` edge

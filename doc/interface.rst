@@ -114,7 +114,9 @@ completed after that edge misses the copy: it changes the register at once
 and the lane at the next start.
 
 The counters and STATUS bits live in ``core_clk`` registers. They are
-cleared by a core reset and at every start, and read across as levels.
+cleared by a core reset and at every start, and read across as levels. A
+stop returns STATUS to its reset value, and the counters keep their values
+until the next start.
 
 Access responses
 ~~~~~~~~~~~~~~~~
@@ -127,7 +129,9 @@ gives SLVERR; a read of it returns zero and a write changes nothing.
 The write address and data channels are independent, and either may come
 first. The slave accepts one write at a time. AWREADY drops at the edge
 that takes the address and WREADY at the edge that takes the data, and
-both stay low until the write's response has been taken.
+both stay low until the write's response has been taken. RVALID rises at
+the edge that accepts the read address, and BVALID at edge W, the edge at
+which the write changes the register (see `Enable`_).
 
 Where requests meet
 -------------------
@@ -141,12 +145,12 @@ write and read of one register at the same edge    the read returns the value be
 write of a setting while the lane runs             the register changes at once, the lane at
                                                    the next start
 write of ENABLE = 0 while the lane runs            intake stops and the lane clears its state
-                                                   (see `Enable`_)
+                                                   but keeps the counters (see `Enable`_)
 AXI4-Lite access during a configuration reset      not accepted (all READY and VALID outputs low)
 AXI4-Lite access in the first cycle after a        accepted as usual
 configuration reset ends
-AXI4-Lite access during a core reset               accepted as usual; counters and STATUS read
-                                                   as cleared
+AXI4-Lite access during a core reset               accepted as usual, with counters and STATUS
+                                                   cleared as given in `Resets`_
 sample input during a core reset or while stopped  ignored
 sample input in the first cycle after a start      see `Enable`_
 memory read and write of one word                  never happens: every read address trails
@@ -164,14 +168,21 @@ data, and a read accepted at or before that edge returns the old value.
 Counted in ``core_clk`` cycles from that ``cfg_clk`` edge W, the first
 sample accepted is the one presented at core edge W + 12 after
 ENABLE = 1, and the last one is the one presented at W + 10 after
-ENABLE = 0.
+ENABLE = 0. The table gives these and the other edges after W. For a
+transfer it gives the edge at which ``m_axis_tvalid`` is sampled high, and
+for a register the first edge at which a read accepted there returns the
+new value.
 
-============================================= ===========
-event                                         core_clk cycles
-============================================= ===========
-ENABLE = 1 written to first accepted sample   12
-ENABLE = 0 written to last accepted sample    10
-============================================= ===========
+================================================================== ===============
+event                                                              core_clk cycles
+================================================================== ===============
+ENABLE = 1 written to first accepted sample                        12
+ENABLE = 1 written to counters read cleared and RUNNING read as 1  4
+ENABLE = 0 written to last accepted sample                         10
+ENABLE = 0 written to last transfer                                3
+ENABLE = 0 written to STATUS read as reset                         4
+ENABLE = 0 written to counters read final                          12
+================================================================== ===============
 
 Resets
 ------
@@ -198,16 +209,24 @@ passes nine stages back to ``u_timing``. A unit runs only after two active
 cycles in a row, so a core reset of at least 18 cycles keeps
 ``u_timing`` from starting briefly between the reset and the real start.
 A shorter reset still clears every valid bit, but the lane can then start
-twice, and the samples of the short first run are discarded. The counters
-and STATUS read as cleared from the 11th edge after ``core_rst_n`` is first
-sampled low. When the reset ends with ENABLE set, the first sample is
-accepted 22 edges after ``core_rst_n`` is first sampled high.
+twice, and the samples of the short first run are discarded.
+
+Counted from the ``core_clk`` edges L and R at which ``core_rst_n`` is
+first sampled low and first sampled high, the last transfer before the
+reset can come at edge L + 10. The counters and STATUS are cleared at edge
+L + 11, so a read accepted at L + 12 or later returns them cleared. When
+the reset ends with ENABLE set, the first sample is accepted at edge
+R + 22. The settings are then copied at R + 11, so a write that changes a
+register at R + 11 or later misses the copy, and a read accepted at R + 14
+or later returns RUNNING = 1. An ENABLE = 1 written during the reset, or
+with W no later than R + 10, starts the lane at these same edges.
 
 The configuration reset reaches the AXI4-Lite slave two ``cfg_clk``
 edges after its pin, through the pin register and one stage. The READY and
-VALID outputs go low at the second edge after ``cfg_rst_n`` is first
-sampled low, and READY returns at the second edge after it is first
-sampled high. A reset of three cycles therefore holds READY low through
+VALID outputs go low, and the register file returns to its reset values,
+at the second edge after ``cfg_rst_n`` is first sampled low. READY returns
+at the second edge after it is first sampled high. A reset of three cycles
+therefore holds READY low through
 the first cycle after ``cfg_rst_n`` rises, so an access offered in that
 cycle waits for READY and completes as usual. With a shorter reset the
 slave can take an access in that cycle and then lose it to its own

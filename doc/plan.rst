@@ -415,7 +415,10 @@ symbols, and a pair goes on when the estimates of both its symbols are
 made. When the input stops, pair ``(2i, 2i + 1)`` is therefore delivered
 exactly when ``2i + N - h + 1`` is at most the number of symbols that have
 entered the phase estimator in whole pairs. Later pairs wait for further
-input.
+input. Each pair is transferred on the symbol output 64 ``core_clk`` edges
+(QPSK) or 67 (8PSK) after the edge that accepts the input word which makes
+it deliverable. This holds in both ``PHASE_ESTIMATES`` builds, at every
+``N`` and with any input gaps.
 
 For each estimate::
 
