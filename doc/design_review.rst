@@ -14,7 +14,9 @@ against the requirements and the changed specification, added the findings
 from R42 on. The review of release 2.0's changes for lower power (the
 packed sample delay, the clock gates below the unit gates, the leaf
 buffers, the scan link gates, the power estimates and the trim as a flow
-stage) added the findings from R47 on. The table gives each finding, its severity, the fix
+stage) added the findings from R47 on. The review of the marker search
+floor and of the scan enable stage after the clock tree added the findings
+from R56 on. The table gives each finding, its severity, the fix
 or the reason for none, and the test or run that covers it. Where the
 covering test has not run yet, the table says so.
 
@@ -623,3 +625,84 @@ Findings of the release 2.0 review
      - The specification names release 1.2's lane of run E6 and its own
        figure.
      - specification, section Stage estimate
+
+Findings of the review of the search floor and the scan enable stage
+--------------------------------------------------------------------
+
+The first form of the change clamped MARKER_THRESHOLD to 24 to 32. The
+review found R56 to R59 in it, and the register went back to 1 to 32 with
+the floor on the search only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R56
+     - A floor of 24 bounds the marker's sidelobe, not random data. Clean
+       QPSK at T = 24 locks falsely in about 1 search of 900 at F = 65,535
+       (pure data windows, 1.7e-8 each), and a worked case with 23 data
+       symbols equal to the marker's head at F = 256 gave frame starts 23
+       symbols early until three misses.
+     - serious
+     - The specification gives the chance of a false lock per search
+       against M, T and F, and advises a threshold of 27 or more for QPSK
+       frames above about 8,192 symbols. Confirming a hit one frame later
+       before the lock would change every locked case's output and is not
+       done.
+     - specification, section Marker (computed); run ``sidelobe``
+   * - R57
+     - The stated chances assumed a search that starts in data. After a
+       loss of lock the search also passes the 31 windows after the last
+       marker: 9.2e-6 for 6e-6 at F = 256 (QPSK, T = 24).
+     - minor
+     - The table gives the figures of a search after a loss.
+     - specification, section Marker
+   * - R58
+     - "Three symbol errors cannot lift the sidelobe to a hit" is wrong:
+       the window one symbol early counts 21 with a matching data symbol,
+       and three errors make 24.
+     - minor
+     - The text says two.
+     - specification, section Marker
+   * - R59
+     - The clamp to 24 to 32 broke software of release 1.3: a write of 1
+       to 23 read back 24, and the floor also applied to the test at the
+       expected end, where at 1 dB Es/N0 QPSK the miss rate rose from 0.14
+       at T = 22 to 0.38 at 24.
+     - serious
+     - The register accepts 1 to 32 again. The floor of 24 applies to a
+       search hit only, and the test in lock uses T as written.
+     - run ``window`` (writes of 0, 1, 23, 24, 25 read back);
+       run ``sidelobe``; ``clamp_low`` at threshold 1
+   * - R60
+     - No stage after ``4_3_scan_enable`` timed ``scan_en`` in shift. The
+       functional SDC gives it no input delay, so the routed ECO's hold
+       read and repair could not see a ``scan_en`` hold miss, and routing,
+       the ECO and the trim all change clock arrival after the stage.
+     - serious
+     - The routed ECO gives ``scan_en`` shift mode's minimum input delay,
+       counts its hold in the ECO's trigger, and repairs it with the tree's
+       dont_touch marks lifted for that repair.
+     - release 2.0 sign-off run, hold in scan shift
+   * - R61
+     - ``4_3_scan_enable`` never failed: it printed what stayed under the
+       margin, did not time the sinks again after a split, and did not
+       read the tree buffers' input transitions.
+     - minor
+     - The stage times the whole tree again after legalization and stops
+       on negative hold at a sink or a transition over 120 ps at any tree
+       pin.
+     - stage log of the release 2.0 sign-off run
+   * - R62
+     - The specification's section Scan enable still said that no stage
+       repairs ``scan_en`` hold and that every sink passes the same number
+       of cells.
+     - minor
+     - The section "Scan enable after the clock tree" describes the stage,
+       its margin and its limits.
+     - specification, section Scan enable after the clock tree
