@@ -53,7 +53,11 @@ Release 2.0
 
 Release 2.0 has the function and the registers of release 1.3,
 SPECTRUM_INVERT included, and was implemented again from the RTL to draw
-less power at the same clock. Its ports, pin shapes, pin order and
+less power at the same clock. One function differs: a marker search needs
+at least 24 matches whatever MARKER_THRESHOLD holds (*Gossan-DEMOD lane
+interface*, section Registers), so a lane that release 1.3 locked early
+on the marker's sidelobe at a threshold of 21 or less now locks on the
+marker's end. Its ports, pin shapes, pin order and
 outline are those of release 1.3, so release 2.0 takes the place of
 release 1.3 in all four lane positions with no change to your floorplan,
 pin routing or supply straps. The sign-off configuration checks them in

@@ -1690,9 +1690,10 @@ The outline is unchanged by these clears: the synthesized count rose from
 Release 2.0
 -----------
 
-Release 2.0 is release 1.3's function, implemented again from the RTL for
-lower power at the same frequency, outline, pins and targets, so that it
-replaces release 1.3 in all four lane positions. Release 1.3 was release
+Release 2.0 is release 1.3's function with a floor of 24 matches on the
+marker search, implemented again from the RTL for lower power at the same
+frequency, outline, pins and targets, so that it replaces release 1.3 in
+all four lane positions. Release 1.3 was release
 1.2's routed lane with SPECTRUM_INVERT added by an ECO. Its RTL and bench
 patches are now part of ``rtl/`` and ``tb/``, and the read decode that the
 ECO copied is synthesized with the rest. The ECO stages are not part of
@@ -1725,6 +1726,9 @@ AND gate on every scan link      `Scan chains`_
 BUFx6f leaf buffers              `Clock trees`_
 hold margin of 6 ps in the       `Hold margins`_
 routed ECO stage
+search floor of 24 matches       `Marker`_
+``scan_en`` timed after the      `Scan enable after the clock tree`_
+clock tree
 ================================ =============================================================
 
 The conjugation select of SPECTRUM_INVERT is bit 34 of the sample delay's
