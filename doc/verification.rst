@@ -34,7 +34,8 @@ run            what it shows
                the end expected before a loss, markers with one wrong symbol
                through every rotation and correlator position at thresholds
                32 and 31, two restarts into the last 23 symbols of a marker
-               at threshold 24 (R3, R19, R22, R27)
+               at threshold 24, clean markers at threshold 32 with L = 1
+               (R3, R19, R22, R27)
 ``sidelobe``   MARKER_THRESHOLD written as 20 and 16, and in clean QPSK and
                8PSK frames of 256 symbols every frame start is the symbol
                right after a marker
@@ -449,13 +450,25 @@ history is left. The stale decisions turn the window that ends on symbol
       received tdata d42cd3d5 tkeep 1100 tuser 10 (symbol 0: -43 -45, symbol 1: 44 -44)
     ERROR [cycle 24724] restart_first: MARKERS 6, expected 5
 
-Coverage and the default draw of mutants give the same figures as before
-on this bench (``signoff run signoff/demod_lane.toml --only
-coverage,mutants -j 4`` on the working tree on top of commit b8a321f):
-100% of the lines, 99.5% of the branches, 96.7% over all modules (29 of
-30, with 2 more proved equivalent) and 90% in control logic (18 of 20),
-with release 1.3's three survivors in ``unit_control``. The draws
-``--seed 1`` and ``--seed 2`` (``--only mutants -j 4``) give:
+With the search floor (CI on a clean clone of commit a80a0de), coverage is
+100% of the lines and 99.5% of the branches, and the default draw of
+mutants caught 93.3% over all modules (28 of 30, with 2 more proved
+equivalent) and 90% in control logic (18 of 20). Besides release 1.3's
+survivors in ``unit_control``, mutant 30 survived: bit 3 of the threshold
+stuck at 1 in one symbol's compare for the test at the expected end. Every
+threshold in the bench then had bit 3 set, except 32 in cases where the
+lock is tested too seldom. The case ``lock_at_32`` in ``frame`` answers it:
+clean QPSK markers every 65 symbols at threshold 32 with L = 1, so the
+expected ends alternate between the two symbols and one miss loses the
+lock. On copies of the RTL with the mutant on symbol 0 and on symbol 1,
+``frame`` fails::
+
+    ERROR [cycle 5034] lock_at_32: transfer 48 of 394 differs (cycle 4289)
+    ERROR [cycle 5064] lock_at_32: MARKERS 6, expected 12
+
+The draws ``--seed 1`` and ``--seed 2`` were run on the first form of the
+change, which clamped the register to 24 to 32 (``--only mutants -j 4``
+on the working tree on top of commit b8a321f), and not again since:
 
 ======== ================== ==================
 draw     all modules        control logic

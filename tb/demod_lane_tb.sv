@@ -937,6 +937,8 @@ module demod_lane_tb;
     run_case("frame_loss");
     $display("a marker with one wrong symbol misses at threshold 32, in rotation 6");
     run_case("marker_bit_error");
+    $display("clean markers at threshold 32 keep the lock on both symbols of a pair");
+    run_case("lock_at_32");
     $display("a search hit on symbol 1, one symbol ahead of the end expected before the loss");
     run_case("search_after_loss");
     $display("R3: ambiguity correction in every rotation, with empty cycles right after the markers");

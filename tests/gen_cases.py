@@ -345,6 +345,16 @@ def build_cases(phase_estimates):
     require(case, len(hits) >= 2 and all(rotation == 6 for _, rotation in hits), "hits in rotation 6, saw %s" % hits)
     require(case, hits[0][0] > max(inverted), "no hit on an inverted marker, saw %s" % hits)
 
+    # Clean markers at the highest threshold must keep the lock at every expected end, on both symbols of
+    # a pair. F is odd, so the ends alternate between symbol 0 and symbol 1, and with L = 1 one missed end
+    # loses the lock. Every threshold in the other cases has bit 3 set, so this is the case that sees it.
+    case = Case("lock_at_32", "clean QPSK markers every 65 symbols at threshold 32, L = 1", False,
+                dict(frame_length=65, threshold=32, lock_misses=1, window=16))
+    result = add(case, plain(stream(False, 500, 146, 65, timing_offset=0.6, carrier_phase=0.05)))
+    hits = [j for j, _ in result.trace["hits"]]
+    require(case, len(hits) >= 12 and {j & 1 for j in hits} == {0, 1}, "hits on both symbols, saw %s" % hits)
+    require(case, not lost_at(result.trace["keep"]), "no loss of lock")
+
     # A search hit on symbol 1 exactly F - 1 symbols after a loss on symbol 0. With L = 1 and markers every
     # 2F - 1 symbols, each lock is lost at the next expected end and the following marker comes one symbol
     # ahead of the end after that. The flywheel count left from the lost lock is then two symbols from its
