@@ -466,6 +466,12 @@ lock. On copies of the RTL with the mutant on symbol 0 and on symbol 1,
     ERROR [cycle 5034] lock_at_32: transfer 48 of 394 differs (cycle 4289)
     ERROR [cycle 5064] lock_at_32: MARKERS 6, expected 12
 
+With ``lock_at_32`` the default draw catches 96.7% over all modules (29 of
+30) and 90% in control logic (18 of 20), with release 1.3's three
+survivors in ``unit_control`` (``signoff run signoff/demod_lane.toml
+--only bench,coverage,mutants -j 3`` on commit f508a9d). Coverage stays at
+100% of the lines and 99.5% of the branches.
+
 The draws ``--seed 1`` and ``--seed 2`` were run on the first form of the
 change, which clamped the register to 24 to 32 (``--only mutants -j 4``
 on the working tree on top of commit b8a321f), and not again since:
