@@ -30,9 +30,9 @@ set block [ord::get_db_block]
 # Margins
 # The routed ECO repairs setup against estimates of the nets it changes, and in run V4 its last
 # round read +0.7 ps there and -2.1 ps on the extraction, on the AXI4-Lite read decode, whose
-# paths carry hold buffers that no repair may take out. A cell of
-# the same size in SLVT has the same layout and pins, so a swap needs no routing. Hold must keep
-# the 6 ps of the routed ECO stage.
+# paths carry hold buffers that no repair may take out. A cell of the same size in SLVT has the
+# same layout and pins, so a swap needs no routing. Hold must keep the 6 ps of the routed ECO
+# stage.
 set setup_margin 5
 set hold_margin 6
 
