@@ -136,7 +136,9 @@ switch $session {
     if {[llength $failed]} {
       set untrimmed [dict values $offsets]
       if {[::tcl::mathfunc::max {*}[lmap value $untrimmed {expr {abs($value)}}]] <= 15.0} {
+        # Date the copy now, or make takes it as older than its stamp and runs the stage again.
         file copy -force $::env(DB_IN) $::env(DB_OUT)
+        file mtime $::env(DB_OUT) [clock seconds]
         puts [format "trim: not kept (%s), and the untrimmed offsets %+.1f / %+.1f / %+.1f ps lie within 15 ps, so the lane goes on untrimmed" \
           [join $failed {, }] [dict get $offsets ss] [dict get $offsets tt] [dict get $offsets ff]]
         exit
