@@ -1651,7 +1651,11 @@ Hold margins
 
 Hold is repaired with a margin of 25 ps on the placement estimate, at SS
 and FF together, and with 6 ps on the extracted layout in the routed ECO
-stage. Flat timing of the lane in the receiver reads hold 4 to 6 ps worse
+stage. The stage ``5_6_setup_swap`` after the trim moves the logic cells
+of routed paths with less than 5 ps of setup slack at SS to their SLVT
+twins, which have the same layout, and undoes a round of swaps that
+takes hold under 6 ps. It serves paths such as the AXI4-Lite read decode,
+whose hold buffers no repair may take out. Flat timing of the lane in the receiver reads hold 4 to 6 ps worse
 than the lane alone, so hold at FF must be at least 6 ps at sign-off. In
 release 1.3 the ECO's repair used 2 ps, and its scan link
 ``u_timing`` bit 34 to ``u_frame_sync/tilt_data_q[44]`` ended at 3.3 ps.
@@ -1681,6 +1685,11 @@ clock gate opens for it.                  that mask ahead of the unknown bits, w
                                           reached the offset, the slip decision and the
                                           output valid. With the clears the same run
                                           passes on the synthesized netlist.
+``u_frame_sync``: a search hit needs at   In clean framed streams at a threshold of 21 or
+least 24 matches (``search_hit_q``), the  less the search locked on the marker's sidelobe
+test at the expected end uses the         one or more symbols before its end, and the
+threshold as written.                     flywheel kept the false lock (run ``sidelobe``
+                                          of the testbench fails without the floor).
 ========================================= =================================================
 
 The outline is unchanged by these clears: the synthesized count rose from
