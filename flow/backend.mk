@@ -31,7 +31,8 @@ $(eval $(call back_stage,5_3_detail_route,flow/scripts/detail_route.tcl,$(STAGES
 $(eval $(call back_stage,5_4_eco,flow/scripts/eco.tcl,$(STAGES)/5_3_detail_route.odb,$(SDC_FILES)))
 $(eval $(call back_stage,5_5_trim,flow/scripts/trim.tcl,$(STAGES)/5_4_eco.odb,$(SDC_FILES)))
 $(eval $(call back_stage,5_6_setup_swap,flow/scripts/setup_swap.tcl,$(STAGES)/5_5_trim.odb,$(SDC_FILES)))
-$(eval $(call back_stage,6_final,flow/scripts/final.tcl,$(STAGES)/5_6_setup_swap.odb,$(SDC_FILES),MODE=func SDC=$(FUNC_SDC)))
+$(eval $(call back_stage,5_7_port_skew,flow/scripts/port_skew.tcl,$(STAGES)/5_6_setup_swap.odb,$(SDC_FILES)))
+$(eval $(call back_stage,6_final,flow/scripts/final.tcl,$(STAGES)/5_7_port_skew.odb,$(SDC_FILES),MODE=func SDC=$(FUNC_SDC)))
 
 # Final files written beside the database
 FINAL := $(STAGES)/6_final
