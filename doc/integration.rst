@@ -19,32 +19,34 @@ figure comes from run V1 unless another run is named. Run V1 built
 release 2.0 from a clean checkout of commit 83d9e38 with ``make signoff
 RECORD=1 NUM_CORES=8``, which runs the flow to the hand-off views, then
 the sign-off command and the project's own checks. It did not sign the
-lane off (see `What is not signed off`_), and its record is *Runs V1 and
-V2: release 2.0 from clean checkouts*.
+lane off, and its record is *Runs V1 and V2: release 2.0 from clean
+checkouts*.
 
-Run V2 built commit d746e2a, which carries the fixes of V1's failures,
-BUFx4f leaf buffers and hold buffers behind the scan link gates. Its
-figures replace V1's where they differ for you:
+Run V5 is the latest build: the flow of commit ba5e82c, with the search
+floor, the scan enable stage after the clock tree and the setup and port
+skew swaps, from a clean clone (its stages up to the trim were built as
+run V4, see *Runs V3 to V5: release 2.0 with the search floor and the
+scan enable stage*). Its figures replace V1's where they differ
+for you:
 
 ================================== ================== ==================
-figure                             run V1             run V2
+figure                             run V1             run V5
 ================================== ================== ==================
-power at TT, workload run          83.30 mW           82.35 mW
-setup at SS, function              +12.6 ps           +9.0 ps
-hold at FF, function               +5.8 ps            +7.8 ps
-hold in scan shift at SS           met                -8.1 ps (scan_en)
+power at TT, workload run          83.30 mW           82.37 mW
+setup at SS, function              +12.6 ps           +7.3 ps
+hold at FF, function               +5.8 ps            +8.6 ps
+hold in scan shift at SS           met                +34.6 ps
+port skew, core_clk at SS          met                40.4 ps (limit 45.45)
+crossing offset at SS, TT, FF      met                +11.3, +11.0, +7.9 ps
+``scan_en`` transition at SS       192.1 ps (missed)  87.4 ps
 static drop                        1.27%              1.27%
-placed cells                       105,813            106,973
+placed cells                       105,813            107,112
 frozen check against release 1.3   stopped            passes
 ================================== ================== ==================
 
-V2 did not sign the lane off either: hold in scan shift misses by 8.1 ps
-at SS from ``scan_en`` to the SE pins of 33 settings registers of
-``u_timing``. Until that is fixed, ``scan_en`` must change at least
-10 ps later after a clock edge than the port budget's minimum input
-delay of 0 allows. Clock tree insertion in V2 is
-about 32 ps longer than the figures below, which are V1's, because most
-leaf buffers are BUFx4f. Take the views of V2's build for timing. Each figure that the views give
+Clock tree insertion in V5 is about 32 ps longer than the figures below,
+which are V1's, because most leaf buffers are BUFx4f. Take the views of
+V5's build for timing. Each figure that the views give
 is printed again by ``make views-check`` (see `Views read back`_), so you
 can take the same figures from a later build with that one command.
 
@@ -584,15 +586,14 @@ for release 1.3 do not fit.
 an input against both clocks, with 40% of the 10 ns period (4.0 ns)
 outside the lane, counted from the mean clock arrival at the lane's
 registers. Drive it from a register of your test controller so that it
-changes between 0 and 4.0 ns after that clock edge. A buffer tree of 645
-cells from the pin takes it to 17,826 pins: the SE pins of the 8,902 scan
-flops and of the 38 clock gates, and the 8,886 link gates
-(*Gossan-DEMOD lane specification*, section "Floorplan and clocking").
-The tree reaches its pins 278.1 to 412.6 ps after the pin at SS, 212.1
-to 328.2 ps at TT and 175.2 to 280.9 ps at FF (project clock report). Its
-worst transition, 192.1 ps at SS, is at the SE pin of the ``u_timing``
-settings gate and misses the tree's own target of 120 ps (see `What is
-not signed off`_).
+changes between 0 and 4.0 ns after that clock edge. In run V5 a buffer
+tree of 688 cells from the pin takes it to 17,829 pins: the SE pins of
+the scan flops and of the clock gates, and the 8,888 link gates
+(*Gossan-DEMOD lane specification*, sections "Scan enable" and "Scan
+enable after the clock tree"). The tree reaches its pins 269.2 to
+462.3 ps after the pin at SS, 206.7 to 344.5 ps at TT and 172.0 to
+278.4 ps at FF, and its worst transition is 87.4 ps at SS (project clock
+report).
 
 Gate-level simulation
 ---------------------
@@ -816,45 +817,29 @@ figures of the last ``make views-check``, and passes only when the
 comparison fails on that one point. ``make signoff`` does not run it, and
 it was not run on the views of run V1.
 
-What is not signed off
-----------------------
+Sign-off state
+--------------
 
-Release 2.0 is not signed off. The sign-off command of run V1 ended in
-SIGNOFF FAIL with 26 checks passing, and two of the project's own checks
-failed:
-
-======================== ==================================================================
-check                    what failed in run V1
-======================== ==================================================================
-frozen (sign-off)        stopped before comparing, because its start, a DEF of release
-                         1.3's die, ports and pins, holds no cell
-electrical (sign-off)    the input ``s_axil_araddr[2]`` meets logic with no buffer
-                         between the port and the logic
-goals (sign-off)         83.30 mW at TT against the goal of 83.0 mW
-clock report (project)   ``scan_en`` transition of 192.1 ps at SS, 160.9 ps at TT and
-                         147.0 ps at FF at the SE pin of the ``u_timing`` settings gate,
-                         against the tree's 120 ps
-worst paths (project)    stopped while reading the SPEF, whose names for the tree
-                         builder's copy of that gate the timing session does not find
-======================== ==================================================================
-
-Every other check passed, among them the bench, coverage, mutants,
-equivalence, crossings, setup and hold in both modes at every corner,
-slew and capacitance, routing, the static drop, DRC and LVS, and the
-project's floorplan, slice, SLVT share, four-state and scan shift checks
-and the views read-back. Setup slack is 12.6 ps at SS (5,210.1 ps in scan
-shift). Hold slack is 5.8 ps at FF (37.2 ps at SS, 23.3 ps at TT).
+Release 2.0 is signed off on run V5: the sign-off command gave SIGNOFF
+PASS on V5's build, and the project's own checks passed. Setup slack is
+7.3 ps at SS (4,955.2 ps in scan shift), on the AXI4-Lite read decode.
+Hold slack is 8.6 ps at FF (21.9 ps at TT, 34.6 ps at SS), from
+``scan_in[15]`` to the SI pin of ``u_control/frame_length_q[2]``, and the
+same in both modes. Port skew on ``core_clk`` is 40.4 ps at SS against
+45.45 ps, at ``core_reset_pin_q``. Run V1, whose figures these notes
+carry where V5's table above does not replace them, failed on a port
+buffer, its frozen start, power and a gate copy of the tree builder, and
+V2 to V4 on hold in scan shift, the read decode's setup and port skew;
+each record gives the cause and the fix.
 
 These points are weaker than the checks that passed:
 
-- Hold at FF is 5.8 ps, on the path from ``u_sample_delay/write_addr_q[6]``
-  to a write address pin of ``u_sample_delay/u_ram_odd``, which rests on
-  the register file's typical timing. It is below the 6 ps to which the
-  flow repairs hold on the routed lane, a margin kept because flat timing
-  inside a receiver took 4 to 6 ps from a block's hold elsewhere. Time the
-  lane flat before you close hold at the chip level.
+- Hold at FF is 8.6 ps, 2.6 ps above the 6 ps to which the flow repairs
+  hold on the routed lane, a margin kept because flat timing inside a
+  receiver took 4 to 6 ps from a block's hold elsewhere. Time the lane
+  flat before you close hold at the chip level.
 - The DRC deck ran on 52 of the die's 256 windows. Markers in the 20
-  rules that stock blocks also break (49,108) are not judged.
+  rules that stock blocks also break (49,564 in V5) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the synthesized netlist with
@@ -862,7 +847,7 @@ These points are weaker than the checks that passed:
   26,906 compare points rest on 20,000 random cycles instead of a proof.
   The scan path is checked by the scan shift simulation.
 - Mutants: sign-off runs one draw, 30 over all modules and 20 in control
-  logic, and catches 96.7% and 95% of them. The draws ``--seed 1`` and
+  logic, and catches 96.7% and 90% of them (V5). The draws ``--seed 1`` and
   ``--seed 2`` and their survivors are given in *Gossan-DEMOD lane
   verification*, section "Release 2.0".
 - The Liberty views hold every other port at the specification's driver

@@ -257,3 +257,34 @@ One row per run that decided something. Times are at the SS corner with
      - 0 router; none beyond a stock block's (49,173 stock markers)
      - 106,973 (18.6% SLVT)
      - 13,601 (sign-off cell area, 63.5%)
+   * - V3
+     - `Release 2.0 with the search floor and the scan enable stage <v3_v5_search_floor.rst>`_
+     - b8a321f to 4_2, dcc9e91 from 4_3 (first form of the marker change); final database and the flow's shift timing, no sign-off
+     - +1.8 (flow, after ECO)
+     - 0.0
+     - +6.7 FF (flow); scan_en sinks +29.4 FF
+     - 0
+     - 0 router
+     - 107,090 (18.6% SLVT)
+     - not read
+   * - V4
+     - `Release 2.0 with the search floor and the scan enable stage <v3_v5_search_floor.rst>`_
+     - 1fff36a to 5_5, 9fd7386 from 5_6, ``make signoff RECORD=1 NUM_CORES=8``: SIGNOFF FAIL (26 passed; port skew 50.3 ps at 5 scan chain ends, and the stale pending row of shift hold); power 82.36 mW
+     - +7.3 (sign-off)
+     - 0.0
+     - +8.6 FF (sign-off); shift hold met
+     - 0
+     - 0 router
+     - 107,108 (18.6% SLVT, global route)
+     - 13,606 (sign-off cell area)
+   * - V5
+     - `Release 2.0 with the search floor and the scan enable stage <v3_v5_search_floor.rst>`_
+     - V4's build continued at ba5e82c (stage 5_7_port_skew), ``make signoff RECORD=1 NUM_CORES=8``, then ``signoff run --record`` at 05dd7c6: SIGNOFF PASS (29 passed); project checks pass; power 82.37 mW
+     - +7.3 (sign-off)
+     - 0.0
+     - +8.6 FF (sign-off), +34.6 SS; shift the same
+     - 0
+     - 0 router; none beyond a stock block's (49,564 stock markers)
+     - 107,112 (18.61% SLVT)
+     - 13,606 (sign-off cell area, 63%)
+
