@@ -102,9 +102,7 @@ A search for the marker needs at least 24 matches, whatever
 MARKER_THRESHOLD holds, because a lower count can lock on the marker's own
 sidelobe, one or more symbols before its end (*Gossan-DEMOD lane
 specification*, section Marker). A threshold below 24 applies only to the
-test at the expected end in lock. In release 1.3 it applied to the search
-too, and there a threshold of 21 could lock one symbol early and one of 20
-or less always did.
+test at the expected end in lock.
 
 The settings MODULATION, WINDOW, MARKER_THRESHOLD, FRAME_LENGTH,
 LOCK_MISSES and SPECTRUM_INVERT take effect at the next start. They are copied once, at the
@@ -214,7 +212,8 @@ twice, and the samples of the short first run are discarded.
 Counted from the ``core_clk`` edges L and R at which ``core_rst_n`` is
 first sampled low and first sampled high, the last transfer before the
 reset can come at edge L + 10. The counters and STATUS are cleared at edge
-L + 11, so a read accepted at L + 12 or later returns them cleared. When
+L + 11, except STATUS.E, which returns to 2 at edge L + 7, so a read
+accepted at L + 12 or later returns them all cleared. When
 the reset ends with ENABLE set, the first sample is accepted at edge
 R + 22. The settings are then copied at R + 11, so a write that changes a
 register at R + 11 or later misses the copy, and a read accepted at R + 14
