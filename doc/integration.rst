@@ -15,40 +15,17 @@ specification*, section "Floorplan and clocking", and these notes do not
 repeat them.
 
 These notes describe release 2.0, the lane that you integrate. Every
-figure comes from run V1 unless another run is named. Run V1 built
-release 2.0 from a clean checkout of commit 83d9e38 with ``make signoff
-RECORD=1 NUM_CORES=8``, which runs the flow to the hand-off views, then
-the sign-off command and the project's own checks. It did not sign the
-lane off, and its record is *Runs V1 and V2: release 2.0 from clean
-checkouts*.
-
-Run V5 is the latest build: the flow of commit ba5e82c, with the search
-floor, the scan enable stage after the clock tree and the setup and port
-skew swaps, from a clean clone (its stages up to the trim were built as
-run V4, see *Runs V3 to V5: release 2.0 with the search floor and the
-scan enable stage*). Its figures replace V1's where they differ
-for you:
-
-================================== ================== ==================
-figure                             run V1             run V5
-================================== ================== ==================
-power at TT, workload run          83.30 mW           82.37 mW
-setup at SS, function              +12.6 ps           +7.3 ps
-hold at FF, function               +5.8 ps            +8.6 ps
-hold in scan shift at SS           met                +34.6 ps
-port skew, core_clk at SS          met                40.4 ps (limit 45.45)
-crossing offset at SS, TT, FF      met                +11.3, +11.0, +7.9 ps
-``scan_en`` transition at SS       192.1 ps (missed)  87.4 ps
-static drop                        1.27%              1.27%
-placed cells                       105,813            107,112
-frozen check against release 1.3   stopped            passes
-================================== ================== ==================
-
-Clock tree insertion in V5 is about 32 ps longer than the figures below,
-which are V1's, because most leaf buffers are BUFx4f. Take the views of
-V5's build for timing. Each figure that the views give
-is printed again by ``make views-check`` (see `Views read back`_), so you
-can take the same figures from a later build with that one command.
+figure comes from run V5 unless another run is named. Run V5 built
+release 2.0 from a clean clone of commit 1fff36a up to the crossing trim
+stage (``5_5_trim``), and went on in the same build folder at commit
+ba5e82c with ``make signoff RECORD=1 NUM_CORES=8``, which runs the rest
+of the flow to the hand-off views, then the sign-off command and the
+project's own checks. At commit 05dd7c6 the sign-off command was run
+again on the same build to write the sign-off record. The run is
+described in *Runs V3 to V5: release 2.0 with the search floor and the
+scan enable stage*. Each figure that the views give is printed again by
+``make views-check`` (see `Views read back`_), so you can take the same
+figures from a later build with that one command.
 
 Release 2.0
 -----------
@@ -63,8 +40,9 @@ marker's end. Its ports, pin shapes, pin order and
 outline are those of release 1.3, so release 2.0 takes the place of
 release 1.3 in all four lane positions with no change to your floorplan,
 pin routing or supply straps. The sign-off configuration checks them in
-a frozen table against release 1.3's die, ports and pins. In run V1 that
-check stopped before it compared anything, and in run V2 it passes. Its views are in ``build/flow/``, where release 1.3's were in
+a frozen table against release 1.3's die, ports and pins. In run V5 that
+check passes with no change to the ports, pins, pin order or outline.
+Its views are in ``build/flow/``, where release 1.3's were in
 ``build/eco/flow/``.
 
 Everything behind the pins was built again, so replace every view of
@@ -85,29 +63,27 @@ release 1.3 with release 2.0's:
   their lengths, first and last flops and inversion have changed, and
   test patterns of release 1.3 do not fit release 2.0 (see `Scan`_).
 - A stage of the flow can trim the crossing offset between the two clock
-  trees on the routed lane at SS, TT and FF. In run V1 it left the trees
+  trees on the routed lane at SS, TT and FF. In run V5 it left the trees
   as they were (see `Clocks`_).
-- The LEF's full-width obstruction now runs from y = 0.841 to 77.504 um,
+- The LEF's full-width obstruction now runs from y = 0.796 to 77.504 um,
   where release 1.3's ran from 0.877 to 77.351 um. A block other than a
   lane that keeps its own spacing to the north or south edge must check
   it again (see `Edges`_).
 
 =================================== ===================== ======================
-figure                              release 1.3 (run E6)  release 2.0 (run V1)
+figure                              release 1.3 (run E6)  release 2.0 (run V5)
 =================================== ===================== ======================
-power at TT, workload run           92.20 mW              83.30 mW
+power at TT, workload run           92.20 mW              82.37 mW
 static drop on VDD                  1.27%                 1.27%
 static drop on VSS                  1.28%                 1.25%
-setup slack at SS, function         8.7 ps                12.6 ps
-hold slack at FF                    3.3 ps                5.8 ps
-scan flops                          8,813                 8,902
-``core_clk`` chains                 10 of 582 flops and   9 of 588 flops and
-                                    5 of 581              6 of 587
+setup slack at SS, function         8.7 ps                7.3 ps
+hold slack at FF                    3.3 ps                8.6 ps
+scan flops                          8,813                 8,904
+``core_clk`` chains                 10 of 582 flops and   11 of 588 flops and
+                                    5 of 581              4 of 587
 ``cfg_clk`` chain                   88 flops              88 flops
-clock gates                         12                    38, one of them a
-                                                          copy that the tree
-                                                          builder made
-routed cells                        100,664               105,813
+clock gates                         12                    37
+routed cells                        100,664               107,112
 =================================== ===================== ======================
 
 Placement
@@ -117,7 +93,7 @@ Outline
 ~~~~~~~
 
 ================================ ============================================
-item                             run V1
+item                             run V5
 ================================ ============================================
 die                              313.200 x 78.300 um, aspect 4.0000
 core                             304.560 x 76.140 um, from (4.320, 1.080) um
@@ -165,7 +141,7 @@ MY, R180    west and east pins change sides, against the data flow, and the
 =========== ==================================================================
 
 The core has an even number of rows (282), so the same rail runs along
-both long edges of the core. In run V1 that rail is VSS at the south and
+both long edges of the core. In run V5 that rail is VSS at the south and
 at the north edge. In R0 and in MX, a lane's edge rail therefore faces a
 VSS rail of its neighbour, and no VDD rail ever meets a VSS rail across an
 abutment.
@@ -174,9 +150,8 @@ Edges
 ~~~~~
 
 The LEF blocks every layer from M1 to M9 over the full width from
-y = 0.841 to 77.504 um. Between two lanes abutted in R0 this leaves a band
-of 1.637 um (0.796 um of the lower lane and 0.841 um of the upper one)
-with no lane geometry in it.
+y = 0.796 to 77.504 um. Between two lanes abutted in R0 this leaves a band
+of 1.592 um (0.796 um of each lane) with no lane geometry in it.
 
 ====== ====================================== =====================================
 edge   what is on it                          what may sit next to it
@@ -185,7 +160,7 @@ north  no pins, VSS rail inside the margin    another lane, abutted, or any bloc
                                               that keeps its own spacing to the
                                               obstruction at y = 77.504 um
 south  no pins, VSS rail inside the margin    as north, with the obstruction from
-                                              y = 0.841 um
+                                              y = 0.796 um
 west   sample input, ``core_clk``,            the channelizer, abutted, with its
        ``cfg_clk``, ``core_rst_n``,           outputs on the lane's pin tracks
        ``scan_en``, ``scan_in``
@@ -219,8 +194,8 @@ file ``u_phase/u_power_ram`` at (147.604, 63.072) um, against the
 specification's 2% per rail. The lane's drop adds to the drop in your
 mesh, so the lane uses 63% of the 2% on each rail. Your mesh may drop at
 most 0.73% (5.1 mV) on VDD and 0.75% (5.2 mV) on VSS between the bumps
-and the lane's stripes. The lane draws 83.30 mW at TT on the workload
-run, about 119 mA.
+and the lane's stripes. The lane draws 82.37 mW at TT on the workload
+run, about 118 mA.
 
 The drop counts each register file at the power of its Liberty plus the
 specification's 3 mW, so the drop and the power are estimates. The grid
@@ -235,17 +210,21 @@ Clocks
 by two outside the lane. Your divider must deliver it at the lane's pin 0
 to 50 ps after ``core_clk``, because every constraint mode of the lane
 times the transfers between the two clocks across exactly that window.
-In run V1 the two trees reach their crossing registers with ``cfg_clk``
-5.3 to 55.3 ps after ``core_clk`` at SS, 6.8 to 56.8 ps at TT and 5.5 to
-55.5 ps at FF (project clock report). The flow's trim stage can change
+In run V5 the two trees reach their crossing registers with ``cfg_clk``
+11.3 to 61.3 ps after ``core_clk`` at SS, 11.0 to 61.0 ps at TT and 7.9 to
+57.9 ps at FF (project clock report). The flow's trim stage can change
 the flavour of the ``cfg_clk`` delay buffers on the routed lane to bring
-the offset closer to 0. In run V1 it kept no change, because hold at FF
-was already 5.8 ps, below its 6 ps floor, while the untrimmed offsets lay
-within 15 ps.
+the offset closer to 0. In run V5 it kept no change. Its one swap, the
+first ``cfg_clk`` delay buffer from RVT to LVT, moved the offsets from
++3.7, +6.6 and +5.6 ps to -3.6, +2.6 and +3.4 ps at SS, TT and FF, but
+setup at SS was -1.2 ps after it, and the untrimmed offsets already lay
+within 15 ps. The port skew stage after the trim clocks the counters of
+``u_control``, which are also crossing registers, about 10 ps earlier,
+and so raised the offsets to the figures above.
 
 The ``core_clk`` pin loads its driver with 1.6 fF, and ``cfg_clk`` with
-1.0 fF (SS Liberty view). The delay that the specification's
-``BUFx2_ASAP7_75t_L`` adds at the pin was not measured in V1.
+1.1 fF (SS Liberty view). The delay that the specification's
+``BUFx2_ASAP7_75t_L`` adds at the pin was not measured in V5.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -260,17 +239,17 @@ it, so the driver's delay is included.
 ====== ========== ============== ============== ============ ==============
 corner clock      min (ps)       mean (ps)      max (ps)     clock pins
 ====== ========== ============== ============== ============ ==============
-SS     core_clk   385.7          423.5          485.2        8,822
-SS     cfg_clk    458.9          460.6          463.0        88
-TT     core_clk   290.4          320.3          366.0        8,822
-TT     cfg_clk    347.1          348.7          350.9        88
-FF     core_clk   236.4          261.9          298.3        8,822
-FF     cfg_clk    281.5          283.1          285.3        88
+SS     core_clk   395.5          428.2          642.6        8,824
+SS     cfg_clk    481.6          482.6          483.6        88
+TT     core_clk   297.2          322.9          483.7        8,824
+TT     cfg_clk    363.4          364.4          365.4        88
+FF     core_clk   241.4          263.4          394.3        8,824
+FF     cfg_clk    293.9          295.0          296.0        88
 ====== ========== ============== ============== ============ ==============
 
 With the early and late arrivals kept apart, the rising edge reaches the
-registers 355.7 to 508.6 ps after the pin on ``core_clk`` and 428.7 to
-488.5 ps on ``cfg_clk`` at SS, with the specification's driver's
+registers 364.2 to 678.1 ps after the pin on ``core_clk`` and 450.1 to
+510.0 ps on ``cfg_clk`` at SS, with the specification's driver's
 transition at the pin (flat timing of the views read-back). The Liberty
 views carry each tree as clock tree path arcs indexed by the transition
 at the clock pin, within 0.01 ps of these figures.
@@ -285,12 +264,13 @@ at TT and from a tenth of the ``core_clk`` period. The trees are built to
 meet it at SS. Drive both clock pins so that the transition at the pin
 stays within it.
 
-In the final layout of run V1 no pin of either tree is over the limit,
+In the final layout of run V5 no pin of either tree is over the limit,
 at any corner in either mode (project clock report). The worst is
-84.1 ps at SS and 76.2 ps at TT, at the input of ``clkbuf_regfile_0``,
-which clocks the power-term register file. After routing, the four clock
-pins of the sample-delay register files were at up to 122.3 ps, and the
-flow's repair on the routed lane put a BUFx12 in front of each of them.
+77.4 ps at SS, at the input of ``core_clk_trunk_2``, which the settings
+gate of ``u_timing`` drives, and 59.5 ps at TT, at the input of
+``clkbuf_2_0_0_core_clk_regs``. After routing, the four clock pins of the
+sample-delay register files were at up to 122.0 ps, and the flow's repair
+on the routed lane put a BUFx12 in front of each of them.
 
 Scan shift
 ~~~~~~~~~~
@@ -344,7 +324,7 @@ Port timing
 Every budget below counts from the mean clock arrival at the lane's own
 registers. The lane assumes that your clock reaches the registers of the
 channelizer, the decoder and the fabric at the same time as its own port
-registers (mean insertion 423.5 ps on ``core_clk`` at SS).
+registers (mean insertion 428.2 ps on ``core_clk`` at SS).
 
 ================== ========= ============ ================================================
 interface          clock     budget       what the neighbour must meet
@@ -409,15 +389,14 @@ clock tree         transition at the clock pin
 The clock pin's transition is an index because it moves the arcs far more
 than the 1% or 0.5 ps that the read-back allows. Over the range below, it
 moves them by up to the following figures against their value at the
-specification's driver (both modes, views of run V1):
+specification's driver (both modes, views of run V5):
 
 ====== ========== ========== ========== ========== ================================
 corner setup (ps) hold (ps)  late (ps)  early (ps) largest move
 ====== ========== ========== ========== ========== ================================
-SS     25.9       28.6       28.6       25.9       ``s_axil_awaddr[0]`` hold, fall
-TT     22.3       24.7       24.7       22.3       ``s_axil_awaddr[0]`` hold, fall
-FF     17.4       19.2       19.2       17.4       ``s_axil_awaddr[0]`` hold, fall,
-                                                   and ``scan_en`` (shift)
+SS     25.7       28.4       28.4       25.7       ``s_axil_araddr[0]`` hold, fall
+TT     22.3       24.6       24.6       22.3       ``s_axil_araddr[0]`` hold, fall
+FF     17.3       19.2       19.2       17.3       ``s_axil_araddr[0]`` hold, fall
 ====== ========== ========== ========== ========== ================================
 
 The move comes from the clock trees' first stages, whose delay follows the
@@ -457,7 +436,7 @@ SS     fall           7.1 to 19.0      6.1 to 285.2      7.2 to 90.0
 TT     rise           4.7 to 14.1      3.7 to 251.5      4.8 to 90.0   0.53 to 56.83
 TT     fall           4.8 to 12.4      4.1 to 193.9      4.9 to 90.0
 FF     rise           3.8 to 10.1      3.0 to 172.6      3.9 to 90.0   0.58 to 57.12
-FF     fall           3.7 to 9.0       3.0 to 143.5      3.8 to 90.0
+FF     fall           3.7 to 9.0       3.0 to 143.5      3.9 to 90.0
 ====== ============== ================ ================= ============= =============
 
 The fastest buffer at the pin alone is ``BUFx12f_ASAP7_75t_SL`` at SS
@@ -468,43 +447,43 @@ slowest far input before the range is cut at 320 ps.
 Each input has an index of its own with 6 points for each edge: the low
 end, its own transition under the specification's driver, and four
 geometric steps up to the high end of its interface. Under the
-specification's driver the inputs see 10.3 to 15.2 ps (``s_axis_*``) and
-6.0 to 65.8 ps (the others, ``scan_in[15]`` slowest, with its long pin
-wire) rising at SS. Each clock pin has 5 points in the same way (11.2 ps
-on ``cfg_clk`` and 14.7 ps on ``core_clk`` rising at SS). Every output
+specification's driver the inputs see 10.2 to 15.8 ps (``s_axis_*``) and
+6.0 to 58.1 ps (the others, ``scan_in[15]`` slowest, with its long pin
+wire) rising at SS. Each clock pin has 5 points in the same way (11.6 ps
+on ``cfg_clk`` and 14.9 ps on ``core_clk`` rising at SS). Every output
 shares one load index of 6 points, 0.51, 4, 8, 15.36, 29.49 and 56.63 fF
 at SS. Outside a range your timer extrapolates, so keep your drivers,
 loads and clock tree inside it.
 
 The worst arc of each group at the specification's transitions and loads,
-in the views of run V1:
+in the views of run V5:
 
 ======= ================ ========== ========== ==========
 arc     ports            SS (ps)    TT (ps)    FF (ps)
 ======= ================ ========== ========== ==========
-setup   ``s_axis_*``     -152.9     -141.5     -129.9
-setup   ``s_axil_*``     220.8      110.7      62.2
-setup   resets           -92.1      -102.4     -103.9
-setup   ``scan_in``      -162.2     -143.1     -130.3
-setup   ``scan_en``      214.0      166.1      140.5
-hold    ``s_axis_*``     289.1      234.2      202.4
-hold    ``s_axil_*``     225.1      191.6      173.5
-hold    resets           244.5      206.7      183.9
-hold    ``scan_in``      342.0      252.8      204.9
-hold    ``scan_en``      210.5      152.6      118.0
-late    ``m_axis_*``     697.6      500.0      387.4
-late    ``s_axil_*``     732.4      532.0      416.1
-late    ``scan_out``     704.1      522.1      418.8
-early   ``m_axis_*``     500.7      372.1      298.9
-early   ``s_axil_*``     593.5      439.7      349.2
-early   ``scan_out``     496.1      366.2      292.3
+setup   ``s_axis_*``     -162.0     -142.7     -127.9
+setup   ``s_axil_*``     221.6      121.2      71.3
+setup   resets           -117.1     -120.1     -117.3
+setup   ``scan_in``      -159.4     -141.8     -129.6
+setup   ``scan_en``      452.2      283.7      191.3
+hold    ``s_axis_*``     286.5      231.1      200.3
+hold    ``s_axil_*``     260.1      216.4      191.3
+hold    resets           263.3      219.9      194.9
+hold    ``scan_in``      365.0      268.0      214.7
+hold    ``scan_en``      324.6      244.8      198.7
+late    ``m_axis_*``     705.9      507.3      394.8
+late    ``s_axil_*``     816.3      587.2      455.6
+late    ``scan_out``     712.7      520.8      410.2
+early   ``m_axis_*``     506.7      376.5      302.7
+early   ``s_axil_*``     622.9      458.9      363.5
+early   ``scan_out``     500.5      368.8      293.8
 ======= ================ ========== ========== ==========
 
 Setup and hold are the largest of the group and the output delays the
 largest late and smallest early delay. The ``scan_en`` rows come from the
 scan shift views and hold against either clock. The other rows are those
 of the function views, and the scan shift views differ from them by at
-most 1.9 ps (the hold of ``s_axil_*`` at SS). The clock driver is not in
+most 5.0 ps (the setup of ``s_axis_*`` at SS). The clock driver is not in
 these figures, so a timer that puts ``BUFx2_ASAP7_75t_L`` on the clock
 pins adds its delay to every row.
 
@@ -514,55 +493,53 @@ the lane. A timer loads your driver with all of it, while in the flat lane
 the pin wire shields part of it from the driver, so at a pin with a long
 wire your timer gives a slightly slower transition and a different driver
 delay. With ``BUFx2_ASAP7_75t_L`` on every input, this makes the views
-optimistic against the flat lane by up to 5.9 ps, on the hold of
+optimistic against the flat lane by up to 4.9 ps, on the hold of
 ``scan_in[15]`` at SS, and by up to 2.6 ps elsewhere (see `Views read
 back`_).
 
 Some output port nets are also read inside the lane. In the final
-netlist of run V1 the write channel's logic reads the ``s_axil_awready``
-and ``s_axil_wready`` port nets at eight and seven gate inputs, one gate
-reads ``s_axil_rresp[1]``, and ``m_axis_tkeep[1]`` and
-``m_axis_tkeep[3]`` are buffered from the port nets of
-``m_axis_tkeep[0]`` and ``m_axis_tkeep[2]``. The load on such an output
-therefore moves the delay of ``m_axis_tkeep[1]`` or ``m_axis_tkeep[3]``
-and the paths behind those gates. The tables hold every other output at
+netlist of run V5 one gate reads ``s_axil_rresp[1]``, and
+``m_axis_tkeep[1]`` and ``m_axis_tkeep[3]`` are buffered from the port
+nets of ``m_axis_tkeep[0]`` and ``m_axis_tkeep[2]``. The load on such an
+output therefore moves the delay of ``m_axis_tkeep[1]`` or
+``m_axis_tkeep[3]`` and the paths behind that gate. The tables hold every other output at
 the specification's load, and a view cannot carry this coupling between
-ports. Its size was not measured in V1, so keep these outputs near the
+ports. Its size was not measured in V5, so keep these outputs near the
 specification's loads, or time the lane flat.
 
 Scan
 ----
 
 The lane has 16 scan chains, and the register files are not in them.
-Chains 0 to 14 shift on ``core_clk``, nine of them with 588 flops and six
-with 587, and chain 15 shifts on ``cfg_clk`` with 88 flops, so the lane
-has 8,902 scan flops (8,814 and 88). The flop names below are the
+Chains 0 to 14 shift on ``core_clk``, eleven of them with 588 flops and
+four with 587, and chain 15 shifts on ``cfg_clk`` with 88 flops, so the
+lane has 8,904 scan flops (8,816 and 88). The flop names below are the
 netlist's, without the suffix that synthesis appends. The stitch orders
 flops by location, so another build can change the first and last flops.
 
 ====== ========= ====== ============================================ ============================================
 chain  clock     flops  first flop                                   last flop
 ====== ========= ====== ============================================ ============================================
-0      core_clk  587    ``u_timing/word_data[9]``                    ``u_output/m_axis_tvalid``
-1      core_clk  588    ``u_timing/word_data[10]``                   ``u_symbol_delay/read_valid_q[1]``
-2      core_clk  587    ``u_timing/word_data[18]``                   ``u_frame_sync/history_q[9][6]``
-3      core_clk  588    ``u_timing/abs_pair_i_q[2][7]``              ``u_output/tkeep_q[0]``
-4      core_clk  588    ``u_timing/word_data[30]``                   ``u_frame_sync/history_q[28][0]``
-5      core_clk  587    ``u_timing/word_data[37]``                   ``u_frame_sync/history_q[32][0]``
-6      core_clk  588    ``u_timing/word_data[40]``                   ``u_output/tkeep_q[1]``
-7      core_clk  587    ``u_timing/word_data[43]``                   ``u_control/empty_drops_q[0]``
-8      core_clk  588    ``u_timing/word_data[50]``                   ``u_control/forward_slips_q[4]``
-9      core_clk  588    ``u_timing/word_data[55]``                   ``u_control/forward_slips_q[6]``
-10     core_clk  587    ``u_timing/word_data[63]``                   ``u_control/forward_slips_q[9]``
-11     core_clk  588    ``u_timing/word_data[69]``                   ``u_control/forward_slips_q[15]``
-12     core_clk  587    ``u_timing/word_data[73]``                   ``u_frame_sync/history_q[32][3]``
-13     core_clk  588    ``u_timing/word_data[77]``                   ``u_frame_sync/history_q[30][1]``
-14     core_clk  588    ``u_timing/square_q_q[1][18]``               ``u_phase/u_arg1/valid_q[12]``
-15     cfg_clk   88     ``u_control/threshold_q[5]``                 ``u_control/s_axil_rresp[1]``
+0      core_clk  587    ``u_timing/word_data[4]``                    ``u_output/tkeep_q[1]``
+1      core_clk  588    ``u_timing/word_data[14]``                   ``u_symbol_delay/read_valid_q[1]``
+2      core_clk  588    ``u_timing/word_data[17]``                   ``u_frame_sync/history_q[27][7]``
+3      core_clk  587    ``u_timing/word_data[26]``                   ``u_output/tkeep_q[0]``
+4      core_clk  588    ``u_timing/word_data[32]``                   ``u_frame_sync/history_q[31][5]``
+5      core_clk  588    ``u_timing/word_data[37]``                   ``u_frame_sync/history_q[32][3]``
+6      core_clk  588    ``u_timing/abs_pair_i_q[3][10]``             ``u_output/m_axis_tuser[0]``
+7      core_clk  587    ``u_timing/word_data[45]``                   ``u_control/forward_slips_q[3]``
+8      core_clk  588    ``u_timing/word_data[49]``                   ``u_control/markers_q[3]``
+9      core_clk  588    ``u_timing/word_data[52]``                   ``u_control/forward_slips_q[6]``
+10     core_clk  588    ``u_timing/word_data[61]``                   ``u_control/forward_slips_q[9]``
+11     core_clk  587    ``u_timing/word_data[54]``                   ``u_control/forward_slips_q[12]``
+12     core_clk  588    ``u_timing/word_data[74]``                   ``u_frame_sync/history_q[32][0]``
+13     core_clk  588    ``u_timing/word_data[79]``                   ``u_frame_sync/history_q[29][2]``
+14     core_clk  588    ``u_timing/square_q_q[1][16]``               ``u_phase/u_arg1/valid_q[13]``
+15     cfg_clk   88     ``u_control/frame_length_q[2]``              ``u_control/s_axil_rresp[1]``
 ====== ========= ====== ============================================ ============================================
 
 Every link from one flop of a chain to the next passes an AND2 gate
-(``scan_gate_<chain>_<stage>``, 8,886 in all) whose other input is
+(``scan_gate_<chain>_<stage>``, 8,888 in all) whose other input is
 ``scan_en``. With ``scan_en`` low the gate holds its output at 0, so that
 the SI pin and the hold buffers behind the gate do not follow the data
 of the flop before in function mode. With ``scan_en`` high the gate
@@ -578,7 +555,7 @@ minimum resets (see `Gate-level simulation`_), and each has its own
 buffer. The kit's scan flop has only an inverted output and the link
 gates do not invert, so a chain inverts from ``scan_in`` to ``scan_out``
 when it has an odd number of inverting stages. In release 2.0, chains 0,
-2, 5, 7, 10 and 12 (587 flops each) invert and the other ten do not.
+3, 7 and 11 (587 flops each) invert and the other twelve do not.
 Generate your patterns from release 2.0's netlist, because patterns made
 for release 1.3 do not fit.
 
@@ -613,12 +590,12 @@ Simulate the netlist ``6_final.v`` with these models:
 netlist:
 
 ====================================== ===================================================
-check                                  result in run V1
+check                                  result in run V5
 ====================================== ===================================================
 ``scripts/scan_shift/run.sh``          passes: all 16 chains traced and shifted (748
                                        shifts of 10 ns), every compared bit right and none
-                                       unknown, chains 0, 2, 5, 7, 10 and 12 inverting
-                                       and the others not
+                                       unknown, chains 0, 3, 7 and 11 inverting and the
+                                       others not
 ``tests/four_state/run.sh --netlist``  passes: 1,363 ``core_clk`` cycles checked from the
                                        end of the resets, through 400 idle cycles and a
                                        stream of 512 words, with no unknown sample on any
@@ -627,7 +604,7 @@ check                                  result in run V1
 ====================================== ===================================================
 
 The four-state check runs Icarus from an unknown start with both resets
-at their minimum lengths. In run V1 it also passed on the RTL and on the
+at their minimum lengths. In run V5 it also passed on the RTL and on the
 synthesized netlist. On the final netlist of run R4 it once failed, with
 ``m_axis_tvalid``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``scan_out``
 unknown from cycle 624, and since then the timing estimator's block sums
@@ -714,8 +691,8 @@ database. The view is read back in OpenSTA as the session's last step.
 The Liberty rules rerun when the content of the final database, its SDC,
 SPEF or netlist, the constraint files or the view scripts changes. The
 views run side by side, ``VIEWS_JOBS`` sessions of one thread at a time
-(3 by default). In run V1 with 3 sessions, ``make views`` took 734 s:
-29 s for each corner's index session, 217 to 354 s for each table
+(3 by default). In run V5 with 3 sessions, ``make views`` took 848 s:
+32 to 35 s for each corner's index session, 285 to 510 s for each table
 session and at most 1 s for each view.
 
 The register files have a typical view only. The lane's sign-off derates
@@ -731,10 +708,10 @@ Views read back
 current build) reads each view of a build in a fresh tool session and
 prints what it finds. It fails on any finding, and on a session that
 stops early. The sessions run side by side, ``VIEWS_JOBS`` of one thread
-at a time. The table below is from run V1.
+at a time. The table below is from run V5.
 
 ============== ==========================================================================
-view           what was read and what it showed (run V1)
+view           what was read and what it showed (run V5)
 ============== ==========================================================================
 LEF            read by OpenROAD with the technology LEF. 313.200 x 78.300 um, equal to the
                die. 101 signal pins on the west edge and 154 on the east edge, none on the
@@ -749,11 +726,11 @@ GDS            read by KLayout. One top cell, ``demod_lane``, spanning the die e
                The only empty cells are the two register-file masters, with four
                instances.
 netlist        read and linked by OpenSTA with the SS cell libraries and the register
-               files' Liberty, with no message. 105,817 instances, 106,063 nets, 255
+               files' Liberty, with no message. 107,124 instances, 107,373 nets, 255
                ports. No input floats. The 18,007 open pins are all of the listed kinds:
-               17,842 internal pins of scan flops and clock gates, and the outputs of the
-               165 dummy loads (``clkload*``) that the clock tree adds.
-SPEF           read by OpenSTA on that netlist with no message. It holds 105,985 nets.
+               17,845 internal pins of scan flops and clock gates, and the outputs of the
+               162 dummy loads (``clkload*``) that the clock tree adds.
+SPEF           read by OpenSTA on that netlist with no message. It holds 107,295 nets.
                Every netlist net is in it except 78 nets with a single connection, which
                need no wire.
 SDC            ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc`` and ``6_final.sdc``, each read
@@ -792,22 +769,22 @@ shift  FF     35,520       40           0.001
 
 Every table point of all six views therefore agrees with the flat lane
 within 0.01 ps on the optimistic side, and the read-back passes. Where a
-view gives more than the flat lane, the difference stays under 0.4 ps
-(0.382 ps at FF).
+view gives more than the flat lane, the difference stays under 0.3 ps
+(0.231 ps at SS).
 
 The read-back also times both sides with the specification's drivers and
 loads (``set_driving_cell`` and ``set_load`` as the constraints set them)
 and prints that comparison without failing on it, because a timer loads a
 driver with the whole capacitance of the view's pin (see `Port timing`_).
-At the specification's drivers the views are optimistic by up to 5.9 ps
-at SS, 4.8 ps at TT and 3.8 ps at FF, all on the hold of ``scan_in[15]``
-(26 of 1,176 points over the limit at SS in function mode, 35 of 1,184 in
-shift mode, 2 to 6 at TT and FF). Elsewhere they are optimistic by up to
+At the specification's drivers the views are optimistic by up to 4.9 ps
+at SS, 4.0 ps at TT and 3.6 ps at FF, all on the hold of ``scan_in[15]``
+(8 of 1,176 points over the limit at SS in function mode, 11 of 1,184 in
+shift mode, 2 or 3 at TT and FF). Elsewhere they are optimistic by up to
 2.6 ps, on the hold of ``scan_en`` at SS. The output delays agree within
 1.4 ps there.
 
-In run V1 the read-back took 800 s in 31 sessions, 3 at a time, and
-together with ``make views`` 1,534 s (26 minutes) for the lane.
+In run V5 the read-back took 1,144 s in 31 sessions, 3 at a time, and
+together with ``make views`` 1,992 s (33 minutes) for the lane.
 
 ``make views-check-broken`` feeds the comparison a copy of the views in
 which one point of one table is moved 20 ps to the optimistic side (the
@@ -815,7 +792,7 @@ rise setup of ``s_axis_tdata[0]`` against ``core_clk`` at SS in function
 mode). It times that view in its wrapper, compares it with the flat
 figures of the last ``make views-check``, and passes only when the
 comparison fails on that one point. ``make signoff`` does not run it, and
-it was not run on the views of run V1.
+it was not run on the views of run V5.
 
 Sign-off state
 --------------
@@ -826,11 +803,11 @@ PASS on V5's build, and the project's own checks passed. Setup slack is
 Hold slack is 8.6 ps at FF (21.9 ps at TT, 34.6 ps at SS), from
 ``scan_in[15]`` to the SI pin of ``u_control/frame_length_q[2]``, and the
 same in both modes. Port skew on ``core_clk`` is 40.4 ps at SS against
-45.45 ps, at ``core_reset_pin_q``. Run V1, whose figures these notes
-carry where V5's table above does not replace them, failed on a port
-buffer, its frozen start, power and a gate copy of the tree builder, and
-V2 to V4 on hold in scan shift, the read decode's setup and port skew;
-each record gives the cause and the fix.
+45.45 ps, at ``core_reset_pin_q``. The earlier builds of release 2.0
+did not sign it off. Run V1 failed on a port buffer, its frozen start,
+power and a gate copy of the tree builder, and runs V2 to V4 on hold in
+scan shift, the read decode's setup and port skew. Each run's record
+gives the cause and the fix.
 
 These points are weaker than the checks that passed:
 
@@ -844,7 +821,7 @@ These points are weaker than the checks that passed:
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the synthesized netlist with
   ``scan_en`` at 0 only, and in the comparison with the RTL 9 of its
-  26,906 compare points rest on 20,000 random cycles instead of a proof.
+  26,912 compare points rest on 20,000 random cycles instead of a proof.
   The scan path is checked by the scan shift simulation.
 - Mutants: sign-off runs one draw, 30 over all modules and 20 in control
   logic, and catches 96.7% and 90% of them (V5). The draws ``--seed 1`` and
@@ -853,7 +830,7 @@ These points are weaker than the checks that passed:
 - The Liberty views hold every other port at the specification's driver
   or load, so the coupling between ports described in `Port timing`_ is
   not in them, and at the specification's drivers a timer that reads them
-  finds up to 5.9 ps more hold slack on ``scan_in[15]`` than the flat
+  finds up to 4.9 ps more hold slack on ``scan_in[15]`` than the flat
   lane. They were read only by OpenSTA, and ``make views-check-broken``
   was not run on them.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
