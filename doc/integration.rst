@@ -247,6 +247,11 @@ FF     core_clk   241.4          263.4          394.3        8,824
 FF     cfg_clk    293.9          295.0          296.0        88
 ====== ========== ============== ============== ============ ==============
 
+The latest pins are the settings registers of ``u_timing``
+(``u_timing/u_unit_control/settings_out``) behind their own clock gate.
+They load only at a start, and no port register is among them: the
+``core_clk`` port registers lie between 405.0 and 450.8 ps at SS.
+
 With the early and late arrivals kept apart, the rising edge reaches the
 registers 364.2 to 678.1 ps after the pin on ``core_clk`` and 450.1 to
 510.0 ps on ``cfg_clk`` at SS, with the specification's driver's
@@ -800,9 +805,10 @@ Sign-off state
 Release 2.0 is signed off on run V5: the sign-off command gave SIGNOFF
 PASS on V5's build, and the project's own checks passed. Setup slack is
 7.3 ps at SS (4,955.2 ps in scan shift), on the AXI4-Lite read decode.
-Hold slack is 8.6 ps at FF (21.9 ps at TT, 34.6 ps at SS), from
-``scan_in[15]`` to the SI pin of ``u_control/frame_length_q[2]``, and the
-same in both modes. Port skew on ``core_clk`` is 40.4 ps at SS against
+Hold slack is 8.6 ps at FF and 21.9 ps at TT, from ``scan_in[15]`` to
+the SI pin of ``u_control/frame_length_q[2]``, and 34.6 ps at SS, from
+``u_farrow/sym_data[9]`` to ``u_phase/symbols_q[9]``, the same in both
+modes. Port skew on ``core_clk`` is 40.4 ps at SS against
 45.45 ps, at ``core_reset_pin_q``. The earlier builds of release 2.0
 did not sign it off. Run V1 failed on a port buffer, its frozen start,
 power and a gate copy of the tree builder, and runs V2 to V4 on hold in
