@@ -941,6 +941,8 @@ module demod_lane_tb;
     run_case("lock_at_32");
     $display("a search hit on symbol 1, one symbol ahead of the end expected before the loss");
     run_case("search_after_loss");
+    $display("after each loss, the end that the lock would have tested next meets threshold 20 but not the search floor");
+    run_case("floor_after_loss");
     $display("R3: ambiguity correction in every rotation, with empty cycles right after the markers");
     run_case("rotations_qpsk");
     check_gap_after_marker("rotations_qpsk");

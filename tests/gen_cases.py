@@ -369,6 +369,43 @@ def build_cases(phase_estimates):
     require(case, len(early) >= 2, "search hits on symbol 1 at F - 1 after a loss on symbol 0, saw %s" % early)
     case.purpose += ", hits at %s" % ", ".join(str(j) for j in early)
 
+    # A loss leaves the search with the end that the lock would have tested next. Markers come in
+    # threes: whole, replaced by data so that the lock is lost, and with ten symbols inverted, so
+    # that it counts 22 at the end expected after the loss. That meets the threshold of 20 but not
+    # the search floor, so it must not lock. F is odd, so these ends fall on both symbols of a pair.
+    frame = 65
+    threshold = 20
+    weak = list(range(1, MARKER_LENGTH, 3))[:10]
+
+    def whole_lost_weak(symbols, marker_starts):
+        filler = random.Random(147)
+        for m, start in enumerate(marker_starts):
+            for i in range(MARKER_LENGTH):
+                if start + i >= len(symbols):
+                    break
+                if m % 3 == 1:
+                    symbols[start + i] = filler.randrange(4)
+                elif m % 3 == 2 and i in weak:
+                    symbols[start + i] ^= 2
+
+    case = Case("floor_after_loss", "QPSK markers every %d symbols at threshold %d and L = 1, each lock lost at "
+                "a marker replaced by data, and the next expected end on a marker with %d symbols inverted"
+                % (frame, threshold, len(weak)), False,
+                dict(frame_length=frame, threshold=threshold, lock_misses=1, window=16))
+    result = add(case, plain(edited_stream(False, 560, 147, frame, whole_lost_weak, timing_offset=0.6,
+                                           carrier_phase=0.05, snr_db=28)))
+    decisions = result.trace["decisions"]
+    keeps = result.trace["keep"]
+    ends = [j + frame for j in lost_at(keeps) if j + frame < len(keeps) - 1]
+    for end in ends:
+        counts = marker_counts(decisions[end - MARKER_LENGTH + 1:end + 1], False)
+        require(case, threshold <= max(counts) < 24, "%d to 23 matches at the end %d expected after a loss, "
+                "counts %s" % (threshold, end, counts))
+        require(case, not keeps[end + 1], "no lock at %d" % end)
+    require(case, {end & 1 for end in ends} == {0, 1} and len(ends) >= 4,
+            "expected ends after a loss on both symbols, saw %s" % ends)
+    case.purpose += ", %d such ends at %s" % (len(ends), ", ".join(str(end) for end in ends))
+
     # Every correlator position in every rotation, on both symbols of a pair. 8PSK markers come every
     # 33 symbols, each with one symbol inverted. At threshold 32 none of them may hit, so one match bit
     # stuck anywhere makes a hit.
