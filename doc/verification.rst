@@ -34,8 +34,9 @@ run            what it shows
                the end expected before a loss, markers with one wrong symbol
                through every rotation and correlator position at thresholds
                32 and 31, two restarts into the last 23 symbols of a marker
-               at threshold 24, clean markers at threshold 32 with L = 1
-               (R3, R19, R22, R27)
+               at threshold 24, clean markers at threshold 32 with L = 1, a
+               marker of 22 matches at threshold 20 on the end expected after
+               each loss (R3, R19, R22, R27)
 ``sidelobe``   MARKER_THRESHOLD written as 20 and 16, and in clean QPSK and
                8PSK frames of 256 symbols every frame start is the symbol
                right after a marker
@@ -71,13 +72,50 @@ You measure coverage and mutants with::
     signoff run signoff/demod_lane.toml --only bench,coverage,mutants -j 4
 
 CI runs this default draw. ``--seed 1``, ``--seed 2`` and ``--seed 3`` draw
-other mutants from the same RTL. All figures below come from the RTL of
-commit a29391d, in which the timing estimator's block sums and serial arg
-clear on reset. "Before" is the bench of that commit, run on a working tree
-on top of commit 25da9b9 whose RTL, bench and configuration equal those of
-a29391d. "After" is the bench with the new cases below, run on the working
-tree on top of commit cbd70d5. Every draw, before and after, covers 100% of
-the lines (1141) and of the branches (366).
+other mutants from the same RTL. The present RTL is that of commit 5517b60,
+which the later commits leave as it is. Its four draws gave:
+
+======== ============= ============= ============= =============
+draw     all modules,  all modules,  control,      control,
+         before        after         before        after
+======== ============= ============= ============= =============
+default  96.7% (29)    96.7% (29)    90% (18)      90% (18)
+seed 1   90.0% (27)    90.0% (27)    65% (13)      70% (14)
+seed 2   86.7% (26)    86.7% (26)    95% (19)      95% (19)
+seed 3   96.7% (29)    96.7% (29)    100% (20)     100% (20)
+======== ============= ============= ============= =============
+
+The counts in parentheses are mutants caught of 30 over all modules and of
+20 in control logic. The specification's bars are 85% over all modules and
+70% in control logic. "Before" is the bench of commit 5517b60, run with
+``--only bench,coverage,mutants -j 2`` and the draw's ``--seed``. "After"
+is the bench of commit f657b75, which adds ``floor_after_loss`` (`New
+cases`_), run one draw after the other with::
+
+    signoff run signoff/demod_lane.toml --only lock,design,bench,coverage,mutants -j 4 --seed N
+
+Before the new case, seed 1 fell below the bar of 70% in control logic.
+The case catches one more of its mutants and brings it to the bar. Every
+other survivor changes no output port, or only ``m_axis_tdata`` while
+``m_axis_tvalid`` is low, so it stays a miss with its reason in
+`Survivors`_. Every run, before and after, covers 100% of the lines (1,160)
+and 99.5% of the branches (367 of 369). The two branches left are those of
+`Release 2.0`_, in the 128x64 register file's model.
+
+The new case adds 1,260 simulated cycles to the twelve runs (184,625
+before, 185,885 after). The runs' own simulation took 1.48 s to 1.58 s in
+the draws before and 1.43 s to 1.74 s in the draws after. In the draws
+after, with other jobs on the machine, the bench check took 86 s to 110 s
+at ``-j 4``, most of it the build, and the mutant check took 423 s
+(default), 598 s (seed 1), 573 s (seed 2) and 442 s (seed 3).
+
+The figures below, and the cases in `New cases`_ down to ``unwrap_edges``,
+come from the RTL of commit a29391d, in which the timing estimator's block
+sums and serial arg clear on reset. "Before" is the bench of that commit,
+run on a working tree on top of commit 25da9b9 whose RTL, bench and
+configuration equal those of a29391d. "After" is the bench with those
+cases, run on the working tree on top of commit cbd70d5. Every draw, before
+and after, covers 100% of the lines (1141) and of the branches (366).
 
 ======== ============= ============= ============= =============
 draw     all modules,  all modules,  control,      control,
@@ -89,13 +127,11 @@ seed 2   76.7% (23)    86.7% (26)    90% (18)      95% (19)
 seed 3   80.0% (24)    93.3% (28)    100% (20)     100% (20)
 ======== ============= ============= ============= =============
 
-The counts in parentheses are mutants caught of 30 over all modules and of
-20 in control logic. The specification's bars are 85% over all modules and
-70% in control logic. Before the new cases, seeds 1, 2 and 3 fell below the
-first.
+Before those cases, seeds 1, 2 and 3 fell below the bar over all
+modules.
 
-The new cases add 47,438 simulated cycles to the twelve runs (104,735
-before, 152,173 after) and take the runs' own simulation time from 0.7 s to
+Those cases added 47,438 simulated cycles to the twelve runs (104,735
+before, 152,173 after) and took the runs' own simulation time from 0.7 s to
 1.4 s. ``signoff run signoff/demod_lane.toml --only bench -j 4`` took 22 s
 before and 23 s after, most of it the build.
 
@@ -138,6 +174,15 @@ unaligned addresses   ``axil``   every address 4k + 1 to 4k + 3 of the     ``s_a
                                  would add a match and give a false hit.
 ``unwrap_edges``      ``R11``    steps of theta' within 16 of +2048 and    ``previous_prime_q[4]``
                                  -2048, on both sides of each threshold    inverted (seed 2)
+``floor_after_loss``  ``frame``  markers every 65 symbols at threshold 20  ``lock_q`` stuck at 1 in
+                                 with L = 1, in threes: whole, replaced    ``at_end0`` of
+                                 by data, and with 10 symbols inverted     ``u_frame_sync`` (seed 1 of
+                                 (22 matches). Each lock is lost at the    commit 5517b60)
+                                 second, and the third ends where the lock
+                                 would have tested next, on symbol 0 and
+                                 symbol 1 in turn. It meets the threshold
+                                 but not the search floor, so it must not
+                                 lock.
 ===================== ========== ========================================= =============================
 
 Earlier draws left two survivors that ``frame`` catches:
@@ -149,96 +194,142 @@ the lost lock, and a hit on symbol 1 exactly ``F - 1`` symbols after a loss
 on symbol 0 finds it at 2 (case ``search_after_loss``, ``F = 64``,
 ``L = 1``).
 
+The same counter explains the seed 1 survivor of the present RTL that
+``floor_after_loss`` answers, ``lock_q`` stuck at 1 in
+``at_end0 = lock_q & end_now_q``. After a loss the counter still marks the end that the lock
+would have tested next, and the mutant tests it on symbol 0 against the
+threshold, as in lock. At a threshold of 24 or more a marker there locks
+the search anyway, and no other case loses the lock at a lower threshold.
+In ``floor_after_loss`` the marker of 22 matches ends on that end. On the
+draw's mutated netlist the run ``frame`` fails::
+
+    ERROR [cycle 7414] floor_after_loss: transfer 178 of 454 differs (cycle 6739)
+      expected tdata d7d0d6d6 tkeep 0000 tuser 00 (symbol 0: -42 -42, symbol 1: -48 -41)
+      received tdata d7d0d6d6 tkeep 1100 tuser 10 (symbol 0: -42 -42, symbol 1: -48 -41)
+    ERROR [cycle 7444] floor_after_loss: MARKERS 7, expected 5
+
+The ends alternate between the symbols of a pair, because F is odd. A
+scratch copy of the RTL whose symbol 1 tests that end in search too
+(``lock0`` taken as 1 in ``at_end1``) fails the same case at transfer 81,
+on the end at symbol 161. The unchanged RTL passes.
+
 Survivors
 ~~~~~~~~~
 
-Each survivor was simulated with and without the mutant through all twelve
-runs of the new bench, from the draw's own mutated netlist, and every
-output port (``m_axis_*``, the AXI4-Lite outputs and ``scan_out``) was
-compared in every ``core_clk`` cycle, 152,161 cycles for each mutant. The
-copy of the testbench that prints the ports is not kept in the repository.
-The interface leaves ``m_axis_tdata`` free while ``m_axis_tvalid`` is low,
-and ``m_axis_tkeep`` carries meaning only with ``m_axis_tvalid`` high, so no
-run checks them there.
+Each survivor of the present RTL's draws was simulated with and without
+the mutant through all twelve runs of the bench of commit f657b75, from the
+draw's own mutated netlist, and every output port (``m_axis_*``, the
+AXI4-Lite outputs and ``scan_out``) was compared in every ``core_clk``
+cycle, 185,885 cycles for each mutant. The copy of the testbench that
+prints the ports is not kept in the repository. The interface leaves
+``m_axis_tdata`` free while ``m_axis_tvalid`` is low, and ``m_axis_tkeep``
+carries meaning only with ``m_axis_tvalid`` high, so no run checks them
+there. The number after the draw is the mutant's in the draw's
+``mutants/mutants.csv``. The rows marked 1.3 are those of release 1.3's
+patched RTL, compared as `Release 1.3`_ describes.
 
 =========== ============================================ =============================================
 draw        survivor                                     why no run catches it
 =========== ============================================ =============================================
-default     ``active | active_q`` stuck at 1 in the      The gate stays open while the unit is stopped.
+default, 4  ``active | active_q`` stuck at 1 in the      The gate stays open while the unit is stopped.
             clock-gate enable of ``u_farrow``            ``clear`` still holds every valid bit at 0, so
-                                                         only ``m_axis_tdata`` differs, in 36 cycles
+                                                         only ``m_axis_tdata`` differs, in 412 cycles
                                                          with ``m_axis_tvalid`` low.
-default     ``active_q`` stuck at 0 in the clock-gate    The gate closes one edge early at a stop. The
+default, 93 ``active_q`` stuck at 0 in the clock-gate    The gate closes one edge early at a stop. The
             enable of ``u_symbol_delay``                 next edge that opens it has ``run`` low and
                                                          clears the same state, and the register file
                                                          rewrites the same word meanwhile. No port
                                                          differs.
-default     ``~rst_q`` stuck at 1 in ``active`` of       The unit ignores its own reset stage.
+default, 95 ``~rst_q`` stuck at 1 in ``active`` of       The unit ignores its own reset stage.
             ``u_symbol_delay``                           ``u_phase`` and ``u_farrow`` take the reset
                                                          earlier, and the lane enable drops in every
                                                          core reset and clears the unit before any
                                                          valid can arrive. No port differs.
-seed 1      ``ENA`` stuck at 1 on the clock gate of      The output registers keep loading while the
-            ``u_output``                                 lane is stopped. ``m_axis_tdata`` differs in
-                                                         4006 cycles with ``m_axis_tvalid`` low, and
-                                                         ``m_axis_tkeep`` in cycle 1 of the random
-                                                         start, inside the core reset.
-seed 1      bit 4 of ``OUT_MIN`` inverted in             Unreachable. The first square takes parts of
-            ``rounded < OUT_MIN`` of ``u_square2_1``     -512 to 511, so its rounded terms never fall
-            (-8176 for -8192)                            below -8176. No port differs.
-seed 1      ``u_timing.est_valid_q`` inverted            The strobe control then loads the estimate
-                                                         registers in almost every cycle. They hold the
-                                                         latest estimate, which is block b's whenever
-                                                         block b starts there, since block b + 1 ends at
-                                                         least 25 words later. The queue flag that
-                                                         changes feeds only an assertion. No port
+seed 1, 10  ``ENA`` stuck at 1 on the clock gate of      The output registers keep loading while the
+            ``u_output``                                 lane is stopped. ``clear`` holds the valid,
+                                                         keep and frame start bits, so only
+                                                         ``m_axis_tdata`` differs, in 4,838 cycles with
+                                                         ``m_axis_tvalid`` low.
+seed 1, 26  bit 3 of the clear address of entry 24 of    Unobservable. The decision left in entry 24
+            ``u_frame_sync.history_q`` inverted, so a    leaves the window after four pairs, with at
+            start clears entry 16 twice and leaves 24    most eight new decisions beside it. After a
+                                                         start only a search hit of 24 matches can
+                                                         lock, so a lower threshold does not help
+                                                         (`Decision history at a start`_). No port
                                                          differs.
-seed 1      ``ren_in`` stuck at 1 on the power-term      The memory reads in every cycle, but the
-            memory                                       leaving terms are taken only in the cycle
-                                                         after a read. Only ``m_axis_tdata`` differs,
-                                                         in 5942 cycles with ``m_axis_tvalid`` low.
-seed 1      bit 14 of the FORWARD_SLIPS sum stuck at 0   It needs 16,384 forward slips. A slip takes at
-                                                         least two blocks, so a run would need over two
-                                                         million input words.
-seed 1      ``arg_valid`` inverted as the load enable    The register loads the offset in every cycle
-            of ``u_timing.last_offset_q``                without a new estimate. The offset changes
-                                                         only with a new estimate, so at each estimate
-                                                         the register still holds the previous block's
-                                                         offset. No port differs.
-seed 1      ``select_valid_q`` stuck at 1 as the load    The window samples load in every cycle, but
-            enable of ``u_strobe.fx_samples_q``          the interpolator takes them only with the valid
-                                                         of the same edge. Only ``m_axis_tdata``
-                                                         differs, in 240 cycles with ``m_axis_tvalid``
-                                                         low.
-seed 2      ``SE`` stuck at 1 on the clock gate of       The gate stays open. ``clear`` holds the valid
-            ``u_sample_delay``                           bits while the unit is stopped, as before. No
+seed 1, 29  bit 4 of ``OUT_MIN`` inverted in             Unreachable. The first square takes parts of
+            ``rounded < OUT_MIN`` of ``u_square2_1``     -512 to 511, so ``2 uI uQ`` is at least
+            (-8176 for -8192)                            -523,264 and rounds to at least -8176, and
+                                                         ``uI^2 - uQ^2`` rounds to at least -4096.
+                                                         Neither compare is ever true. No port differs.
+seed 1, 91  ``u_timing.est_valid_q`` inverted            The strobe control then copies the estimate in
+                                                         every cycle but one, and a block's estimate
+                                                         reaches ``next_offset_q`` one cycle late. It
+                                                         is first used at least 19 cycles after it
+                                                         arrives. The estimate's latency is fixed, and
+                                                         a block starts 38 words after its last word
+                                                         at the earliest (E = 0, no gaps), as in
+                                                         ``slip_empty``, where the bench measured the
+                                                         19 cycles. No port differs.
+seed 1, 93  ``active`` stuck at 0 in ``~active``, the    The gate opens in every cycle. While the
+            settings-gate enable of ``u_frame_sync``     unit's enable is set, the stage before it
+                                                         holds the same settings, so every extra load
+                                                         writes the value already held. No port
+                                                         differs.
+seed 1, 97  ``|event_q2`` stuck at 1 in the enable of    The gate opens in every cycle, and a counter
+            the counter gate of ``u_control``            without an event adds zero. Equivalent. No
                                                          port differs.
-seed 2      ``x_shifted[27]`` stuck at 0 in the upper    Unreachable. C_b lies within 2^26 of zero and
-            adder of ``y_if_negative`` in                S_b within 2^27, so X is at most 2^26 at the
-            ``timing_arg``                               first step and below 2^28 after it, and the
-                                                         shifted X never sets bit 27. No port differs.
-seed 2      ``rst_q`` inverted in the clock-gate enable  The gate stays open out of reset, and in a
-            of ``u_strobe``                              reset it closes once the unit has stopped. The
-                                                         state kept through the reset is cleared at the
-                                                         first edge after it, before the lane can
-                                                         start. No port differs.
-seed 2      bit 2 of a low product in                    Equivalent. The other addends of the Horner
-            ``u_farrow.product2_q`` stuck at 0           sum have their low five bits at zero, so bits
-                                                         0 to 4 of the low product never carry into bit
-                                                         10. No port differs.
-seed 2      ``~rst_q`` stuck at 1 in ``active`` of       The unit runs through its reset stage until the
-            ``u_farrow``                                 lane enable drops. ``u_strobe`` is cleared
-                                                         first, so no window arrives, and ``u_phase``,
-                                                         in reset, drops what leaves the pipeline. Only
-                                                         ``m_axis_tdata`` differs, in 9 cycles with
-                                                         ``m_axis_tvalid`` low.
-seed 3      ``word_valid_q`` stuck at 1 as the load      The newest word loads in every cycle. Between
-            enable of ``u_strobe.word_2_q``              words the sample delay's output holds the last
-                                                         word read, so it loads the same value. No port
+seed 1, 99  ``ren_in`` stuck at 1 on the power-term      The memory reads in every cycle, at the
+            register file's model                        address of the next read, but ``u_phase``
+                                                         takes the leaving terms only in the cycle
+                                                         after a read. Only ``m_axis_tdata`` differs,
+                                                         in 8,248 cycles with ``m_axis_tvalid`` low.
+seed 1, 102 bit 14 of the FORWARD_SLIPS sum stuck at 0   It needs 16,384 forward slips. Two blocks in a
+                                                         row cannot both slip forward, since each such
+                                                         slip lowers the offset by more than 1024 of
+                                                         its 2048, so a run would need 2,097,152 input
+                                                         words, against 32,768 lines in a case.
+seed 1, 111 ``select_valid_q`` stuck at 1 as the load    The window samples load in every cycle, but
+            enable of ``u_strobe.fx_samples_q``          the interpolator takes them only with the
+                                                         valid of the same edge. Only ``m_axis_tdata``
+                                                         differs, in 488 cycles with ``m_axis_tvalid``
+                                                         low.
+seed 2, 3   ``SE`` stuck at 1 on the clock gate of       The gate stays open. While the unit is
+            ``u_sample_delay``                           stopped, only the input word register loads,
+                                                         and the register files take its word only
+                                                         with ``in_valid_q``, which ``clear`` holds at
+                                                         0. No port differs.
+seed 2, 4   ``x_shifted[27]`` stuck at 0 in the upper    Unreachable. ``|C_b|`` is at most 2^26 and
+            adder of ``y_if_negative`` in                ``|S_b|`` at most 134,086,656, below 2^27. X
+            ``timing_arg``                               starts at 2^26 at most, is below 1.5 x 2^27
+                                                         after the first step, and the gain keeps it
+                                                         below 1.9 x 2^27 after that, when the shift is
+                                                         at least 2. The shifted X stays below 0.75 x
+                                                         2^27. No port differs.
+seed 2, 7   ``rst_q`` inverted in the clock-gate enable  The gate stays open out of reset, and in a
+            of ``u_strobe``                              reset it closes once the unit has stopped.
+                                                         State held from a random start is cleared at
+                                                         the first edge after the reset, before the
+                                                         lane can start. Only ``m_axis_tdata``
+                                                         differs, in 1 cycle with ``m_axis_tvalid``
+                                                         low (random start of ``R6``).
+seed 2, 22  bit 2 of a low product in                    Equivalent. The Horner sum adds the low
+            ``u_farrow.product2_q`` stuck at 0           product to terms whose bits 0 to 4 are zero,
+                                                         so bits 0 to 4 of the low product never carry
+                                                         into bit 10. No port differs.
+seed 2, 100 ``~rst_q`` stuck at 1 in ``active`` of       The unit runs through its reset stage until
+            ``u_farrow``                                 the lane enable drops. ``u_strobe`` is cleared
+                                                         one edge earlier, so no window arrives, and
+                                                         ``u_phase`` and ``u_symbol_delay``, in reset,
+                                                         drop what leaves the pipeline. No port
                                                          differs.
-seed 3      ``SE`` stuck at 1 on the clock gate of       As for the first ``u_farrow`` survivor,
-            ``u_farrow``                                 ``m_axis_tdata`` differs in 36 cycles with
-                                                         ``m_axis_tvalid`` low.
+seed 3, 5   ``word_valid_q`` stuck at 1 as the load      The newest word loads in every cycle. Between
+            enable of ``u_strobe.word_2_q``              words the sample delay holds the last word
+                                                         read, so it loads the same value. Only at a
+                                                         start can it take a word of the last run,
+                                                         which becomes word -1, and the first window
+                                                         reads only its last sample, which the start
+                                                         clears. No port differs.
 1.3 seed 2  ``SE`` stuck at 1 on the clock gate of       The gate stays open while the unit is stopped.
             ``u_sample_delay``                           The only register that it then loads is the
                                                          input word register, which has no clear and
@@ -289,12 +380,6 @@ seed 3      ``SE`` stuck at 1 on the clock gate of       As for the first ``u_fa
                                                          Only ``m_axis_tdata`` differs, in 6 cycles
                                                          with ``m_axis_tvalid`` low (random start
                                                          71).
-2.0 seed 1  bit 3 of the clear address of entry 24 of    Unobservable at a threshold of 24 or more. The
-            ``u_frame_sync.history_q`` inverted, so a    decision left in entry 24 leaves the window
-            start clears entry 16 twice and leaves 24    after four pairs, with at most eight new
-                                                         decisions beside it, and a hit needs 24
-                                                         matches. Argued from the RTL, not compared
-                                                         port by port.
 =========== ============================================ =============================================
 
 The reasons are argued from the RTL and the port comparison, not proved,
@@ -375,7 +460,9 @@ forward slip counter stuck at 0, which needs 16,384 slips) and 111
 (a test enable held at 1), 4 (one adder input bit of the timing arg), 7
 and 101 (reset terms of the unit gates of ``u_strobe`` and ``u_farrow``)
 and 23 (one product bit of the Farrow stuck at 0). The bench was locked
-at the time, so none of them was answered by a new test.
+at the time, so none of them was answered by a new test. Each of them
+survives the present draws too, under the numbers that `Survivors`_ gives
+with its reason.
 
 Marker threshold
 ~~~~~~~~~~~~~~~~
@@ -474,7 +561,7 @@ survivors in ``unit_control`` (``signoff run signoff/demod_lane.toml
 
 The draws ``--seed 1`` and ``--seed 2`` were run on the first form of the
 change, which clamped the register to 24 to 32 (``--only mutants -j 4``
-on the working tree on top of commit b8a321f), and not again since:
+on the working tree on top of commit b8a321f):
 
 ======== ================== ==================
 draw     all modules        control logic
@@ -494,7 +581,7 @@ of those nine entries. The other two, entries 2 and 7, hold a decision of
 ``restart_tail`` that does not match the marker there. Copies of the RTL
 that left only entry 2, 7 or 9 uncleared passed that bench. The case
 ``restart_second`` now covers entries 2 and 7 (`Decision history at a
-start`_).
+start`_). `Coverage and mutants`_ gives the draws of the present RTL.
 
 Decision history at a start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
