@@ -89,7 +89,7 @@ The counts in parentheses are mutants caught of 30 over all modules and of
 20 in control logic. The specification's bars are 85% over all modules and
 70% in control logic. "Before" is the bench of commit 5517b60, run with
 ``--only bench,coverage,mutants -j 2`` and the draw's ``--seed``. "After"
-is the bench of commit f657b75, which adds ``floor_after_loss`` (`New
+is the bench of commit 8ae2e7e, which adds ``floor_after_loss`` (`New
 cases`_), run one draw after the other with::
 
     signoff run signoff/demod_lane.toml --only lock,design,bench,coverage,mutants -j 4 --seed N
@@ -217,7 +217,7 @@ Survivors
 ~~~~~~~~~
 
 Each survivor of the present RTL's draws was simulated with and without
-the mutant through all twelve runs of the bench of commit f657b75, from the
+the mutant through all twelve runs of the bench of commit 8ae2e7e, from the
 draw's own mutated netlist, and every output port (``m_axis_*``, the
 AXI4-Lite outputs and ``scan_out``) was compared in every ``core_clk``
 cycle, 185,885 cycles for each mutant. The copy of the testbench that
