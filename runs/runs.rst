@@ -288,3 +288,23 @@ One row per run that decided something. Times are at the SS corner with
      - 107,112 (18.61% SLVT)
      - 13,606 (sign-off cell area, 63%)
 
+   * - V6
+     - `Release 2.0 rebuilt by one make from a clean checkout <v7_clean_rebuild.rst>`_
+     - 5517b60, clean clone, ``make signoff RECORD=1 NUM_CORES=8``: reached the sign-off command, then cut off by the machine's shutdown; no verdict, logs lost
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - stage databases equal to V5's byte for byte
+     - same as V5
+   * - V7
+     - `Release 2.0 rebuilt by one make from a clean checkout <v7_clean_rebuild.rst>`_
+     - 46e8afa, clean clone, one ``make signoff RECORD=1 NUM_CORES=8``: SIGNOFF PASS (29 passed); project checks pass; power 82.37 mW; every figure equal to V5's
+     - +7.3 (sign-off)
+     - 0.0
+     - +8.6 FF (sign-off), +34.6 SS; shift the same
+     - 0
+     - 0 router; none beyond a stock block's (49,564 stock markers); seeds 1 to 11 also none
+     - 107,112 (18.61% SLVT)
+     - 13,606 (sign-off cell area, 63%)
