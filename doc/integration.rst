@@ -15,15 +15,16 @@ specification*, section "Floorplan and clocking", and these notes do not
 repeat them.
 
 These notes describe release 2.0, the lane that you integrate. Every
-figure comes from run V5 unless another run is named. Run V5 built
-release 2.0 from a clean clone of commit 1fff36a up to the crossing trim
-stage (``5_5_trim``), and went on in the same build folder at commit
-ba5e82c with ``make signoff RECORD=1 NUM_CORES=8``, which runs the rest
-of the flow to the hand-off views, then the sign-off command and the
-project's own checks. At commit 05dd7c6 the sign-off command was run
-again on the same build to write the sign-off record. The run is
-described in *Runs V3 to V5: release 2.0 with the search floor and the
-scan enable stage*. Each figure that the views give is printed again by
+figure comes from run V5 unless another run is named. Run V7 rebuilt
+release 2.0 with one ``make signoff RECORD=1 NUM_CORES=8`` from a clean
+clone of commit 46e8afa and gave the same figures, so they hold for both
+runs (*Run V7: release 2.0 rebuilt by one make from a clean checkout*).
+Run V5 built the lane from a clean clone of commit 1fff36a up to the
+crossing trim stage (``5_5_trim``) and went on in the same build folder
+at commit ba5e82c, whose flow inputs for those stages are the same, with
+``make signoff``. Its run is described in *Runs V3 to V5: release 2.0
+with the search floor and the scan enable stage*. Each figure that the
+views give is printed again by
 ``make views-check`` (see `Views read back`_), so you can take the same
 figures from a later build with that one command.
 
@@ -796,14 +797,15 @@ which one point of one table is moved 20 ps to the optimistic side (the
 rise setup of ``s_axis_tdata[0]`` against ``core_clk`` at SS in function
 mode). It times that view in its wrapper, compares it with the flat
 figures of the last ``make views-check``, and passes only when the
-comparison fails on that one point. ``make signoff`` does not run it, and
-it was not run on the views of run V5.
+comparison fails on that one point. ``make signoff`` does not run it. On
+the views of run V7, whose figures equal V5's, it passed in 19 s.
 
 Sign-off state
 --------------
 
-Release 2.0 is signed off on run V5: the sign-off command gave SIGNOFF
-PASS on V5's build, and the project's own checks passed. Setup slack is
+Release 2.0 is signed off on run V7, one make from a clean checkout: the
+sign-off command gave SIGNOFF PASS, and the project's own checks passed,
+with the same figures as run V5. Setup slack is
 7.3 ps at SS (4,955.2 ps in scan shift), on the AXI4-Lite read decode.
 Hold slack is 8.6 ps at FF and 21.9 ps at TT, from ``scan_in[15]`` to
 the SI pin of ``u_control/frame_length_q[2]``, and 34.6 ps at SS, from
@@ -821,8 +823,11 @@ These points are weaker than the checks that passed:
   hold on the routed lane, a margin kept because flat timing inside a
   receiver took 4 to 6 ps from a block's hold elsewhere. Time the lane
   flat before you close hold at the chip level.
-- The DRC deck ran on 52 of the die's 256 windows. Markers in the 20
-  rules that stock blocks also break (49,564 in V5) are not judged.
+- The DRC deck runs on 52 of the die's 256 windows per draw. The
+  default draw and the draws ``--seed 1`` to ``--seed 11`` on V7's GDS
+  found no marker beyond a stock block's and cover 219 of the 256
+  windows. Markers in the rules that stock blocks also break (49,564 in
+  20 rules on the default draw) are not judged.
 - The register files have typical timing only, and their power comes from
   Liberty, so paths that touch them, the power and the drop are estimates.
 - The final netlist is proved equal to the synthesized netlist with
@@ -830,14 +835,15 @@ These points are weaker than the checks that passed:
   26,912 compare points rest on 20,000 random cycles instead of a proof.
   The scan path is checked by the scan shift simulation.
 - Mutants: sign-off runs one draw, 30 over all modules and 20 in control
-  logic, and catches 96.7% and 90% of them (V5). The draws ``--seed 1`` and
-  ``--seed 2`` and their survivors are given in *Gossan-DEMOD lane
-  verification*, section "Release 2.0".
+  logic, and catches 96.7% and 90% of them (V5 and V7). The draws
+  ``--seed 1`` to ``--seed 3`` and every survivor are given in
+  *Gossan-DEMOD lane verification*, sections "Coverage and mutants" and
+  "Survivors".
 - The Liberty views hold every other port at the specification's driver
   or load, so the coupling between ports described in `Port timing`_ is
   not in them, and at the specification's drivers a timer that reads them
   finds up to 4.9 ps more hold slack on ``scan_in[15]`` than the flat
-  lane. They were read only by OpenSTA, and ``make views-check-broken``
-  was not run on them.
+  lane. They were read only by OpenSTA. ``make views-check-broken``
+  passed on the views of run V7.
 - The M9 stripes lie inside the LEF's M8 and M9 obstruction. A chip-level
   route onto them was not tried.

@@ -59,10 +59,11 @@ run            what it shows
 ============== ===================================================================
 
 Run with ``signoff run signoff/demod_lane.toml --only lock,design,bench``.
-Every run passes on the release 2.0 RTL. The bench check takes about 37 s
-at ``-j 4``, most of it the build. The bench took its present form with the search
-floor of 24 matches (`Marker threshold`_) and has run on the RTL only. Its earlier form passed on the synthesized and final netlists of run
-R10 (sign-off's ``bench`` and ``gatesim`` checks).
+Every run passes on the release 2.0 RTL. The bench check took 63 s at
+``-j 4`` on commit 46e8afa, most of it the build, with a flow run on 8
+threads beside it. In run V7 the present bench passed on the RTL and on
+the synthesized and final netlists (sign-off's ``bench`` and ``gatesim``
+checks).
 
 Coverage and mutants
 --------------------

@@ -9,35 +9,32 @@ the phase ambiguity and the frames with a 32-symbol sync marker, and
 delivers two 8-bit soft symbols per cycle. The same block fills all four
 lane positions of the receiver.
 
-![Routed lane of release 2.0, run V5](runs/v5_routed.png)
+![Routed lane of release 2.0, run V7](runs/v7_routed.png)
 
 This is **release 2.0** of the lane: release 1.3's function with a floor
 of 24 matches on the marker search, implemented again from the RTL for
 lower power, with release 1.3's pins, pin shapes, pin order and outline,
 so that it replaces release 1.3 in all four lane positions. Its figures
-come from run V5 (`runs/v3_v5_search_floor.rst`): the flow of commit
-ba5e82c from a clean clone, whose stages up to the crossing trim were
-built as run V4 from commit 1fff36a with the same flow inputs, then `make
-signoff RECORD=1 NUM_CORES=8` and, after the stale pending row was
-removed, `signoff run --record` again on the same build at commit
-05dd7c6.
+come from run V7 (`runs/v7_clean_rebuild.rst`): one `make signoff
+RECORD=1 NUM_CORES=8` from a clean clone of commit 46e8afa. The commits
+after 46e8afa change only documents. Every figure of V7 equals that of
+run V5 (`runs/v3_v5_search_floor.rst`), which first signed off this
+release on a build put together from two commits.
 
-Release 2.0 is **signed off** on run V5: `signoff run` gave SIGNOFF
+Release 2.0 is **signed off** on run V7: `signoff run` gave SIGNOFF
 PASS (29 checks passed, none failed; antenna, rebuilt, levels, faults and
 record not applicable), and the project's checks of `make signoff` passed
 (the views read back clean in 31 sessions). Power is 82.37 mW against the goal of
-83.0 mW, 10.7% below release 1.3's 92.20 mW. Run V5's first `make
-signoff` gave SIGNOFF FAIL only because `signoff/pending` still held V2's
-row for hold in scan shift, which now passes. Runs V2 to V4 and their
+83.0 mW, 10.7% below release 1.3's 92.20 mW. Runs V1 to V4 and their
 failures are in the run records.
 
-| target | specification | release 2.0, run V5 | release 1.3, run E6 | state |
+| target | specification | release 2.0, run V7 | release 1.3, run E6 | state |
 |---|---|---|---|---|
 | power at TT, workload run | at most 83.0 mW (10% below release 1.3: 82.98) | 82.37 mW | 92.20 mW | met |
 | throughput | 2.0 symbols per cycle sustained | 2.0 (workload run) | 2.0 | met |
-| function | bench passes on RTL, synthesized and final netlists; equivalence | bench 16 of 16; gate simulation (24 of 24), equivalence and RTL checks pass | passes | met |
+| function | bench passes on RTL, synthesized and final netlists; equivalence | bench 16 of 16 with the case `floor_after_loss`; gate simulation (24 of 24), equivalence and RTL checks pass | passes | met |
 | coverage | 90% lines and branches | 100.0% lines, 99.5% branches | 100%, 100% | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw) | 96.7%, 90% | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (default draw; seeds 1 to 3 at or above the bars) | 96.7%, 90% | met |
 | setup at SS, 909 ps, 5% OCV, 27 ps | slack >= 0 every mode | +7.3 ps (function), +4,955.2 ps (scan shift) | +8.7 ps, +5,190.7 ps | met |
 | hold at SS, TT and FF | slack >= 0 every mode; 6 ps at FF for flat timing in the receiver (specification, Hold margins) | +8.6 ps at FF, +21.9 ps at TT, +34.6 ps at SS, in both modes | +3.3, +9.0, +22.0 ps | met |
 | port skew | 5% of the period | 40.4 ps on core_clk port registers at SS (limit 45.45), 1.0 ps on cfg_clk | 9.2 ps, 2.5 ps | met |
@@ -47,11 +44,11 @@ failures are in the run records.
 | scan chains | equal lengths, one clock each | 16 chains (core_clk 587 and 588, cfg_clk 88 flops each), one clock each, 8,888 links gated by scan_en | 582 and 581, 88 | met |
 | four-state reset check | no unknown control output after reset | passes on RTL, synthesized and final netlists | passes | met |
 | scan shift | every chain shifts | 16 chains, longest 588 flops, 748 shifts: passes | passes | met |
-| Liberty views | read back within 1% or 0.5 ps at every point | every point of the six views read back clean (`make views-check`, 31 sessions, 1,144 s) | passes | met |
+| Liberty views | read back within 1% or 0.5 ps at every point | every point of the six views read back clean (`make views-check`, 31 sessions, 1,653 s) | passes | met |
 | SLVT share | at most 28% of cells | 18.61% | 19.93% | met |
 | drop-in | release 1.3's ports, pins, pin order, outline (frozen start) | frozen check pass (4 of 4) | n/a | met |
 | static IR drop | 2% per rail | 1.27% VDD, 1.25% VSS | 1.28% | met |
-| DRC | no class of error beyond a stock block's | 0 beyond stock (49,564 stock markers, 52 of 256 windows) | 0 | met |
+| DRC | no class of error beyond a stock block's | 0 beyond stock (49,564 stock markers, 52 of 256 windows); also 0 on the draws `--seed 1` to `--seed 11`, 219 of 256 windows in all | 0 | met |
 | LVS | pins and ports on their nets | pass | pass | met |
 | cells | 100,000 synthesized ceiling | 92,574 synthesized, 107,112 placed | 91,949, 100,664 | met |
 | utilization at the floorplan | 54% +/- 1 | 54.51% | 54.14% | met |
@@ -59,7 +56,7 @@ failures are in the run records.
 
 Setup at SS by release: 1.2 +23.6 ps on the flow's own final timing and
 +12.4 ps at sign-off (run R10), 1.3 +8.7 ps (run E6, the copied read
-decode of the ECO), 2.0 +7.3 ps (run V5, the read decode from
+decode of the ECO), 2.0 +7.3 ps (runs V5 and V7, the read decode from
 `s_axil_araddr[7]` to `u_control/s_axil_rdata[9]`, after the setup swap
 stage took it from -2.1 ps).
 
@@ -197,18 +194,15 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The sign-off of release 2.0 rests on run V5, whose stages up to the
-  crossing trim were built as run V4 at commit 1fff36a and whose later
-  stages ran at commit ba5e82c; the flow inputs of those stages are equal
-  at both commits, but no single uninterrupted clean-checkout run of the
-  final commit has been made. Such a run also rebuilds the views in one
-  go and writes `runs/signoff.csv` itself.
 - A marker search at the floor of 24 still locks on random data now and
   then: in QPSK at T = 24, about once in 900 searches at F = 65,535
   (*Gossan-DEMOD lane specification*, section Marker, gives the table).
   Use T of 27 or more for long QPSK frames.
-- The mutant draws with seeds 1 and 2 were run on the first form of the
-  marker change, not on the search floor.
+- Mutant survivors that change no output port, or only `m_axis_tdata`
+  while `m_axis_tvalid` is low, stay as misses, each with its reason
+  (*Gossan-DEMOD lane verification*, section Survivors). The interface
+  leaves `m_axis_tdata` free there. The case `floor_after_loss` covers
+  QPSK at rotation 0 only.
 - Chain 15 (`cfg_clk`) still starts 300 um from its pin `scan_in[15]` on
   the west edge: every `cfg_clk` register sits at the east end, so a
   first flop near the pin needs a scan-only register there or a chain
@@ -217,12 +211,11 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS is signed off.
   `5_7_port_skew` brings within the port skew limit by SLVT clock
   buffers; ending chains on ungated registers at the stitch would be the
   cleaner fix.
-- The integration notes give run V1's figures for the clock trees, ports
-  and views, with a table of where V5 differs; V5's views were built and
-  read back but the notes were not rewritten from them.
 - The Liberty views hold every other port at the specification's driver
-  or load, and were read only by OpenSTA.
-- The DRC deck is judged on 52 of 256 windows (V5's default draw; no other
-  `--seed` ran on V5's GDS). The 8PSK input range is limited (design
-  review R23). Register-file power rests on the kit's Liberty and the
-  specification's fixed 3 mW each, so power and drop are estimates.
+  or load, and were read only by OpenSTA. `make views-check-broken` passed on run V7's views.
+- The DRC deck is judged on 52 of 256 windows per draw. The default draw
+  and the draws `--seed 1` to `--seed 11` on run V7's GDS cover 219 of
+  the 256 windows; the others were not checked. The 8PSK input range is
+  limited (design review R23). Register-file power rests on the kit's
+  Liberty and the specification's fixed 3 mW each, so power and drop are
+  estimates.
